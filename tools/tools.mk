@@ -1,0 +1,25 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl -threads $(THREADS)
+
+# Place and route; the flow passes its script and log
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulator
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence checking of a netlist against the RTL
+EQUIV := eqcheck
+EQUIV_RUN = bash tools/equiv.sh -threads $(THREADS)
+
+# Netlist of a placed design, written from its DEF
+DEF_NETLIST_RUN = $(PNR_RUN) tools/def_netlist.tcl
+
+# Version lines for the run records
+TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version; } 2>&1 | grep -v '^$$'
