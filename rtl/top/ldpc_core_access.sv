@@ -37,17 +37,159 @@ module ldpc_core_access (
   input  logic        sch_rsp_error
 );
 
-  assign acc_rsp_toggle = 1'b0;
-  assign acc_rsp_rdata = '0;
-  assign acc_rsp_error = 1'b0;
-  assign core_in_reset = ~rst_n;
-  assign cfg_valid = 1'b0;
-  assign cfg_write = 1'b0;
-  assign cfg_addr = '0;
-  assign cfg_wdata = '0;
-  assign sch_req_valid = 1'b0;
-  assign sch_req_write = 1'b0;
-  assign sch_req_index = '0;
-  assign sch_req_wdata = '0;
+  localparam logic [1:0] SPACE_STATUS = 2'd0;
+  localparam logic [1:0] SPACE_WINDOW = 2'd1;
+  localparam logic [1:0] SPACE_SCHEDULE = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WINDOW_WAIT,
+    WINDOW_READ,
+    SCHEDULE_REQUEST,
+    SCHEDULE_WAIT
+  } state_t;
+
+  state_t state;
+
+  logic answered;
+  logic abandoned;
+  logic busy;
+  logic [31:0] decoded;
+  logic [31:0] failed;
+
+  // core reset seen by the register side
+  always_ff @(posedge clk) begin
+    core_in_reset <= !rst_n;
+  end
+
+  // status and counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= fe_busy || ctrl_busy || out_busy;
+    end
+  end
+
+  // counters follow the AXI reset, not the core reset
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      decoded <= '0;
+      failed <= '0;
+    end else if (out_delivered) begin
+      decoded <= decoded + 32'd1;
+      if (!out_passed) begin
+        failed <= failed + 32'd1;
+      end
+    end
+  end
+
+  logic start;
+  logic finish;
+  logic [31:0] status_rdata;
+
+  assign start = state == IDLE && acc_req && !answered;
+  assign finish = (start && acc_space == SPACE_STATUS)
+               || state == WINDOW_READ
+               || (state == SCHEDULE_WAIT && sch_rsp_valid);
+
+  always_comb begin
+    case (acc_index[1:0])
+      2'd0: status_rdata = {30'd0, 1'b0, busy};
+      2'd1: status_rdata = decoded;
+      default: status_rdata = failed;
+    endcase
+  end
+
+  // access sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      answered <= 1'b0;
+      abandoned <= 1'b0;
+      acc_rsp_toggle <= 1'b0;
+      cfg_valid <= 1'b0;
+      sch_req_valid <= 1'b0;
+    end else begin
+      cfg_valid <= 1'b0;
+      if (!acc_req) begin
+        answered <= 1'b0;
+      end
+      if (state != IDLE && !acc_req) begin
+        abandoned <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start && acc_space == SPACE_WINDOW) begin
+            state <= WINDOW_WAIT;
+            cfg_valid <= 1'b1;
+          end
+          if (start && acc_space == SPACE_SCHEDULE) begin
+            state <= SCHEDULE_REQUEST;
+            sch_req_valid <= 1'b1;
+          end
+          abandoned <= 1'b0;
+        end
+        WINDOW_WAIT: begin
+          if (!cfg_valid) begin
+            state <= WINDOW_READ;
+          end
+        end
+        WINDOW_READ: begin
+          state <= IDLE;
+        end
+        SCHEDULE_REQUEST: begin
+          if (sch_req_ready) begin
+            sch_req_valid <= 1'b0;
+            state <= SCHEDULE_WAIT;
+          end
+        end
+        default: begin
+          if (sch_rsp_valid) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+
+      // an access dropped by an AXI reset gets no answer
+      if (finish && acc_req && (state == IDLE || !abandoned)) begin
+        acc_rsp_toggle <= !acc_rsp_toggle;
+        answered <= 1'b1;
+      end
+    end
+  end
+
+  // response data
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      acc_rsp_error <= state == SCHEDULE_WAIT && sch_rsp_error;
+    end
+    if (start && acc_space == SPACE_STATUS) begin
+      acc_rsp_rdata <= status_rdata;
+    end
+    if (state == WINDOW_READ) begin
+      acc_rsp_rdata <= cfg_rdata;
+    end
+    if (state == SCHEDULE_WAIT && sch_rsp_valid) begin
+      acc_rsp_rdata <= {15'd0, sch_rsp_rdata};
+    end
+  end
+
+  // slice window and schedule requests
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cfg_write <= acc_write;
+      cfg_addr <= acc_index[5:0];
+      cfg_wdata <= acc_wdata;
+      sch_req_write <= acc_write;
+      sch_req_index <= acc_index;
+      sch_req_wdata <= acc_wdata[16:0];
+    end
+  end
+
+  schedule_response: assert property (@(posedge clk) disable iff (!rst_n)
+    !sch_rsp_valid || state == SCHEDULE_WAIT)
+    else $error("schedule response without a request");
 
 endmodule
