@@ -1,8 +1,8 @@
 # Synthesis of one level
 #
 # gatesyn tools/synth.tcl -top NAME -out DIR -files LIST -sdc FILE -libs LIST
-#                         [-macro_libs LIST] [-blackboxes LIST] [-threads N]
-array set option {-macro_libs {} -blackboxes {} -threads 4}
+#                         [-macro_libs LIST] [-blackboxes LIST] [-resets LIST] [-threads N]
+array set option {-macro_libs {} -blackboxes {} -resets {} -threads 4}
 array set option $argv
 set top $option(-top)
 set out $option(-out)
@@ -25,6 +25,10 @@ unset_dont_use $clock_gate
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+if {[llength $option(-resets)]} {
+    set_reset_inputs $option(-resets)
+}
 
 # Gate the clock of enabled register groups
 set_clock_gating -cells $clock_gate -min_bits 4

@@ -21,5 +21,5 @@ EQUIV_RUN = bash tools/equiv.sh -threads $(THREADS)
 # Netlist of a placed design, written from its DEF
 DEF_NETLIST_RUN = $(PNR_RUN) tools/def_netlist.tcl
 
-# Version lines for the run records
-TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version; } 2>&1 | grep -v '^$$'
+# Version of each tool; fails where one is missing
+TOOL_CHECK = bash tools/check.sh
