@@ -1,0 +1,206 @@
+# Capricorn-LDPC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+LEVELS := ldpc_slice ldpc_xbar ldpc_dec
+
+# Libraries at the slow corner, unpacked at run time
+VT_FLAVOURS := L R SL
+KIT_LIB_NAMES := $(foreach vt,$(VT_FLAVOURS),\
+    asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib \
+    asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib \
+    asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib \
+    asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib \
+    asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+KIT_LIBS := $(addprefix $(BUILD)/kit/lib/,$(KIT_LIB_NAMES))
+SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/lib/NLDM/$(sram).lib)
+
+$(BUILD)/kit/lib/%.lib: | $(BUILD)/kit/lib
+	if [ -f $(KIT)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT)/lib/NLDM/$*.lib.gz > $@.part; \
+	else cp $(KIT)/lib/NLDM/$*.lib $@.part; fi
+	mv $@.part $@
+
+$(BUILD)/kit/lib:
+	mkdir -p $@
+
+# RTL of each level; a partition is a black box at the top
+RTL_ldpc_xbar := $(sort $(wildcard rtl/xbar/*.sv))
+RTL_ldpc_slice := $(sort $(wildcard rtl/slice/*.sv)) \
+    $(wildcard rtl/common/ldpc_sram_256x64.sv rtl/common/ldpc_sram_256x32.sv rtl/common/ldpc_sram_64x256.sv)
+RTL_ldpc_dec := $(sort $(wildcard rtl/top/*.sv)) $(wildcard rtl/common/ldpc_sram_128x64.sv)
+RTL_ALL := $(sort $(wildcard rtl/*/*.sv))
+MODELS := $(sort $(wildcard models/*.v))
+
+# Partitions' timing views, once the layout flow has written them; until then the top
+# sees only their RTL ports
+VIEW_ldpc_slice ?= $(BUILD)/ldpc_slice_ns/views/ldpc_slice_SS.lib
+VIEW_ldpc_xbar ?= $(BUILD)/ldpc_xbar/views/ldpc_xbar_SS.lib
+SYNTH_MACROS_ldpc_dec := $(wildcard $(VIEW_ldpc_slice) $(VIEW_ldpc_xbar))
+BLACKBOXES_ldpc_dec := $(if $(wildcard $(VIEW_ldpc_slice)),,ldpc_slice) $(if $(wildcard $(VIEW_ldpc_xbar)),,ldpc_xbar)
+
+SYNTH_FILES_ldpc_xbar := $(RTL_ldpc_xbar)
+SYNTH_FILES_ldpc_slice := $(RTL_ldpc_slice)
+SYNTH_FILES_ldpc_dec := $(RTL_ldpc_dec) \
+    $(if $(wildcard $(VIEW_ldpc_slice)),,$(RTL_ldpc_slice)) $(if $(wildcard $(VIEW_ldpc_xbar)),,$(RTL_ldpc_xbar))
+RESETS_ldpc_xbar :=
+RESETS_ldpc_slice := rst_n cfg_rst_n
+RESETS_ldpc_dec := rst_n axi_rst_n
+
+# Rewrite a stamp only when the content of its inputs or the command changes,
+# so that make redoes a stage on content, never on dates
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+define synth_level
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$(SYNTH_FILES_$(1)) $$(SYNTH_MACROS_$(1)) constraints/$(1).func.sdc tools/synth.tcl,$$(SYNTH_RUN) $$(RESETS_$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha | $$(KIT_LIBS)
+	@echo "synthesis: $(1)"
+	$$(SYNTH_RUN) -top $(1) -out $(BUILD)/$(1)/synth \
+	    -files "$$(SYNTH_FILES_$(1))" -sdc constraints/$(1).func.sdc \
+	    -libs "$$(KIT_LIBS)" -macro_libs "$$(SRAM_LIBS) $$(SYNTH_MACROS_$(1))" \
+	    -blackboxes "$$(BLACKBOXES_$(1))" \
+	    -resets "$$(RESETS_$(1))" > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log | tee -a $(BUILD)/$(1)/synth/summary.txt
+	@cat $(BUILD)/$(1)/synth/summary.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+.PHONY: synth
+synth: $(addprefix synth-,$(LEVELS))
+
+# Model and test cases
+.PHONY: model cases
+model:
+	python3 -m model.check
+	python3 -m model.schedule
+
+cases:
+	python3 -m model.cases
+
+# Lint of each level with Verilator
+LINT := verilator --lint-only -Wall --timing
+.PHONY: lint
+lint:
+	$(LINT) --top-module ldpc_xbar $(RTL_ldpc_xbar)
+	$(LINT) --top-module ldpc_slice $(RTL_ldpc_slice) $(MODELS)
+	$(LINT) --top-module ldpc_dec $(RTL_ALL) $(MODELS)
+
+# Sign-off of the RTL and the testbench
+.PHONY: bench
+bench:
+	signoff run signoff/ldpc_dec.toml --only lock,design,bench
+
+# Equivalence of the slice's placed netlist with its RTL
+EQUIV_LAYOUT := ldpc_slice_ns
+EQUIV_DEF ?= $(BUILD)/$(EQUIV_LAYOUT)/place/3_gpl.def
+EQUIV_DIR := $(BUILD)/$(EQUIV_LAYOUT)/equiv
+PLATFORM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
+
+$(EQUIV_DIR)/inputs.sha: FORCE
+	$(call stamp,$(EQUIV_DEF) $(RTL_ldpc_slice) $(BUILD)/ldpc_slice/synth/ldpc_slice.v tools/equiv.sh tools/remove_port.py,$(EQUIV_RUN))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
+	@rm -f $@
+	mkdir -p $(EQUIV_DIR)
+	NETLIST_LEFS="$(PLATFORM_LEFS)" NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/netlist.v \
+	    $(DEF_NETLIST_RUN) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(EQUIV_RUN) -top ldpc_slice -work $(EQUIV_DIR)/job -netlist $(EQUIV_DIR)/netlist.v \
+	    -hints $(BUILD)/ldpc_slice/synth/hints -clock clk -budget 1800 \
+	    $(addprefix -lib ,$(KIT_LIBS) $(SRAM_LIBS)) -- $(RTL_ldpc_slice)
+	touch $@
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/passed
+
+# Early sign-off of every level, on the placed DEF where one exists
+EARLY_ldpc_slice_ns ?= $(BUILD)/ldpc_slice_ns/place/3_place.def
+EARLY_ldpc_slice_we ?= $(BUILD)/ldpc_slice_we/place/3_place.def
+EARLY_ldpc_xbar ?= $(BUILD)/ldpc_xbar/place/3_place.def
+EARLY_ldpc_dec ?= $(BUILD)/ldpc_dec/place/3_place.def
+early_input = $(or $(wildcard $(EARLY_$(1))),$(BUILD)/$(2)/synth/$(2).v)
+
+.PHONY: early early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
+early: early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
+
+early-ldpc_slice_ns: synth-ldpc_slice
+	signoff run signoff/ldpc_slice.toml -D variant=ns --early $(call early_input,ldpc_slice_ns,ldpc_slice)
+
+early-ldpc_slice_we: synth-ldpc_slice
+	signoff run signoff/ldpc_slice.toml -D variant=we --early $(call early_input,ldpc_slice_we,ldpc_slice)
+
+early-ldpc_xbar: synth-ldpc_xbar
+	signoff run signoff/ldpc_xbar.toml --early $(call early_input,ldpc_xbar,ldpc_xbar)
+
+early-ldpc_dec: synth-ldpc_dec
+	signoff run signoff/ldpc_dec.toml --early $(call early_input,ldpc_dec,ldpc_dec)
+
+# Floorplan check of the placed layouts
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py
+
+# Layout stages
+-include flow/flow.mk
+
+# Continuous integration: every part runs, and each is timed
+CI_PARTS := bench gpl-ldpc_slice_ns eqcheck early check-floorplan
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@$(TOOL_CHECK) | tee $(BUILD)/ci/versions.txt
+	@: > $(BUILD)/ci/times.txt; passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    echo "ci: $$part"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); verdict=passed; \
+	    else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	    echo "ci: $$part $$verdict in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/times.txt; \
+	    tail -1 $(BUILD)/ci/times.txt; \
+	done; \
+	cat $(BUILD)/ci/times.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every level through the stages that the layout flow has, then the whole sign-off
+LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
+.PHONY: signoff
+signoff: $(addprefix place-,$(LAYOUTS))
+
+.PHONY: help
+help:
+	@echo "synth-ldpc_slice   synthesis of the slice partition into build/ldpc_slice/synth"
+	@echo "synth-ldpc_xbar    synthesis of the crossbar partition into build/ldpc_xbar/synth"
+	@echo "synth-ldpc_dec     synthesis of the top, partitions as black boxes, into build/ldpc_dec/synth"
+	@echo "synth              synthesis of every level"
+	@echo "model              the model's own checks and the schedule figures"
+	@echo "cases              rewrite the test cases in tests/cases"
+	@echo "lint               lint of every level with Verilator"
+	@echo "bench              sign-off of the top's design description and testbench"
+	@echo "early              early sign-off of every level, on its placed DEF or its netlist"
+	@echo "eqcheck            equivalence of the placed slice (ns) with its RTL"
+	@echo "check-floorplan    check of the placed layouts against the floorplan"
+	@echo "ci                 every check of continuous integration, timed"
+	@echo "signoff            every level through the layout stages that exist"
+	@sed -n 's/^\([a-zA-Z0-9_%-]*\):.*## \(.*\)/\1\t\2/p' flow/flow.mk 2>/dev/null | expand -t 19 || true
