@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan of the decoder was reviewed before design work against the requirements, by working concrete cases through it and recomputing its budgets. Each finding below shows its failing case, the fix in this design and the testbench run, assertion, model report or layout run that covers it. The assertions are in the RTL and fire in every testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Once the reordered schedule drives the stalls to zero, every bank is busy in every cycle. Only the two staged columns can load during a decode, and the other 67 load with the decoder idle, about 4,000 cycles a codeword against 2,950.
+     - serious
+     - While a column is staged, the controller leaves a two-cycle gap after every 16 circulants (rule 4). Each gap commits two columns, once in the read stream and once in the write-back stream, so a codeword loads in about two iterations.
+     - * ``test=workload`` (cycles per codeword at a cap of four, input always valid)
+       * the load-gap figures of ``python3 -m model.schedule``
+   * - R2
+     - A layer of 32 circulants is followed by one of 20. The second layer's write-back falls due while the first one's still runs, so two beats a cycle reach the FIFO pair, the inverse crossbar and one bank.
+     - serious
+     - A layer's last read waits until the previous layer's read stream, gaps included, has been replayed (rule 1), so write-back streams never overlap.
+     - * ``test=hazard`` (a layer of 32 before one of 12, against the model)
+       * assertions that write-back streams never overlap and that every lag is exactly D
+   * - R3
+     - A column at position 20 of layer N - 1 and position 0 of layer N + 1, but not in layer N, is read by N + 1 at cycle 92, before N - 1 writes it back at cycle 105. A check of the previous layer alone misses it.
+     - serious
+     - A scoreboard of the 69 columns holds any read of a column whose write-back is pending (rule 2), for any matrix and across iterations.
+     - * ``test=hazard`` (two-layer-back and wrap-around hazards, bit-exact against the model)
+       * assertion that no read hits a pending column
+   * - R4
+     - The early-termination decision needs the last write-back of an iteration and several cycles more. The next iteration writes back right after and changes the hard decisions of a codeword already found to pass.
+     - serious
+     - With early termination enabled, the first read of an iteration waits for the previous decision (rule 5). The smallest layer is placed last, and the wait is counted in the iteration budget.
+     - * ``test=early_term`` (a codeword that passes in its first iteration, output and status against the model)
+       * ``test=low_snr``
+       * ``test=hazard`` (its first segment runs with early termination)
+       * the stall figures of ``python3 -m model.schedule``
+   * - R5
+     - If raw minima are stored, the offset is applied once to rebuild a layer's old messages and again to form its new ones. Since one layer's write-back overlaps the next one's reads, a flagged layer next to an unflagged one would use the wrong offset in one stream after the two-offset change, and its messages would drift every iteration.
+     - serious
+     - The check state is stored with the offset already applied when the search closes. The layer-offset register and the row flag meet at that single point, and ``OFFSET`` is copied at each codeword start.
+     - * ``test=offset`` (an offset change between codewords, row flags set, against the model)
+       * the revision with the second offset repeats it with flagged and unflagged neighbouring layers
+   * - R6
+     - A core reset two cycles after a slice-window read is accepted clears the read-back path, and the master waits for RVALID forever. An AXI reset alone lets a stale answer return for the next read, and a core reset alone would clear ``OFFSET`` while software thinks it is set.
+     - serious
+     - Core-side accesses wait while the core is in reset, one in flight ends with SLVERR, and a response launched before an AXI reset is dropped. Slice registers are reset by the AXI reset only.
+     - * ``test=core_reset`` and ``test=axi_reset`` (each reset alone in mid-traffic, with an access in flight and another in the first cycle after the reset)
+       * ``test=registers``
+   * - R7
+     - A burst of 20,000 samples ends 2,720 samples into its second codeword. That codeword would be completed with samples of the next burst, from another ONU with another noise level, or wait forever.
+     - serious
+     - A ``rx_eob`` or a ``rx_sob`` inside a codeword closes it, its missing positions become erasures (LLR 0), and its status is marked truncated.
+     - ``test=truncate`` (bursts ending inside a codeword and inside a preamble, a ``rx_sob`` inside a codeword, then a normal burst)
+   * - R8
+     - In the pinwheel each slice's crossbar span lies at one end of its long edge. A south copy mirrored about the x axis keeps its span at the west end, 82 um from the crossbar, so none of its 832 crossbar pins face it.
+     - serious
+     - The south and east copies are the north and west layouts turned by 180 degrees, which ASAP7 allows.
+     - the top floorplan run recorded in ``runs/``, and ``scripts/check_floorplan.py`` in CI (each span faces its crossbar edge across at most 12 um)
+   * - R9
+     - The SRAMs are 42 to 46.8 um tall and cannot be turned by 90 degrees. The tall slice layout, about 100 um wide, fits three along its long edge and needs four columns of them, which leaves about 16 um for the lane logic and the pin channels.
+     - serious
+     - Neighbouring SRAMs are mirrored to share one pin channel, and the floorplan document shows both packings at the same core area before the outline is fixed.
+     - placement of both slice layouts, with congestion and utilization at the target, compared in a run record in ``runs/``
+   * - R10
+     - The plan's area per cell leaves out about 4,700 scan flip-flops in each slice and the 3,328 port flip-flops of the crossbar. The slice then needs about 2,900 um2 of cells and the crossbar about 2,600 um2, and the cluster, about 304 um across, no longer fits a top 290 um tall.
+     - serious
+     - The estimates are corrected (a top of about 425 x 304 um), and the outlines are fixed at RTL freeze from the first full synthesis.
+     - the cell counts and areas by level of the first synthesis, recorded in ``runs/``, from which the floorplan is sized
+   * - R11
+     - With a lag of 15 cycles, the write of a layer's first write-back beat falls in the cycle in which the next layer reads the same bank.
+     - minor
+     - D is fixed at 18, an even number, so a write-back always meets a read of the other bank.
+     - * assertion that no single-port SRAM sees two accesses in a cycle, in every testbench run
+       * assertion that every lag is exactly D
+   * - R12
+     - A layer of 12 circulants lasts 24 cycles, too few for the 32 check-state accesses that every layer needs.
+     - minor
+     - The first reads of two consecutive layers are at least 32 cycles apart (rule 3).
+     - * ``test=hazard`` (a layer of at most 12 circulants, against the model)
+       * the single-port assertion
+   * - R13
+     - A drop from 32 to 12 circulants needs a stall of 40 cycles, more than a 4-bit field in the schedule entry can hold.
+     - minor
+     - The schedule holds no stall count. The controller derives every stall at run time.
+     - * ``test=hazard`` (the drop from 32 to 12)
+       * the assertions of R2
+
+The rules are those of the microarchitecture document, section Controller issue rules. Other runs of the testbench (``test=code_params``, ``test=backpressure``) cover function that no finding touches. The throughput with early termination enabled is estimated from the schedule report and not measured, because ``test=workload`` runs with it disabled.
