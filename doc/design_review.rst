@@ -21,7 +21,7 @@ The plan of the decoder was reviewed before design work against the requirements
    * - R2
      - A layer of 32 circulants is followed by one of 20. The second layer's write-back falls due while the first one's still runs, so two beats a cycle reach the FIFO pair, the inverse crossbar and one bank.
      - serious
-     - A layer's last read waits until the previous layer's read stream, gaps included, has been replayed (rule 1), so write-back streams never overlap.
+     - A layer's last read comes no earlier than the previous layer's last read plus the length of the previous layer's read stream, gaps included (rule 1), so write-back streams never overlap.
      - * ``test=hazard`` (a layer of 32 before one of 12, against the model)
        * assertions that write-back streams never overlap and that every lag is exactly D
    * - R3

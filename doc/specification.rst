@@ -118,8 +118,8 @@ Controller stall rules
 
 The controller issues one circulant (two beats) or one two-cycle gap at a time, so every stall is a whole circulant and the half-0 beats keep one cycle parity. It stalls for five reasons, which the microarchitecture document states exactly (section Controller issue rules):
 
-#. Write-back streams never overlap. A layer's last read waits until the previous layer's read stream, gaps included, has been replayed.
-#. A scoreboard of the 69 columns marks each column from its read until its write-back, and a read of a marked column waits. This covers a column written back by any earlier layer, also across the iteration boundary, for any matrix.
+#. Write-back streams never overlap. A layer's last read comes no earlier than the previous layer's last read plus the length of the previous layer's read stream, gaps included.
+#. A scoreboard of the 69 columns marks each column from its read until its write-back of half 1, and a read of a marked column waits. This covers a column written back by any earlier layer, also across the iteration boundary, for any matrix.
 #. The first reads of two consecutive layers are at least 32 cycles apart, for the check-state accesses.
 #. While a column is staged, a gap follows every 16 circulants, for the load commits.
 #. With early termination enabled, the first read of an iteration waits for the previous iteration's decision.
@@ -197,7 +197,7 @@ No memory may see two accesses in one cycle. The read stream alternates between 
 
 The edge-sign write of circulant e must fall on a half-1 cycle. Circulants e, e + 2 and e + 4 share a memory and read it on half-0 cycles, so a write an odd number of cycles after the read never meets one.
 
-A load commit takes a cycle in which its bank has neither a read nor a write-back. A two-cycle gap in the read stream frees bank 0 in one cycle and bank 1 in the other, which commits both halves of the oldest staged column. The same gap reaches the write-back stream D cycles after the layer's last read and frees both banks again, so each gap commits two columns.
+A load commit takes a cycle in which its bank has neither a read nor a write-back. A two-cycle gap in the read stream frees bank 0 in one cycle and bank 1 in the other, which commits both halves of the oldest staged column. The same gap, replayed in the write-back stream, frees both banks again, so each gap commits two columns.
 
 The check-state memory serves 32 accesses a layer. The slice reads the 16 words of a layer's old state before the layer's first beat reaches c6, and writes the 16 words of its closed state after c8 of its last beat. Rule 3 gives each layer at least 32 cycles, one for each access.
 
@@ -209,7 +209,7 @@ Sizes and margins
 Lanes
 ~~~~~
 
-An iteration reads every circulant twice over 256 rows, about 280 x 256 = 71,700 edges, so it lasts about 71,700/lanes cycles plus the stalls. With 64 lanes that is 1,120 cycles, far above the 720 allowed, and at least 100 lanes are needed. 128 is the only power of two in the accepted range (64 to 128) that meets the budget, and it lets a 256-row circulant pass in two beats.
+An iteration passes every edge of the matrix through the lanes once. The test matrix has about 280 x 256 = 71,700 edges, so an iteration lasts about 71,700/lanes cycles plus the stalls. With 64 lanes that is 1,120 cycles, far above the 720 allowed, and at least 100 lanes are needed. 128 is the only power of two in the accepted range (64 to 128) that meets the budget, and it lets a 256-row circulant pass in two beats.
 
 Cycles per iteration
 ~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +241,7 @@ Cycles per codeword
 
 At four iterations a codeword takes at most 4 x 720 = 2,880 cycles, 70 cycles under the 2,950 allowed. The estimate is lower in practice, because the next codeword loads during only two of the four iterations, and no decision wait is needed after an iteration at the cap. With early termination disabled and the input always valid, four iterations take about 4 x 562 + 2 x 36 = 2,320 cycles plus the column stalls and the codeword change. The next codeword starts as soon as it is loaded, its hard-decision buffer is free and the previous codeword's last read has been issued, under the same five rules.
 
-The workload run of the testbench measures both figures with early termination disabled (cycles per codeword at a cap of four, and one iteration as the difference between caps of five and four). The cost of the decision wait with early termination enabled is an estimate from the schedule report and is not measured.
+The workload run of the testbench measures both figures with early termination disabled (cycles per codeword at a cap of four, and one iteration without load gaps as the difference between caps of five and four). The cost of the decision wait with early termination enabled is an estimate from the schedule report and is not measured.
 
 Loading
 ~~~~~~~
@@ -251,7 +251,7 @@ A codeword is 69 columns. Each load gap commits two columns, and an iteration of
 Message FIFO depth
 ~~~~~~~~~~~~~~~~~~
 
-A beat stays in the FIFO from c6 of its read to u0 of its write-back. For a layer whose read stream is L cycles long, that is L + D - 13 cycles. A layer of 32 circulants without gaps (L = 64) gives 69 cycles, and in that time one FIFO memory receives at most one beat in two cycles, so it holds at most 35 beats of its 64 words. Gaps inside a layer lengthen its stay while the next layer keeps pushing. Rule 1, however, keeps the next layer's last read until this layer's write-back has nearly ended, so a memory never holds more than one beat short of two full layers, 63 beats. The slice asserts that the FIFO never overflows.
+A beat stays in the FIFO from c6 of its read to u0 of its write-back. For a layer whose read stream is L cycles long, that is L + D - 13 cycles. A layer of 32 circulants without gaps (L = 64) gives 69 cycles, and in that time one FIFO memory receives at most one beat in two cycles, so it holds at most 35 beats of its 64 words. Gaps inside a layer lengthen its stay while the next layer keeps pushing. Rule 1, however, keeps the layer after next from reading until this layer's pops have nearly ended, so a memory holds the beats of at most two layers, never more than 63. The slice asserts that the FIFO never overflows.
 
 Clocks and modes
 ----------------
@@ -352,7 +352,7 @@ Size estimates
      -
      - 1
      -
-     - about 425 x 304 um
+     - about 425 x 304 um for the whole block
 
 The block places about 4 x 19,000 + 22,000 + 13,000 = 111,000 cells and 53 SRAMs. Utilization is standard-cell area (without fill, tap or decap cells) over the core area that the macros leave free. The slice's first outline is 10,135 + 2,900 / 0.52 = about 15,700 um2 at 1.5:1, and the crossbar's 2,600 / 0.48 = about 5,400 um2 as a square. The cell areas count about 4,700 scan flip-flops in a slice and the 3,328 port flip-flops of the crossbar at 0.36 um2 each. The four slices and the crossbar form a cluster about 304 um square, which sets the height of the 1.4:1 top. The floorplan document derives the placement and both slice packings.
 
@@ -402,6 +402,6 @@ The plan was reviewed against the requirements before design work, and the desig
 
 * Decision wait. The plan held the first write-back of each iteration until the previous iteration's early-termination decision. The controller holds the first read instead (rule 5), so that no read is ever issued for an iteration that may be abandoned, and the message FIFO never holds beats that are not written back. It costs about D + 2n(last) + 10 cycles an iteration with early termination enabled, which the iteration budget above includes.
 * Write-back overlap. The plan sized the stall after a layer followed by a shorter one as 2(n(L) - n(L + 1)) cycles. The controller enforces the general form at run time, at the last read of each layer, from the actual length of the previous layer's read stream. That length includes load gaps and column stalls, which a count of circulants misses.
-* Layer size. A layer holds 2 to 32 circulants. With a single circulant, each row of the layer would have one edge, whose new message would be formed from the search's start value.
+* Layer size. The plan bounded a layer at 32 circulants only. A layer holds 2 to 32 circulants, because with a single circulant each row of the layer would have one edge, whose new message would be formed from the search's start value.
 * Edge-sign memories. The plan split them into even and odd beats. They hold even and odd circulants instead, with both beats of a circulant in one word. A circulant's 64 signs in a slice fill one word exactly, so every circulant costs one whole-word read at its half-0 beat and one whole-word write after its half-1 beat, and alternating the circulants puts all reads on half-0 cycles and all writes on half-1 cycles.
 * Row flag. The plan delayed the row flag to the close of the search in the base design. The base design carries it to each slice but does not delay it, because nothing in this revision would use that logic. The change adds the delay within its 200 cells.
