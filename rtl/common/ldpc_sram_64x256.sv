@@ -1,0 +1,26 @@
+// SRAM wrapper, 64 words of 256 bits
+module ldpc_sram_64x256 (
+  input  logic          clk,
+  input  logic          read,
+  input  logic          write,
+  input  logic [5:0]    address,
+  input  logic [255:0]  write_data,
+  output logic [255:0]  read_data
+);
+
+  fakeram7_64x256 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (read | write)
+  );
+
+  // Check one access a cycle
+  always_ff @(posedge clk) begin
+    assert ((read & write) !== 1'b1)
+      else $error("%m: read and write in one cycle");
+  end
+
+endmodule
