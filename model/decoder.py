@@ -1,0 +1,137 @@
+# Layered offset min-sum decoder
+
+import numpy as np
+
+from .matrix import BLOCK, INFO_POSITIONS
+
+LLR_MAX = 31
+SEARCH_START = 63
+ROWS = np.arange(BLOCK)
+
+
+def max_iterations(field):
+    return min(max(field, 1), 12)
+
+
+def sign(value):
+    """1 for a negative value, so 0 counts as positive."""
+    return (value < 0).astype(np.int64)
+
+
+def signed(magnitude, negative):
+    return np.where(negative == 1, -magnitude, magnitude)
+
+
+class CheckState:
+    """Closed state of every row of one layer, magnitudes after the offset."""
+
+    def __init__(self):
+        self.min1 = np.zeros(BLOCK, dtype=np.int64)
+        self.min2 = np.zeros(BLOCK, dtype=np.int64)
+        self.index = np.zeros(BLOCK, dtype=np.int64)
+        self.sign = np.zeros(BLOCK, dtype=np.int64)
+
+    def message(self, pos, edge_sign):
+        magnitude = np.where(self.index == pos, self.min2, self.min1)
+        return signed(magnitude, self.sign ^ edge_sign)
+
+
+class Result:
+    def __init__(self, bits, iterations, passed, truncated, shorten):
+        self.bits = bits
+        self.iterations = iterations
+        self.passed = passed
+        self.truncated = truncated
+        self.shorten = shorten
+
+    @property
+    def status(self):
+        return self.iterations | int(self.passed) << 4 | int(self.truncated) << 5
+
+
+class Decoder:
+    def __init__(self, schedule, offset=1, max_iter=12, early_termination=True):
+        self.layers = [[(c, s) for c, s, _ in layer] for layer in schedule.layers]
+        self.offset = offset & 7
+        self.max_iter = max_iterations(max_iter)
+        self.early_termination = early_termination
+
+    def decode(self, llr, truncated=False, shorten=0):
+        posterior = np.array(llr, dtype=np.int64)
+        states = [CheckState() for _ in self.layers]
+        edge_signs = {}
+        self.history = []
+        iterations = 0
+        while True:
+            iterations += 1
+            passed = self.iteration(posterior, states, edge_signs, iterations == 1)
+            self.history.append(passed)
+            if passed and self.early_termination:
+                break
+            if iterations == self.max_iter:
+                break
+        bits = sign(posterior)[:INFO_POSITIONS - shorten].astype(np.uint8)
+        return Result(bits, iterations, passed, truncated, shorten)
+
+    def iteration(self, posterior, states, edge_signs, first):
+        parity_fail = False
+        changed = False
+        edge = 0
+        for layer, state in zip(self.layers, states):
+            min1 = np.full(BLOCK, SEARCH_START)
+            min2 = np.full(BLOCK, SEARCH_START)
+            index = np.zeros(BLOCK, dtype=np.int64)
+            sign_product = np.zeros(BLOCK, dtype=np.int64)
+            parity = np.zeros(BLOCK, dtype=np.int64)
+            fifo = []
+
+            # read side, circulants in position order
+            for pos, (column, shift) in enumerate(layer):
+                address = column * BLOCK + (ROWS + shift) % BLOCK
+                p = posterior[address]
+
+                # step 1: old message
+                if first:
+                    r_old = np.zeros(BLOCK, dtype=np.int64)
+                else:
+                    r_old = state.message(pos, edge_signs[edge])
+
+                # step 2: extrinsic message and edge sign
+                q = p - r_old
+                edge_signs[edge] = sign(q)
+
+                # step 3: row search, sign product and row parity
+                magnitude = np.abs(q)
+                below1 = magnitude < min1
+                below2 = ~below1 & (magnitude < min2)
+                min2 = np.where(below1, min1, np.where(below2, magnitude, min2))
+                index = np.where(below1, pos, index)
+                min1 = np.where(below1, magnitude, min1)
+                sign_product ^= sign(q)
+                parity ^= sign(p)
+
+                fifo.append((address, q, sign(p), edge))
+                edge += 1
+
+            # step 4: layer close
+            state.min1 = np.minimum(np.maximum(min1 - self.offset, 0), LLR_MAX)
+            state.min2 = np.minimum(np.maximum(min2 - self.offset, 0), LLR_MAX)
+            state.index = index
+            state.sign = sign_product
+            parity_fail |= bool(parity.any())
+
+            # step 5: write-back
+            for pos, (address, q, old_sign, number) in enumerate(fifo):
+                r_new = state.message(pos, edge_signs[number])
+                p_new = np.clip(q + r_new, -LLR_MAX, LLR_MAX)
+                changed |= bool((sign(p_new) != old_sign).any())
+                posterior[address] = p_new
+
+        return not parity_fail and not changed
+
+
+def output_beats(result):
+    """Decoded beats of 64 bits, bit i of beat j being position 64j + i."""
+    bits = result.bits.reshape(-1, 64).astype(np.uint64)
+    weights = np.uint64(1) << np.arange(64, dtype=np.uint64)
+    return [int(word) for word in (bits * weights).sum(axis=1, dtype=np.uint64)]
