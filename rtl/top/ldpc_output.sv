@@ -29,17 +29,210 @@ module ldpc_output (
   output logic [7:0]  dec_status
 );
 
-  assign out_ready = 1'b0;
-  assign out_free = 1'b0;
-  assign out_delivered = 1'b0;
-  assign out_passed = 1'b0;
-  assign out_busy = 1'b0;
-  assign hd_rd_valid = 1'b0;
-  assign hd_rd_buf = 1'b0;
-  assign hd_rd_addr = '0;
-  assign dec_valid = 1'b0;
-  assign dec_data = '0;
-  assign dec_last = 1'b0;
-  assign dec_status = '0;
+  // Three column slots keep the output at one beat a cycle across the read latency
+  // (a column of four beats needs two reads whose data arrives four cycles after issue).
+
+  logic       active;
+  logic       buffer;
+  logic [7:0] status;
+  logic [7:0] beats_left;
+  logic [6:0] reads_left;
+  logic [5:0] read_column;
+  logic       read_half;
+  logic [1:0] alloc_slot;
+  logic [1:0] emit_slot;
+  logic [1:0] quarter;
+  logic [2:0] slot_busy;
+  logic [2:0] slot_full;
+
+  logic [127:0] half_0 [3];
+  logic [127:0] half_1 [3];
+
+  // read tags, aligned with hd_rd_data
+  logic       tag_valid [4];
+  logic [1:0] tag_slot [4];
+  logic       tag_half [4];
+  logic       tag_last [4];
+
+  logic       take;
+  logic [7:0] beats;
+  logic       empty_codeword;
+  logic       issue;
+  logic       advance;
+  logic       emit;
+  logic       column_end;
+  logic       leave;
+
+  assign take = out_valid && !active;
+  assign beats = 8'(9'd228 - out_shorten);
+  assign empty_codeword = beats == 8'd0;
+  assign issue = active && reads_left != 7'd0 && (read_half || !slot_busy[alloc_slot]);
+  assign advance = !dec_valid || dec_ready;
+  assign emit = advance && active && beats_left != 8'd0 && slot_full[emit_slot];
+  assign column_end = quarter == 2'd3 || beats_left == 8'd1;
+  assign leave = dec_valid && dec_ready && dec_last;
+
+  assign out_ready = !active;
+  assign out_busy = active;
+
+  // codeword taken from the controller
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (take) begin
+      active <= !empty_codeword;
+    end else if (leave) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      buffer <= out_buf;
+      status <= out_status;
+    end
+  end
+
+  // hard-decision reads, half 0 then half 1 of each column
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_left <= '0;
+      hd_rd_valid <= 1'b0;
+      alloc_slot <= '0;
+      read_half <= 1'b0;
+    end else begin
+      if (take) begin
+        reads_left <= {beats[7:2] + {5'd0, beats[1] | beats[0]}, 1'b0};
+      end else if (issue) begin
+        reads_left <= reads_left - 7'd1;
+      end
+      hd_rd_valid <= issue;
+      if (issue) begin
+        read_half <= !read_half;
+      end
+      if (issue && read_half) begin
+        alloc_slot <= alloc_slot == 2'd2 ? 2'd0 : alloc_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      read_column <= '0;
+    end else if (issue && read_half) begin
+      read_column <= read_column + 6'd1;
+    end
+    if (issue) begin
+      hd_rd_buf <= buffer;
+      hd_rd_addr <= {1'b0, read_column, read_half};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        tag_valid[k] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= issue;
+      for (int k = 1; k < 4; k++) begin
+        tag_valid[k] <= tag_valid[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_slot[0] <= alloc_slot;
+    tag_half[0] <= read_half;
+    tag_last[0] <= reads_left == 7'd1;
+    for (int k = 1; k < 4; k++) begin
+      tag_slot[k] <= tag_slot[k - 1];
+      tag_half[k] <= tag_half[k - 1];
+      tag_last[k] <= tag_last[k - 1];
+    end
+  end
+
+  // capture the read data
+  always_ff @(posedge clk) begin
+    if (tag_valid[3] && !tag_half[3]) begin
+      half_0[tag_slot[3]] <= {hd_rd_data_3, hd_rd_data_2, hd_rd_data_1, hd_rd_data_0};
+    end
+    if (tag_valid[3] && tag_half[3]) begin
+      half_1[tag_slot[3]] <= {hd_rd_data_3, hd_rd_data_2, hd_rd_data_1, hd_rd_data_0};
+    end
+  end
+
+  // slot states
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_full <= '0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (issue && !read_half && alloc_slot == s[1:0]) begin
+          slot_busy[s] <= 1'b1;
+        end
+        if (tag_valid[3] && tag_half[3] && tag_slot[3] == s[1:0]) begin
+          slot_full[s] <= 1'b1;
+        end
+        if (emit && column_end && emit_slot == s[1:0]) begin
+          slot_busy[s] <= 1'b0;
+          slot_full[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // beats of a column: bit i of quarter q is lane 32q + i/2 of half i mod 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_left <= '0;
+      emit_slot <= '0;
+      quarter <= '0;
+    end else begin
+      if (take) begin
+        beats_left <= beats;
+      end else if (emit) begin
+        beats_left <= beats_left - 8'd1;
+      end
+      if (emit) begin
+        quarter <= column_end ? 2'd0 : quarter + 2'd1;
+      end
+      if (emit && column_end) begin
+        emit_slot <= emit_slot == 2'd2 ? 2'd0 : emit_slot + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+    end else if (advance) begin
+      dec_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      for (int i = 0; i < 64; i++) begin
+        dec_data[i] <= i % 2 == 1 ? half_1[emit_slot][32 * quarter + i / 2] : half_0[emit_slot][32 * quarter + i / 2];
+      end
+      dec_last <= beats_left == 8'd1;
+      dec_status <= status;
+    end
+  end
+
+  // pulses to the controller and the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_free <= 1'b0;
+      out_delivered <= 1'b0;
+      out_passed <= 1'b0;
+    end else begin
+      out_free <= (tag_valid[3] && tag_last[3]) || (take && empty_codeword);
+      out_delivered <= leave;
+      out_passed <= leave && status[4];
+    end
+  end
 
 endmodule
