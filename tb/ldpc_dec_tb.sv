@@ -1,0 +1,1000 @@
+// Decoder top-level testbench
+module ldpc_dec_tb;
+
+  import tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int RX_DEPTH = 262144;
+  localparam int DEC_DEPTH = 131072;
+  localparam int REG_DEPTH = 32768;
+  localparam int MAX_SEGMENTS = 64;
+  localparam longint IDLE_LIMIT = 60000;
+  localparam longint RUN_LIMIT = 4000000;
+
+  localparam int INJECT_NONE = 0;
+  localparam int INJECT_CORE_RESET = 1;
+  localparam int INJECT_AXI_RESET = 2;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  real period_ns;
+  longint cycle;
+
+  // soft samples
+  logic        rx_valid;
+  logic        rx_ready;
+  logic [47:0] rx_data;
+  logic        rx_sob;
+  logic        rx_eob;
+
+  // decoded data
+  logic        dec_valid;
+  logic        dec_ready;
+  logic [63:0] dec_data;
+  logic        dec_last;
+  logic [7:0]  dec_status;
+
+  // control port
+  logic        s_axil_awvalid;
+  logic [15:0] s_axil_awaddr;
+  logic [2:0]  s_axil_awprot;
+  logic        s_axil_awready;
+  logic        s_axil_wvalid;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wready;
+  logic        s_axil_bvalid;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bready;
+  logic        s_axil_arvalid;
+  logic [15:0] s_axil_araddr;
+  logic [2:0]  s_axil_arprot;
+  logic        s_axil_arready;
+  logic        s_axil_rvalid;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rready;
+
+  logic [15:0] scan_out;
+
+  ldpc_dec dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .rx_valid       (rx_valid),
+    .rx_ready       (rx_ready),
+    .rx_data        (rx_data),
+    .rx_sob         (rx_sob),
+    .rx_eob         (rx_eob),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_data       (dec_data),
+    .dec_last       (dec_last),
+    .dec_status     (dec_status),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  tb_axil_master u_axil (
+    .axi_clk (axi_clk),
+    .awvalid (s_axil_awvalid),
+    .awaddr  (s_axil_awaddr),
+    .awprot  (s_axil_awprot),
+    .awready (s_axil_awready),
+    .wvalid  (s_axil_wvalid),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wready  (s_axil_wready),
+    .bvalid  (s_axil_bvalid),
+    .bresp   (s_axil_bresp),
+    .bready  (s_axil_bready),
+    .arvalid (s_axil_arvalid),
+    .araddr  (s_axil_araddr),
+    .arprot  (s_axil_arprot),
+    .arready (s_axil_arready),
+    .rvalid  (s_axil_rvalid),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rready  (s_axil_rready)
+  );
+
+  tb_rx_driver #(
+    .DEPTH (RX_DEPTH)
+  ) u_rx (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .rx_valid (rx_valid),
+    .rx_ready (rx_ready),
+    .rx_data  (rx_data),
+    .rx_sob   (rx_sob),
+    .rx_eob   (rx_eob)
+  );
+
+  tb_dec_monitor #(
+    .DEPTH (DEC_DEPTH)
+  ) u_mon (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .dec_valid  (dec_valid),
+    .dec_ready  (dec_ready),
+    .dec_data   (dec_data),
+    .dec_last   (dec_last),
+    .dec_status (dec_status)
+  );
+
+  // Both clocks from one process; axi_clk rises on every second clk edge
+  initial begin
+    int period_ps;
+    int high_ps;
+    period_ns = 0.9412;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      axi_clk = ~axi_clk;
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Watchdog: stream progress and total length
+  longint idle_cycles;
+  int progress_mark;
+
+  initial begin
+    cycle = 0;
+    idle_cycles = 0;
+    progress_mark = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (u_rx.accepted + u_mon.taken != progress_mark) begin
+      progress_mark = u_rx.accepted + u_mon.taken;
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    if (idle_cycles > IDLE_LIMIT) begin
+      fail($sformatf("watchdog: no input or output beat for %0d cycles (input beat %0d, output beat %0d)",
+                     IDLE_LIMIT, u_rx.next, u_mon.next));
+    end
+    if (cycle > RUN_LIMIT) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
+    end
+  end
+
+  // AXI outputs must be known out of reset
+  always @(posedge axi_clk) begin
+    if (axi_rst_n === 1'b1 && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid})) begin
+      fail("AXI handshake output unknown after reset");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && $isunknown(rx_ready)) begin
+      fail("rx_ready unknown after reset");
+    end
+  end
+
+  // Test case data
+  logic [39:0] meta_words [MAX_SEGMENTS * 3 + 1];
+  logic [39:0] reg_words [REG_DEPTH];
+  int segments;
+  int reg_first [MAX_SEGMENTS];
+  int reg_count [MAX_SEGMENTS];
+  int rx_first [MAX_SEGMENTS];
+  int rx_count [MAX_SEGMENTS];
+  int dec_first [MAX_SEGMENTS];
+  int dec_count [MAX_SEGMENTS];
+  int reg_total;
+  int rx_total;
+  int dec_total;
+
+  // register values that the case has written
+  logic [31:0] shadow_control;
+  logic [31:0] shadow_front_end;
+  logic [31:0] shadow_code;
+  logic [31:0] shadow_offset;
+
+  // counter expectations: DECODED counts deliveries after base, base somewhere in the range
+  int count_base_min;
+  int count_base_max;
+  int failed_base_min;
+  int failed_base_max;
+
+  string test_name;
+  int seed;
+  logic [31:0] random_state;
+
+  function automatic int random_below(input int limit);
+    random_state = random_next(random_state);
+    return int'(random_state % limit);
+  endfunction
+
+  function automatic logic [39:0] hex_sentinel();
+    return {1'b1, 39'd0};
+  endfunction
+
+  // Read meta.hex and regs.hex, and hand rx.hex and dec.hex to the driver and monitor
+  task automatic load_case(input string name);
+    string base;
+    int handle;
+    base = {"tests/cases/", name, "/"};
+    case_name = name;
+    handle = $fopen({base, "meta.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %smeta.hex", base));
+    end
+    $fclose(handle);
+    for (int i = 0; i < MAX_SEGMENTS * 3 + 1; i++) begin
+      meta_words[i] = hex_sentinel();
+    end
+    $readmemh({base, "meta.hex"}, meta_words);
+    segments = int'(meta_words[0][31:0]);
+    if (meta_words[0][39] || segments < 1 || segments > MAX_SEGMENTS) begin
+      fail($sformatf("meta.hex gives %0d segments", segments));
+    end
+    if (meta_words[segments * 3][39] || (segments < MAX_SEGMENTS && !meta_words[segments * 3 + 1][39])) begin
+      fail($sformatf("meta.hex does not hold exactly %0d segments", segments));
+    end
+    reg_total = 0;
+    rx_total = 0;
+    dec_total = 0;
+    for (int s = 0; s < segments; s++) begin
+      reg_first[s] = reg_total;
+      reg_count[s] = int'(meta_words[s * 3 + 1][31:0]);
+      rx_first[s] = rx_total;
+      rx_count[s] = int'(meta_words[s * 3 + 2][31:0]);
+      dec_first[s] = dec_total;
+      dec_count[s] = int'(meta_words[s * 3 + 3][31:0]);
+      reg_total += reg_count[s];
+      rx_total += rx_count[s];
+      dec_total += dec_count[s];
+    end
+    if (reg_total * 2 >= REG_DEPTH) begin
+      fail($sformatf("%0d register writes do not fit the bench", reg_total));
+    end
+    handle = $fopen({base, "regs.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %sregs.hex", base));
+    end
+    $fclose(handle);
+    for (int i = 0; i < REG_DEPTH; i++) begin
+      reg_words[i] = hex_sentinel();
+    end
+    $readmemh({base, "regs.hex"}, reg_words);
+    if (reg_words[reg_total * 2 - 1][39] || !reg_words[reg_total * 2][39]) begin
+      fail($sformatf("regs.hex does not hold %0d writes", reg_total));
+    end
+    u_rx.load({base, "rx.hex"}, rx_total);
+    u_mon.load({base, "dec.hex"}, dec_total);
+    note($sformatf("case %s loaded: %0d segments, %0d register writes, %0d input beats, %0d output beats",
+                   name, segments, reg_total, rx_total, dec_total));
+  endtask
+
+  // Register access with checks
+  task automatic write_checked(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               input logic [1:0] response_expected);
+    logic [1:0] response;
+    u_axil.write(address, data, strobe, response);
+    if (response !== response_expected) begin
+      fail($sformatf("write of %08h (strobes %04b) to 0x%04h answered %s, expected %s",
+                     data, strobe, address, response_name(response), response_name(response_expected)));
+    end
+  endtask
+
+  task automatic read_checked(input logic [15:0] address, input logic [31:0] data_expected,
+                              input logic [1:0] response_expected);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_axil.read(address, data, response);
+    if (response !== response_expected || data !== data_expected) begin
+      fail($sformatf("read of 0x%04h returned %08h %s, expected %08h %s", address, data,
+                     response_name(response), data_expected, response_name(response_expected)));
+    end
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axil.read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("read of 0x%04h answered %s", address, response_name(response)));
+    end
+  endtask
+
+  // DECODED and FAILED count deliveries after a base that lies in a known range
+  task automatic check_counters();
+    logic [31:0] data;
+    int low;
+    low = u_mon.delivered - count_base_max;
+    read_value(ADDR_DECODED, data);
+    if (int'(data) < low || int'(data) > u_mon.delivered - count_base_min) begin
+      fail($sformatf("DECODED reads %0d, expected %0d to %0d", data, low, u_mon.delivered - count_base_min));
+    end
+    low = u_mon.delivered_failed - failed_base_max;
+    read_value(ADDR_FAILED, data);
+    if (int'(data) < low || int'(data) > u_mon.delivered_failed - failed_base_min) begin
+      fail($sformatf("FAILED reads %0d, expected %0d to %0d", data, low, u_mon.delivered_failed - failed_base_min));
+    end
+  endtask
+
+  // Track the fields that the case sets
+  task automatic record_write(input logic [15:0] address, input logic [31:0] data);
+    case (address & 16'hFFFC)
+      ADDR_CONTROL: shadow_control = data & MASK_CONTROL;
+      ADDR_FRONT_END: shadow_front_end = data & MASK_FRONT_END;
+      ADDR_CODE: shadow_code = data & MASK_CODE;
+      ADDR_OFFSET: shadow_offset = data & MASK_OFFSET;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reset_shadows();
+    shadow_control = RESET_CONTROL;
+    shadow_front_end = RESET_FRONT_END;
+    shadow_code = RESET_CODE;
+    shadow_offset = RESET_OFFSET;
+  endtask
+
+  // Segment writes; the last CONTROL write can be replaced
+  task automatic write_segment_registers(input int segment, input bit replace_control, input logic [31:0] control);
+    logic [15:0] address;
+    logic [31:0] data;
+    int first;
+    int count;
+    first = reg_first[segment];
+    count = reg_count[segment];
+    if (count < 2) begin
+      fail($sformatf("segment %0d has %0d register writes", segment, count));
+    end
+    if (reg_words[first * 2][15:0] != ADDR_CONTROL || reg_words[first * 2 + 1][0] != 1'b0) begin
+      fail($sformatf("segment %0d does not start with a CONTROL write with RUN = 0", segment));
+    end
+    if (reg_words[(first + count - 1) * 2][15:0] != ADDR_CONTROL || reg_words[(first + count - 1) * 2 + 1][0] != 1'b1) begin
+      fail($sformatf("segment %0d does not end with a CONTROL write with RUN = 1", segment));
+    end
+    for (int i = 0; i < count; i++) begin
+      address = reg_words[(first + i) * 2][15:0];
+      data = reg_words[(first + i) * 2 + 1][31:0];
+      if (replace_control && i == count - 1) begin
+        data = control;
+      end
+      write_checked(address, data, 4'hF, RESP_OKAY);
+      record_write(address, data);
+    end
+  endtask
+
+  // Wait for the driver, the monitor and STATUS to go quiet
+  task automatic wait_idle();
+    logic [31:0] status;
+    while (!(u_mon.done() && u_rx.finished())) begin
+      @(negedge clk);
+    end
+    forever begin
+      read_value(ADDR_STATUS, status);
+      if (status == 32'd0) begin
+        break;
+      end
+      repeat (32) @(posedge clk);
+    end
+  endtask
+
+  task automatic start_segment(input int segment);
+    @(negedge clk);
+    u_mon.expect_beats(dec_first[segment], dec_count[segment]);
+    u_rx.start(rx_first[segment], rx_count[segment]);
+  endtask
+
+  // Replay the case, segment by segment, with an optional reset in mid-traffic
+  task automatic play_case(input int inject, output bit restarted);
+    int trigger;
+    bit injected;
+    restarted = 1'b0;
+    injected = 1'b0;
+    trigger = rx_total / 4 + random_below(rx_total / 2 + 1);
+    for (int s = 0; s < segments; s++) begin
+      wait_idle();
+      note($sformatf("segment %0d started: %0d register writes, %0d input beats, %0d output beats",
+                     s, reg_count[s], rx_count[s], dec_count[s]));
+      write_segment_registers(s, 1'b0, 32'd0);
+      start_segment(s);
+      while (!(u_mon.done() && u_rx.finished())) begin
+        @(negedge clk);
+        if (inject != INJECT_NONE && !injected && u_rx.next >= trigger) begin
+          injected = 1'b1;
+          if (inject == INJECT_CORE_RESET) begin
+            core_reset_event();
+            restarted = 1'b1;
+            return;
+          end
+          axi_reset_event();
+        end
+      end
+      note($sformatf("segment %0d complete: %0d output beats matched", s, dec_count[s]));
+    end
+    wait_idle();
+  endtask
+
+  // Let stray beats show up, then compare the counters
+  task automatic finish_run();
+    wait_idle();
+    repeat (500) @(posedge clk);
+    if (u_mon.taken == 0) begin
+      fail("no output beat was checked");
+    end
+    check_counters();
+    note($sformatf("checks passed: %0d output beats, %0d codewords, %0d AXI accesses",
+                   u_mon.taken, u_mon.delivered, u_axil.accesses));
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Core reset with the checks that hold while it lasts
+  localparam realtime NEVER = 1.0e30;
+
+  bit core_reset_seen;
+  realtime core_reset_seen_time;
+  realtime core_reset_release_time;
+
+  task automatic core_reset_pulse(input int delay, input int hold);
+    core_reset_seen = 1'b0;
+    core_reset_seen_time = NEVER;
+    core_reset_release_time = NEVER;
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        @(posedge clk);
+        core_reset_seen_time = $realtime;
+        core_reset_seen = 1'b1;
+        repeat (hold - 1) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (core_reset_seen);
+        do begin
+          @(posedge clk);
+          if (rx_ready !== 1'b0 || dec_valid !== 1'b0) begin
+            fail($sformatf("rx_ready %b, dec_valid %b during the core reset", rx_ready, dec_valid));
+          end
+        end while (rst_n !== 1'b1);
+        core_reset_release_time = $realtime;
+      end
+    join
+  endtask
+
+  task automatic core_reset_event();
+    int delay;
+    int hold;
+    int decoded_at_request;
+    logic [31:0] data;
+    logic [1:0] response;
+    delay = random_below(4);
+    hold = 20 + random_below(21);
+    note($sformatf("core reset of %0d cycles after input beat %0d, with a read of DECODED in progress", hold, u_rx.next));
+    decoded_at_request = u_mon.delivered;
+    u_axil.read_start(ADDR_DECODED);
+    fork
+      core_reset_pulse(delay, hold);
+      begin
+        // The read ends with SLVERR unless its response came before the reset was sampled
+        u_axil.read_response(ADDR_DECODED, data, response);
+        if (u_axil.response_time <= core_reset_seen_time) begin
+          if (response !== RESP_OKAY || int'(data) < decoded_at_request || int'(data) > u_mon.delivered) begin
+            fail($sformatf("DECODED read finished before the core reset with %08h %s", data, response_name(response)));
+          end
+          note("DECODED read finished before the core reset began");
+          wait (core_reset_seen);
+        end else if (response !== RESP_SLVERR) begin
+          fail($sformatf("DECODED read cut by the core reset answered %s, expected SLVERR", response_name(response)));
+        end else begin
+          note("DECODED read cut by the core reset answered SLVERR");
+        end
+
+        // STATUS answers at once
+        u_axil.read(ADDR_STATUS, data, response);
+        if (u_axil.response_time > core_reset_release_time) begin
+          fail("core reset ended before STATUS could be read during it");
+        end
+        if (response !== RESP_OKAY || data[STATUS_CORE_RESET] !== 1'b1) begin
+          fail($sformatf("STATUS read during the core reset returned %08h %s", data, response_name(response)));
+        end
+
+        // A core-side access waits for the end of the reset
+        u_axil.read(ADDR_OFFSET, data, response);
+        if (u_axil.request_time >= core_reset_release_time) begin
+          fail("core reset ended before a core-side access could be issued during it");
+        end
+        if (u_axil.response_time <= core_reset_release_time) begin
+          fail("OFFSET read issued during the core reset completed before the reset ended");
+        end
+        if (response !== RESP_OKAY || data !== shadow_offset) begin
+          fail($sformatf("OFFSET read issued during the core reset returned %08h %s, expected %08h OKAY",
+                         data, response_name(response), shadow_offset));
+        end
+        note("STATUS answered during the core reset and OFFSET waited for its end");
+      end
+    join
+
+    // Registers keep their values
+    read_checked(ADDR_CONTROL, shadow_control, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, shadow_front_end, RESP_OKAY);
+    read_checked(ADDR_CODE, shadow_code, RESP_OKAY);
+    read_checked(ADDR_OFFSET, shadow_offset, RESP_OKAY);
+    note("CONTROL, FRONT_END, CODE and OFFSET kept their values");
+
+    // A second reset, released so that an axi_clk edge follows, then an access at once
+    do begin
+      @(posedge clk);
+    end while (axi_clk !== 1'b1);
+    core_reset_pulse(0, 20);
+    read_checked(ADDR_DECODED, u_mon.delivered, RESP_OKAY);
+    note("DECODED read in the first cycle after a second core reset");
+
+    // Beats before the first rx_sob are dropped
+    for (int i = 0; i < 3; i++) begin
+      u_rx.set_beat(rx_total + i, {2'b00, 48'h5A5A_A5A5_0000 + 48'(i)});
+    end
+    @(negedge clk);
+    u_rx.start(rx_total, 3);
+    while (!u_rx.finished()) begin
+      @(negedge clk);
+    end
+    u_mon.expect_beats(0, 0);
+    u_mon.rewind();
+    note("three beats sent outside a burst; replaying the case from its first burst");
+  endtask
+
+  // AXI reset with a read left in flight
+
+  task automatic axi_reset_event();
+    int hold;
+    int entry;
+    int decoded_low;
+    int decoded_high;
+    int failed_low;
+    int failed_high;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] status;
+    longint quiet_from;
+    hold = 10 + random_below(11);
+    entry = schedule_entry_to_read();
+    note($sformatf("AXI reset of %0d cycles after input beat %0d, with a read of schedule entry %0d in flight",
+                   hold, u_rx.next, entry));
+    @(negedge clk);
+    u_rx.pause = 1'b1;
+    while (rx_valid) begin
+      @(negedge clk);
+    end
+    u_axil.read_start(ADDR_SCHEDULE + 16'(entry * 4));
+    #(DRIVE_DELAY);
+    axi_rst_n = 1'b0;
+    fork
+      begin
+        @(posedge axi_clk);
+        count_base_min = u_mon.delivered;
+        failed_base_min = u_mon.delivered_failed;
+        repeat (hold - 1) @(posedge axi_clk);
+        #(DRIVE_DELAY);
+        axi_rst_n = 1'b1;
+        u_axil.read(ADDR_OFFSET, data, response);
+        if (response !== RESP_OKAY || data !== RESET_OFFSET) begin
+          fail($sformatf("OFFSET read in the first cycle after the AXI reset returned %08h %s, expected %08h OKAY",
+                         data, response_name(response), RESET_OFFSET));
+        end
+      end
+      begin
+        @(posedge axi_clk);
+        if (s_axil_rvalid !== 1'b0 || s_axil_bvalid !== 1'b0) begin
+          fail("a response came for the access dropped by the AXI reset");
+        end
+        do begin
+          @(posedge axi_clk);
+          if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'd0) begin
+            fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b during the AXI reset",
+                           s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+          end
+        end while (axi_rst_n !== 1'b1);
+        count_base_max = u_mon.delivered;
+        failed_base_max = u_mon.delivered_failed;
+      end
+    join
+    note("AXI reset done: no response for the dropped read, handshakes held at 0, first access answered");
+
+    // Registers are back at their reset values
+    read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
+    read_checked(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
+    read_checked(ADDR_CODE, RESET_CODE, RESP_OKAY);
+    read_value(ADDR_STATUS, status);
+    if (status[31:1] !== 31'd0) begin
+      fail($sformatf("STATUS reads %08h after the AXI reset", status));
+    end
+    check_counters();
+    note("registers read their reset values after the AXI reset");
+
+    // With RUN at 0, at most the codewords already started come out
+    quiet_from = u_mon.cycle + longint'(decode_cycles_bound());
+    repeat (2 * decode_cycles_bound()) @(posedge clk);
+    if (u_mon.delivered - count_base_min > 2) begin
+      fail($sformatf("%0d codewords came out with RUN at 0 after the AXI reset", u_mon.delivered - count_base_min));
+    end
+    if (u_mon.last_taken_cycle > quiet_from) begin
+      fail("output went on with RUN at 0 after the AXI reset");
+    end
+    note($sformatf("%0d codewords came out after the AXI reset with RUN at 0, then none",
+                   u_mon.delivered - count_base_min));
+
+    // Restore the case's settings and resume the input
+    write_checked(ADDR_FRONT_END, shadow_front_end, 4'hF, RESP_OKAY);
+    write_checked(ADDR_CODE, shadow_code, 4'hF, RESP_OKAY);
+    write_checked(ADDR_OFFSET, shadow_offset, 4'hF, RESP_OKAY);
+    write_checked(ADDR_CONTROL, shadow_control, 4'hF, RESP_OKAY);
+    @(negedge clk);
+    u_rx.pause = 1'b0;
+    note("CONTROL rewritten, input resumed");
+  endtask
+
+  // A schedule entry whose value no other register can return
+  function automatic int schedule_entry_to_read();
+    logic [15:0] address;
+    logic [31:0] data;
+    for (int i = 0; i < reg_total; i++) begin
+      address = reg_words[i * 2][15:0];
+      data = reg_words[i * 2 + 1][31:0] & MASK_SCHEDULE;
+      if (address >= ADDR_SCHEDULE && address < ADDR_SCHEDULE + 16'(SCHEDULE_ENTRIES * 4) && data > 32'd1) begin
+        return (int'(address) - int'(ADDR_SCHEDULE)) / 4;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Upper bound of one codeword's decode and delivery at the case's MAX_ITER
+  function automatic int decode_cycles_bound();
+    int iterations;
+    iterations = int'(shadow_control[7:4]);
+    if (iterations == 0) begin
+      iterations = 1;
+    end
+    if (iterations > 12) begin
+      iterations = 12;
+    end
+    return iterations * 800 + 1500;
+  endfunction
+
+  // Runs
+
+  task automatic run_replay(input string name, input int inject);
+    bit restarted;
+    load_case(name);
+    play_case(inject, restarted);
+    if (restarted) begin
+      play_case(INJECT_NONE, restarted);
+    end
+    finish_run();
+  endtask
+
+  // Steady-state spacing of dec_last beats, first two codewords left out
+  task automatic run_workload();
+    bit restarted;
+    int first_codeword [MAX_SEGMENTS];
+    int codewords;
+    real period [MAX_SEGMENTS];
+    load_case("workload");
+    if (segments != 2) begin
+      fail($sformatf("workload has %0d segments, expected 2", segments));
+    end
+    for (int s = 0; s < segments; s++) begin
+      wait_idle();
+      first_codeword[s] = u_mon.delivered;
+      note($sformatf("segment %0d started: %0d register writes, %0d input beats, %0d output beats",
+                     s, reg_count[s], rx_count[s], dec_count[s]));
+      write_segment_registers(s, 1'b0, 32'd0);
+      start_segment(s);
+      while (!(u_mon.done() && u_rx.finished())) begin
+        @(negedge clk);
+      end
+      codewords = u_mon.delivered - first_codeword[s];
+      if (codewords < 4) begin
+        fail($sformatf("workload segment %0d has %0d codewords, at least 4 are needed", s, codewords));
+      end
+      period[s] = real'(u_mon.last_cycle[first_codeword[s] + codewords - 1] - u_mon.last_cycle[first_codeword[s] + 2]) /
+                  real'(codewords - 3);
+      note($sformatf("segment %0d complete: %0d codewords, %0.1f cycles a codeword", s, codewords, period[s]));
+    end
+    // Goals are judged by the sign-off from these figures, so a slow design does not fail the bench
+    $display("FIGURE cycles_per_codeword %0d", int'(period[0] + 0.5));
+    $display("FIGURE cycles_per_iteration %0d", int'(period[1] - period[0] + 0.5));
+    finish_run();
+  endtask
+
+  // Decode the first codeword of a case with a given MAX_ITER field, ITERATIONS checked only
+  task automatic decode_first_codeword(input int max_iter, input int iterations, input bit drop_run);
+    logic [31:0] control;
+    logic [31:0] entry;
+    logic [31:0] status;
+    int pre_log2;
+    int samples;
+    int rx_beats;
+    int dec_beats;
+    control = (shadow_control & 32'hFFFF_FF0C) | 32'(max_iter << 4) | 32'd1;
+    if (max_iter == 0) begin
+      write_segment_registers(0, 1'b1, control);
+    end else begin
+      write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+      record_write(ADDR_CONTROL, control);
+    end
+    pre_log2 = int'(shadow_front_end[3:0]);
+    pre_log2 = pre_log2 < 4 ? 4 : (pre_log2 > 12 ? 12 : pre_log2);
+    samples = 17664 - 16 * int'(shadow_code[9:0]) - 64 * int'(shadow_code[24:16]);
+    rx_beats = (1 << pre_log2) / 16 + samples / 16;
+    dec_beats = (14592 - 64 * int'(shadow_code[24:16])) / 64;
+    if (rx_beats > rx_count[0] || dec_beats > dec_count[0] || u_mon.expected[dec_beats - 1][64] !== 1'b1) begin
+      fail("the first codeword of the case does not match its CODE and FRONT_END settings");
+    end
+    note($sformatf("decoding the first codeword with MAX_ITER %0d, expecting %0d iterations", max_iter, iterations));
+    @(negedge clk);
+    u_mon.iterations_expected = iterations;
+    u_mon.expect_beats(0, dec_beats);
+    u_rx.force_eob = 1'b1;
+    u_rx.start(0, rx_beats);
+    if (drop_run) begin
+      while (!u_rx.finished()) begin
+        @(negedge clk);
+      end
+      repeat (1500) @(posedge clk);
+      write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+      read_value(ADDR_STATUS, status);
+      if (status[STATUS_BUSY] !== 1'b1 || u_mon.next != 0) begin
+        fail("the decoder was not busy 1,500 cycles after the codeword arrived");
+      end
+      read_value(ADDR_SCHEDULE, entry);
+      write_checked(ADDR_SCHEDULE, ~entry, 4'hF, RESP_SLVERR);
+      read_checked(ADDR_SCHEDULE, entry, RESP_OKAY);
+      note("schedule write with BUSY at 1 and RUN at 0 answered SLVERR and changed nothing");
+    end
+    wait_idle();
+    @(negedge clk);
+    u_mon.iterations_expected = 0;
+    u_rx.force_eob = 1'b0;
+    if (drop_run) begin
+      write_checked(ADDR_SCHEDULE, entry, 4'hF, RESP_OKAY);
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [15:0] unmapped [9];
+
+    // Reset values
+    read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
+    read_checked(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
+    read_checked(ADDR_CODE, RESET_CODE, RESP_OKAY);
+    read_checked(ADDR_STATUS, 32'd0, RESP_OKAY);
+    read_checked(ADDR_DECODED, 32'd0, RESP_OKAY);
+    read_checked(ADDR_FAILED, 32'd0, RESP_OKAY);
+    read_checked(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
+    read_checked(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
+    read_checked(ADDR_OFFSET + 16'h00FC, 32'd0, RESP_OKAY);
+    read_checked(16'h0003, RESET_ID, RESP_OKAY);
+    read_checked(16'h0102, RESET_OFFSET, RESP_OKAY);
+    note("reset values read back");
+
+    // Writable bits
+    write_checked(ADDR_CONTROL, 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
+    read_checked(ADDR_CONTROL, MASK_CONTROL & 32'hFFFF_FFFE, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, MASK_FRONT_END, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_CODE, MASK_CODE, RESP_OKAY);
+    write_checked(ADDR_OFFSET, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_OFFSET, MASK_OFFSET, RESP_OKAY);
+    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    read_checked(ADDR_CONTROL, 32'd0, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, 32'd0, 4'hF, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, 32'd0, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'd0, 4'hF, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'd0, RESP_OKAY);
+    write_checked(ADDR_OFFSET, 32'd0, 4'hF, RESP_OKAY);
+    read_checked(ADDR_OFFSET, 32'd0, RESP_OKAY);
+    write_checked(ADDR_OFFSET + 16'h0004, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
+    note("read and write masks hold");
+
+    // Byte strobes
+    write_checked(ADDR_CONTROL, 32'hFFFF_FFF2, 4'b0001, RESP_OKAY);
+    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    write_checked(ADDR_CONTROL, 32'h0000_0000, 4'b1110, RESP_OKAY);
+    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, 32'h0000_FF00, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, 32'hFFFF_FF05, 4'b0001, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, 32'h0000_FF05, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, 32'h0000_0000, 4'b1110, RESP_OKAY);
+    read_checked(ADDR_FRONT_END, 32'h0000_0005, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0100, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'h00FF_0000, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b1000, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'h01FF_0000, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0001, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'h01FF_00FF, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'h01FF_03FF, RESP_OKAY);
+    write_checked(ADDR_CODE, 32'h0000_0000, 4'b1010, RESP_OKAY);
+    read_checked(ADDR_CODE, 32'h00FF_00FF, RESP_OKAY);
+    note("byte strobes on CONTROL, FRONT_END and CODE hold");
+
+    // Read-only registers
+    write_checked(ADDR_ID, 32'h0123_4567, 4'hF, RESP_OKAY);
+    read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
+    write_checked(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_STATUS, 32'd0, RESP_OKAY);
+    write_checked(ADDR_DECODED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_DECODED, 32'd0, RESP_OKAY);
+    write_checked(ADDR_FAILED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_FAILED, 32'd0, RESP_OKAY);
+    note("read-only registers ignore writes");
+
+    // Unmapped addresses
+    unmapped = '{16'h001C, 16'h0020, 16'h00FC, 16'h0200, 16'h0FFC, 16'h1600, 16'h2000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      read_checked(unmapped[i], 32'd0, RESP_DECERR);
+      write_checked(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
+    end
+    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    note("unmapped addresses answer DECERR");
+
+    // Schedule entries and the slice window
+    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE, 32'hFFFE_A5C3, 4'hF, RESP_OKAY);
+    read_checked(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, 4'hF, RESP_OKAY);
+    read_checked(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, RESP_OKAY);
+    read_checked(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0111, RESP_SLVERR);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b1110, RESP_SLVERR);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0000, RESP_SLVERR);
+    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_checked(ADDR_OFFSET, 32'd5, 4'hF, RESP_OKAY);
+    write_checked(ADDR_OFFSET, 32'd2, 4'b0111, RESP_SLVERR);
+    write_checked(ADDR_OFFSET, 32'd2, 4'b1110, RESP_SLVERR);
+    read_checked(ADDR_OFFSET, 32'd5, RESP_OKAY);
+    note("schedule and slice window writes with a strobe low answer SLVERR");
+
+    write_checked(ADDR_CONTROL, 32'h0000_0001, 4'hF, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_SLVERR);
+    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_OKAY);
+    read_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, RESP_OKAY);
+    note("schedule write with RUN at 1 answered SLVERR and changed nothing");
+
+    // Read and write in the same cycle: the write goes first
+    u_axil.write_and_read(ADDR_CONTROL, 32'h0000_0052, 4'hF, ADDR_CONTROL, write_response, data, read_response);
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'h0000_0052) begin
+      fail($sformatf("CONTROL write and read in one cycle: write %s, read %08h %s, expected 00000052",
+                     response_name(write_response), data, response_name(read_response)));
+    end
+    u_axil.write_and_read(ADDR_OFFSET, 32'd3, 4'hF, ADDR_OFFSET, write_response, data, read_response);
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'd3) begin
+      fail($sformatf("OFFSET write and read in one cycle: write %s, read %08h %s, expected 00000003",
+                     response_name(write_response), data, response_name(read_response)));
+    end
+    u_axil.write_and_read(ADDR_SCHEDULE + 16'h0004, 32'h0000_1234, 4'hF, ADDR_SCHEDULE + 16'h0004,
+                          write_response, data, read_response);
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data !== 32'h0000_1234) begin
+      fail($sformatf("schedule write and read in one cycle: write %s, read %08h %s, expected 00001234",
+                     response_name(write_response), data, response_name(read_response)));
+    end
+    note("a read presented with a write of the same address returns the new value");
+
+    // Back to reset values
+    write_checked(ADDR_CONTROL, RESET_CONTROL, 4'hF, RESP_OKAY);
+    write_checked(ADDR_FRONT_END, RESET_FRONT_END, 4'hF, RESP_OKAY);
+    write_checked(ADDR_CODE, RESET_CODE, 4'hF, RESP_OKAY);
+    write_checked(ADDR_OFFSET, RESET_OFFSET, 4'hF, RESP_OKAY);
+
+    // MAX_ITER clamps, with ET_EN at 0
+    load_case("early_term");
+    decode_first_codeword(0, 1, 1'b0);
+    decode_first_codeword(13, 12, 1'b1);
+    note("MAX_ITER 0 and 13 decode 1 and 12 iterations");
+    finish_run();
+  endtask
+
+  // Main sequence
+  initial begin
+    test_name = "";
+    seed = 1;
+    count_base_min = 0;
+    count_base_max = 0;
+    failed_base_min = 0;
+    failed_base_max = 0;
+    reset_shadows();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_seed(seed, 0);
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+    // Hold both resets for 32 clk cycles
+    repeat (32) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (axi_clk !== 1'b1);
+    #(DRIVE_DELAY);
+    axi_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    note("resets released");
+
+    case (test_name)
+      "workload": run_workload();
+      "early_term": run_replay("early_term", INJECT_NONE);
+      "hazard": run_replay("hazard", INJECT_NONE);
+      "truncate": run_replay("truncate", INJECT_NONE);
+      "offset": run_replay("offset", INJECT_NONE);
+      "code_params": run_replay("code_params", INJECT_NONE);
+      "low_snr": run_replay("low_snr", INJECT_NONE);
+      "backpressure": begin
+        u_rx.set_gaps(seed, 150, 3, 600);
+        u_mon.set_stalls(seed, 250, 1, 4000);
+        run_replay("mixed", INJECT_NONE);
+      end
+      "core_reset": begin
+        u_rx.set_gaps(seed, 100, 0, 1);
+        u_mon.set_stalls(seed, 100, 0, 1);
+        run_replay("mixed", INJECT_CORE_RESET);
+      end
+      "axi_reset": begin
+        u_rx.set_gaps(seed, 100, 0, 1);
+        u_mon.set_stalls(seed, 100, 0, 1);
+        run_replay("mixed", INJECT_AXI_RESET);
+      end
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
