@@ -1,0 +1,61 @@
+# Slice partition, in two layouts of one netlist
+include = "signoff/ldpc_slice.limits.toml"
+design = "designs/ldpc_slice.json"
+name = "ldpc_slice-$variant"
+
+[vars]
+variant = "ns"
+
+[files]
+synth = "build/ldpc_slice/synth/ldpc_slice.v"
+def = "build/ldpc_slice_$variant/final/ldpc_slice.def"
+gds = "build/ldpc_slice_$variant/final/ldpc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# Port budgets, derived in the constraints document (Partition port budgets)
+[[timing.port]]
+name = ["rst_n", "cmd_*", "ld_*", "hd_*", "cfg_*", "st_*"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_rd_row_flag"]
+reason = "reserved for a second offset; this revision carries it to the port and reads it nowhere"
