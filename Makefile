@@ -24,9 +24,10 @@ SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/lib/NLDM/$(sram).lib)
 
 $(BUILD)/kit/lib/%.lib: | $(BUILD)/kit/lib
-	if [ -f $(KIT)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT)/lib/NLDM/$*.lib.gz > $@.part; \
+	@echo "unpacking $*"
+	@if [ -f $(KIT)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT)/lib/NLDM/$*.lib.gz > $@.part; \
 	else cp $(KIT)/lib/NLDM/$*.lib $@.part; fi
-	mv $@.part $@
+	@mv $@.part $@
 
 $(BUILD)/kit/lib:
 	mkdir -p $@
@@ -40,9 +41,10 @@ RTL_ALL := $(sort $(wildcard rtl/*/*.sv))
 MODELS := $(sort $(wildcard models/*.v))
 
 # Partitions' timing views, once the layout flow has written them; until then the top
-# sees only their RTL ports
-VIEW_ldpc_slice ?= $(BUILD)/ldpc_slice_ns/views/ldpc_slice_SS.lib
-VIEW_ldpc_xbar ?= $(BUILD)/ldpc_xbar/views/ldpc_xbar_SS.lib
+# sees only their RTL ports. The slice's views are named after its layouts, not after
+# the module that the top instantiates, so the slice stays a stub for now.
+VIEW_ldpc_slice ?=
+VIEW_ldpc_xbar ?= $(BUILD)/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib
 SYNTH_MACROS_ldpc_dec := $(wildcard $(VIEW_ldpc_slice) $(VIEW_ldpc_xbar))
 BLACKBOXES_ldpc_dec := $(if $(wildcard $(VIEW_ldpc_slice)),,ldpc_slice) $(if $(wildcard $(VIEW_ldpc_xbar)),,ldpc_xbar)
 
@@ -78,7 +80,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha | $$(KIT_LIBS)
 	    -blackboxes "$$(BLACKBOXES_$(1))" \
 	    -resets "$$(RESETS_$(1))" > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log | tee -a $(BUILD)/$(1)/synth/summary.txt
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log >> $(BUILD)/$(1)/synth/summary.txt
 	@cat $(BUILD)/$(1)/synth/summary.txt
 
 .PHONY: synth-$(1)
@@ -113,7 +115,7 @@ bench:
 
 # Equivalence of the slice's placed netlist with its RTL
 EQUIV_LAYOUT := ldpc_slice_ns
-EQUIV_DEF ?= $(BUILD)/$(EQUIV_LAYOUT)/place/3_gpl.def
+EQUIV_DEF ?= $(BUILD)/ldpc_slice/$(EQUIV_LAYOUT)/global_place.def
 EQUIV_DIR := $(BUILD)/$(EQUIV_LAYOUT)/equiv
 PLATFORM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(VT_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -135,12 +137,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/passed
 
-# Early sign-off of every level, on the placed DEF where one exists
-EARLY_ldpc_slice_ns ?= $(BUILD)/ldpc_slice_ns/place/3_place.def
-EARLY_ldpc_slice_we ?= $(BUILD)/ldpc_slice_we/place/3_place.def
-EARLY_ldpc_xbar ?= $(BUILD)/ldpc_xbar/place/3_place.def
-EARLY_ldpc_dec ?= $(BUILD)/ldpc_dec/place/3_place.def
-early_input = $(or $(wildcard $(EARLY_$(1))),$(BUILD)/$(2)/synth/$(2).v)
+# Early sign-off of every level, on its latest placed DEF, else on its netlist
+early_input = $(or $(wildcard $(BUILD)/$(2)/$(1)/place.def),$(wildcard $(BUILD)/$(2)/$(1)/global_place.def),$(BUILD)/$(2)/synth/$(2).v)
 
 .PHONY: early early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
 early: early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
@@ -157,16 +155,16 @@ early-ldpc_xbar: synth-ldpc_xbar
 early-ldpc_dec: synth-ldpc_dec
 	signoff run signoff/ldpc_dec.toml --early $(call early_input,ldpc_dec,ldpc_dec)
 
-# Floorplan check of the placed layouts
-.PHONY: check-floorplan
-check-floorplan:
-	python3 scripts/check_floorplan.py
+# Floorplan check of the layout that CI places
+.PHONY: ci-floorplan
+ci-floorplan:
+	python3 scripts/check_floorplan.py --layout ldpc_slice_ns --def $(BUILD)/ldpc_slice/ldpc_slice_ns/global_place.def
 
 # Layout stages
 -include flow/flow.mk
 
 # Continuous integration: every part runs, and each is timed
-CI_PARTS := bench gpl-ldpc_slice_ns eqcheck early check-floorplan
+CI_PARTS := bench gpl-ldpc_slice_ns eqcheck early ci-floorplan
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -184,9 +182,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Every level through the stages that the layout flow has, then the whole sign-off
-LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
 .PHONY: signoff
-signoff: $(addprefix place-,$(LAYOUTS))
+signoff: place-all
 
 .PHONY: help
 help:
@@ -200,7 +197,13 @@ help:
 	@echo "bench              sign-off of the top's design description and testbench"
 	@echo "early              early sign-off of every level, on its placed DEF or its netlist"
 	@echo "eqcheck            equivalence of the placed slice (ns) with its RTL"
-	@echo "check-floorplan    check of the placed layouts against the floorplan"
 	@echo "ci                 every check of continuous integration, timed"
+	@echo "ci-floorplan       floorplan check of the slice (ns) after global placement"
 	@echo "signoff            every level through the layout stages that exist"
-	@sed -n 's/^\([a-zA-Z0-9_%-]*\):.*## \(.*\)/\1\t\2/p' flow/flow.mk 2>/dev/null | expand -t 19 || true
+	@echo "floorplan-LAYOUT   floorplan, pins, macros, grid and scan swap of one layout"
+	@echo "gpl-LAYOUT         the same, then global placement"
+	@echo "place-LAYOUT       the same, then repair, detailed placement, the floorplan check and a picture"
+	@echo "abstract-LAYOUT    LEF and timing views of a partition layout for the top"
+	@echo "place-all          every layout through placement"
+	@echo "check-floorplan    floorplan check of every placed layout"
+	@echo "                   (LAYOUT: ldpc_slice_ns, ldpc_slice_we, ldpc_xbar, ldpc_dec)"
