@@ -1,0 +1,32 @@
+# Abstract views of a placed partition
+source $::env(FLOW_DIR)/common/setup.tcl
+read_db $results/place.odb
+set views $results/abstract
+file mkdir $views
+
+if {$::env(ABSTRACT) eq "lef"} {
+    # Blockages over every layer in use; the macro takes the layout's name
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    set handle [open $views/$level.lef]
+    set text [read $handle]
+    close $handle
+    regsub -all -line "^(MACRO|END) $level\$" $text "\\1 $layout" text
+    set handle [open $views/$layout.lef w]
+    puts -nonewline $handle $text
+    close $handle
+    file delete $views/$level.lef
+    puts "wrote $views/$layout.lef"
+} else {
+    # Timing of one corner, from constraints without the drivers that name the slow
+    # library, which would otherwise be counted into every arc
+    set handle [open $::env(SDC)]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set handle [open $views/$level.views.sdc w]
+    puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
+    close $handle
+    read_constraints $views/$level.views.sdc
+    estimate_parasitics -placement
+    write_timing_model -cell_name $layout -library_name ${layout}_$corner $views/${layout}_$corner.lib
+    puts "wrote $views/${layout}_$corner.lib"
+}

@@ -1,0 +1,64 @@
+# Stage reports
+
+# Cell area without taps, fill and macros, over the core area left free by macros
+proc utilization {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set free [expr {double([$core dx]) * [$core dy]}]
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[$master isBlock]} {
+            set free [expr {$free - $area}]
+        } elseif {[$master getType] eq "CORE" || [$master getType] eq "CORE_TIELOW" || [$master getType] eq "CORE_TIEHIGH"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    list [expr {$cells / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]
+}
+
+# Timing, area and flavour figures of a stage
+proc report_stage {stage} {
+    set reports $::results/reports
+    file mkdir $reports
+    lassign [utilization] cells free
+    set slvt 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_* $name] || [string match TAPCELL* $name]} continue
+        incr total
+        if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    }
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set summary [open $reports/$stage.summary w]
+    puts $summary [format "cells %d" $total]
+    puts $summary [format "cell_area_um2 %.1f" $cells]
+    puts $summary [format "free_area_um2 %.1f" $free]
+    puts $summary [format "utilization %.3f" [expr {$cells / $free}]]
+    puts $summary [format "slvt_share %.3f" [expr {$total ? double($slvt) / $total : 0}]]
+    puts $summary [format "wns_ps %.1f" [expr {min(0.0, $wns)}]]
+    puts $summary [format "tns_ps %.1f" $tns]
+    puts $summary [format "worst_slack_ps %.1f" $wns]
+    close $summary
+    puts [string trim [read [set file [open $reports/$stage.summary]]]][close $file]
+    report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+        -digits 1 > $reports/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.rpt
+    report_design_area > $reports/$stage.area.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+}
+
+# Overflow figures from a congestion report
+proc report_overflow {file} {
+    set marks 0
+    if {[file exists $file]} {
+        set handle [open $file]
+        set marks [llength [regexp -all -inline {violation} [read $handle]]]
+        close $handle
+    }
+    puts "overflow: $marks congested gcells marked in [file tail $file]"
+}

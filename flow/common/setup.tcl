@@ -1,0 +1,70 @@
+# Session setup
+set level $::env(LEVEL)
+set layout $::env(LAYOUT)
+set results $::env(RESULTS)
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+file mkdir $results
+set_thread_count $::env(THREADS)
+
+source $flow_dir/$level/setup.tcl
+
+# Library files, at the slow corner unless a view of another is written
+set corner SS
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+}
+set flavours {RVT LVT SLVT}
+set liberty_files {}
+foreach flavour $flavours {
+    set lib_dir $platform/lib/NLDM
+    lappend liberty_files \
+        $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    lappend lef_files $platform/lef/$macro.lef
+    lappend liberty_files $platform/lib/NLDM/$macro.lib
+}
+foreach lef [split [string trim $::env(BLOCK_LEFS)]] { if {$lef ne ""} { lappend lef_files $lef } }
+foreach lib [split [string trim $::env(BLOCK_LIBS)]] { if {$lib ne ""} { lappend liberty_files $lib } }
+
+# Read the standard cells first, so that they set ps and fF
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+
+# Stop on a constraint that matches nothing; -quiet queries may come back empty.
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $query ::unchecked_$query
+    proc $query args {
+        set query [lindex [info level 0] 0]
+        set found [::unchecked_$query {*}$args]
+        if {[llength $found] == 0 && "-quiet" ni $args} {
+            error "constraint matches nothing: $query $args"
+        }
+        return $found
+    }
+}
+
+# Read the functional constraints with scan_en free, so that repair sees shift paths too
+proc read_constraints {{sdc ""}} {
+    set ::scan_free 1
+    read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
+    source $::platform/setRC.tcl
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG*}
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    puts "saved $::results/$name.odb and .def"
+}

@@ -1,0 +1,91 @@
+# Layout stages: floorplan, placement and abstracts of every level
+
+THREADS ?= 4
+# tools/tools.mk defines PNR_RUN; this default serves until it is included
+PNR_RUN ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+PICTURE_WIDTH ?= 640
+
+LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
+PARTITIONS := ldpc_slice_ns ldpc_slice_we ldpc_xbar
+level_of = $(if $(filter ldpc_slice_%,$(1)),ldpc_slice,$(1))
+SETUP_TCL = flow/common/setup.tcl flow/$(call level_of,$(1))/setup.tcl
+FLOORPLAN_TCL = $(SETUP_TCL) $(addprefix flow/common/,floorplan.tcl checks.tcl tracks.tcl pins.tcl scan_swap.tcl) \
+    $(addprefix flow/$(call level_of,$(1))/,floorplan.tcl pdn.tcl)
+GLOBAL_PLACE_TCL = $(SETUP_TCL) flow/common/global_place.tcl
+PLACE_TCL = $(SETUP_TCL) $(addprefix flow/common/,place.tcl report.tcl) $(wildcard flow/$(call level_of,$(1))/place.tcl)
+
+# Run one stage of a layout: $(1) layout, $(2) script, $(3) log name, $(4) extra variables
+define run_stage
+	@mkdir -p build/$(call level_of,$(1))/$(1)/logs
+	@echo "== $(3) of $(1)"
+	cd $(CURDIR) && env LEVEL=$(call level_of,$(1)) LAYOUT=$(1) \
+	    RESULTS=build/$(call level_of,$(1))/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	    THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(call level_of,$(1)).func.sdc \
+	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(4) \
+	    $(PNR_RUN) flow/common/$(2).tcl > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
+	@grep -E '^(saved|scan swap|macro placement|supply|constraints|placed|utilization|wns|tns|overflow)' \
+	    build/$(call level_of,$(1))/$(1)/logs/$(3).log || true
+endef
+
+# Netlists from synthesis
+$(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= build/$(call level_of,$(layout))/synth/$(call level_of,$(layout)).v))
+
+# Abstracts of the partitions for the top
+ABSTRACT_CORNERS := SS FF
+abstract_dir = build/$(call level_of,$(1))/$(1)/abstract
+BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef)
+BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_SS.lib)
+
+# Picture of a placed layout: $(1) layout
+define picture
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(call level_of,$(1))/$(1)/place.def \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) $(BLOCK_LEFS_$(1))" \
+	    PICTURE_PNG=doc/images/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/$(call level_of,$(1))/$(1)/logs/picture.log 2>&1 \
+	    || { tail -5 build/$(call level_of,$(1))/$(1)/logs/picture.log; exit 1; }
+	@echo "picture: doc/images/$(1).png"
+endef
+
+define layout_rules
+$(1)_DIR := build/$(call level_of,$(1))/$(1)
+
+floorplan-$(1): $$($(1)_DIR)/floorplan.odb
+place-$(1): $$($(1)_DIR)/place.odb
+gpl-$(1): $$($(1)_DIR)/global_place.odb
+
+$$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) $$(BLOCK_LEFS_$(1))
+	$$(call run_stage,$(1),floorplan,floorplan)
+
+$$($(1)_DIR)/global_place.odb: $$($(1)_DIR)/floorplan.odb $(call GLOBAL_PLACE_TCL,$(1))
+	$$(call run_stage,$(1),global_place,global_place)
+
+$$($(1)_DIR)/place.odb: $$($(1)_DIR)/global_place.odb $(call PLACE_TCL,$(1))
+	$$(call run_stage,$(1),place,place)
+	$(PYTHON) scripts/check_floorplan.py --layout $(1)
+	$$(call picture,$(1))
+
+.PHONY: floorplan-$(1) place-$(1) gpl-$(1)
+endef
+$(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
+
+# Abstract views: the LEF once, the Liberty in one session a corner
+define abstract_rules
+$(call abstract_dir,$(1))/$(1).lef: build/$(call level_of,$(1))/$(1)/place.odb
+	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
+
+$(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb
+	$$(call run_stage,$(1),abstract,abstract_$$*,ABSTRACT=$$* CORNER=$$*)
+
+abstract-$(1): $(call abstract_dir,$(1))/$(1).lef $(foreach c,$(ABSTRACT_CORNERS),$(call abstract_dir,$(1))/$(1)_$(c).lib)
+.PHONY: abstract-$(1)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+# Every placed level
+place-all: $(foreach layout,$(LAYOUTS),place-$(layout))
+.PHONY: place-all

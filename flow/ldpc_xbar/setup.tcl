@@ -1,0 +1,29 @@
+# Crossbar settings
+
+# Layers
+set top_layer M6
+set supply_layer M6
+
+# No macros
+set macro_masters {}
+set macro_halo 1.0
+
+# Utilization: cell area over the core area
+set utilization_target 0.48
+set utilization_tolerance 0.06
+
+# Outline in um: a square whose side is the length of the slices' crossbar span
+set outline(ldpc_xbar) {76.68 76.68}
+set core_margin 0.54
+
+# Pins: slice N on its own edge, in the slice's order; the rotations and scan at the
+# north end of the west edge, which faces the channel to the controller
+set slice_edge(0) top
+set slice_edge(1) right
+set slice_edge(2) bottom
+set slice_edge(3) left
+set span_margin 1.0
+set control_region left:64.0-75.6
+
+# Placement
+set place_density 0.58
