@@ -174,26 +174,25 @@ def test_matrix(seed=TEST_SEED):
     return build_rows(sizes, rng)
 
 
-# Hazard matrix, in schedule order. Layer 4 (32) is followed by layer 5 (12).
-# Column 10 sits at position 22 of layer 1 and position 0 of layer 3, and column 20
-# at position 28 of layer 4 and position 0 of layer 6, neither in the layer between.
-# Column 30 is the last read of layer 11 and the first of layer 0.
+# Hazard matrix, in schedule order. Layer 4 (32) is followed by layer 5 (12), and
+# layer 5 by one that starts only 32 cycles after it. Column 10 sits at position 22
+# of layer 1 and position 0 of layer 3, and column 20 at position 20 of layer 7 and
+# position 0 of layer 9, neither in the layer between. Column 30 is the last read
+# of layer 11 and the first of layer 0.
 HAZARD_SIZES = [20, 24, 22, 24, 32, 12, 24, 22, 24, 22, 24, 10]
-HAZARD_PINS = [(10, 1, 22), (10, 3, 0), (20, 4, 28), (20, 6, 0), (30, 11, 9), (30, 0, 0)]
-HAZARD_EXCLUDED = [(10, 2), (20, 5)]
+HAZARD_PINS = [(10, 1, 22), (10, 3, 0), (20, 7, 20), (20, 9, 0), (30, 11, 9), (30, 0, 0)]
+HAZARD_EXCLUDED = [(10, 2), (20, 8)]
 
 
-def hazard_schedule(seed=HAZARD_SEED):
+def hazard_rows(seed=HAZARD_SEED):
     rng = random.Random(seed)
     fixed = [(c, r) for c, r, _ in HAZARD_PINS]
-    rows = build_rows(HAZARD_SIZES, rng, fixed, set(HAZARD_EXCLUDED))
-    layers = []
-    for r, row in enumerate(rows):
-        pinned = {pos: c for c, layer, pos in HAZARD_PINS if layer == r}
-        free = [c for c in row if c not in pinned.values()]
-        rng.shuffle(free)
-        order = []
-        for pos in range(len(row)):
-            order.append(pinned[pos] if pos in pinned else free.pop())
-        layers.append([(c, row[c], 0) for c in order])
-    return rows, Schedule(layers)
+    return build_rows(HAZARD_SIZES, rng, fixed, set(HAZARD_EXCLUDED))
+
+
+def hazard_pins():
+    """Pinned positions of each layer, as dicts position -> column."""
+    pins = [dict() for _ in HAZARD_SIZES]
+    for column, layer, pos in HAZARD_PINS:
+        pins[layer][pos] = column
+    return pins
