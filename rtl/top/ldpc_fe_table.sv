@@ -14,143 +14,167 @@ module ldpc_fe_table (
   output logic [47:0] llr_table
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
-    MULTIPLY,
-    PREPARE,
-    DIVIDE,
-    SCALE,
-    LIMIT
-  } state_t;
-
-  state_t state;
+  // One flag a phase, so that each register group is enabled straight from a flop
+  logic       prime;
+  logic       load;
+  logic       multiply;
+  logic       prepare;
+  logic       divide;
+  logic       scale;
+  logic       limit;
   logic [3:0] step;
 
-  logic [15:0] s1_digits;
-  logic [14:0] s1;
-  logic [16:0] s1_triple;
-  logic [17:0] s2;
-  logic [7:0]  gain_bits;
-  logic [29:0] s1_square;
-  logic [22:0] gain_s1;
-
-  logic [34:0] remainder;
-  logic [41:0] divisor;
-  logic [12:0] quotient;
-
-  logic [14:0] level_scaled [4];
-
-  logic [12:0] preamble_length;
-
-  assign preamble_length = 13'd1 << pre_log2;
-
-  logic fits;
-
-  assign fits = divisor[41:35] == '0 && remainder >= divisor[34:0];
-
-  // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      prime <= 1'b0;
+      load <= 1'b0;
+      multiply <= 1'b0;
+      prepare <= 1'b0;
+      divide <= 1'b0;
+      scale <= 1'b0;
+      limit <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= 1'b0;
-      step <= step + 4'd1;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= MULTIPLY;
-            step <= '0;
-          end
-        end
-        MULTIPLY: begin
-          if (step == 4'd7) begin
-            state <= PREPARE;
-          end
-        end
-        PREPARE: begin
-          state <= DIVIDE;
-          step <= '0;
-        end
-        DIVIDE: begin
-          if (step == 4'd12) begin
-            state <= SCALE;
-          end
-        end
-        SCALE: begin
-          state <= LIMIT;
-        end
-        default: begin
-          state <= IDLE;
-          done <= 1'b1;
-        end
-      endcase
+      prime <= start;
+      load <= prime;
+      if (load) begin
+        multiply <= 1'b1;
+      end else if (step == 4'd7) begin
+        multiply <= 1'b0;
+      end
+      prepare <= multiply && step == 4'd7;
+      if (prepare) begin
+        divide <= 1'b1;
+      end else if (step == 4'd12) begin
+        divide <= 1'b0;
+      end
+      scale <= divide && step == 4'd12;
+      limit <= scale;
+      done <= limit;
     end
   end
 
-  // datapath of the sequence
   always_ff @(posedge clk) begin
-    case (state)
-      // S1, 3 S1 and S2 from the sums
-      IDLE: begin
-        s1 <= {sum_m, 1'b0} + {2'd0, preamble_length};
-        s1_digits <= {1'b0, sum_m, 1'b0} + {3'd0, preamble_length};
-        s1_triple <= {1'b0, sum_m, 2'b00} + {2'd0, sum_m, 1'b0} + {3'd0, preamble_length, 1'b0} + {4'd0, preamble_length};
-        s2 <= {sum_t, 3'b000} + {5'd0, preamble_length};
-        gain_bits <= gain;
-        s1_square <= '0;
-        gain_s1 <= '0;
-      end
+    if (load || prepare) begin
+      step <= '0;
+    end else begin
+      step <= step + 4'd1;
+    end
+  end
 
-      // S1^2 two bits a step and gain * S1 one bit a step, both from the top
-      MULTIPLY: begin
-        case (s1_digits[15:14])
-          2'd0: s1_square <= {s1_square[27:0], 2'b00};
-          2'd1: s1_square <= {s1_square[27:0], 2'b00} + {15'd0, s1};
-          2'd2: s1_square <= {s1_square[27:0], 2'b00} + {14'd0, s1, 1'b0};
-          default: s1_square <= {s1_square[27:0], 2'b00} + {13'd0, s1_triple};
-        endcase
-        s1_digits <= {s1_digits[13:0], 2'b00};
-        gain_s1 <= {gain_s1[21:0], 1'b0} + (gain_bits[7] ? {8'd0, s1} : 23'd0);
-        gain_bits <= {gain_bits[6:0], 1'b0};
-      end
+  // S1 = 2 sum(m) + L, 3 S1 and S2 = 8 sum(t) + L
+  logic [12:0] preamble_length;
+  logic [14:0] s1;
+  logic [16:0] s1_triple;
+  logic [17:0] s2;
+  logic [29:0] s2_length;
 
-      // D = S2 L - S1^2 and the dividend G S1 L
-      PREPARE: begin
-        remainder <= {12'd0, gain_s1} << pre_log2;
-        divisor <= {({12'd0, s2} << pre_log2) - s1_square, 12'd0};
-        quotient <= '0;
-      end
+  assign preamble_length = 13'd1 << pre_log2;
 
-      // restoring division, quotient bit 12 first; a set bit 12 saturates the scale
-      DIVIDE: begin
-        if (fits) begin
-          remainder <= remainder - divisor[34:0];
-        end
-        divisor <= {1'b0, divisor[41:1]};
-        quotient <= {quotient[11:0], fits};
-      end
+  always_ff @(posedge clk) begin
+    if (start) begin
+      s1 <= {sum_m, 1'b0} + {2'd0, preamble_length};
+    end
+    if (prime) begin
+      s1_triple <= {2'd0, s1} + {1'd0, s1, 1'b0};
+      s2 <= {sum_t, 3'b000} + {5'd0, preamble_length};
+    end
+    if (load) begin
+      s2_length <= {12'd0, s2} << pre_log2;
+    end
+  end
 
-      default: begin
-      end
-    endcase
+  // S1^2 two bits a step and G S1 one bit a step, from the low end, so that each
+  // adder is only as wide as the multiplicand; each partial product is chosen a
+  // cycle ahead of its sum
+  logic [15:0] square_digits;
+  logic [14:0] square_high;
+  logic [15:0] square_low;
+  logic [16:0] square_partial;
+  logic [7:0]  gain_bits;
+  logic [14:0] gain_high;
+  logic [7:0]  gain_low;
+  logic [14:0] gain_partial;
+  logic [16:0] square_sum;
+  logic [15:0] gain_sum;
+
+  assign square_sum = {2'd0, square_high} + square_partial;
+  assign gain_sum = {1'd0, gain_high} + {1'd0, gain_partial};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      square_digits <= {1'b0, sum_m, 1'b0} + {3'd0, preamble_length};
+      gain_bits <= gain;
+    end else if (load || multiply) begin
+      case (square_digits[1:0])
+        2'd0: square_partial <= '0;
+        2'd1: square_partial <= {2'd0, s1};
+        2'd2: square_partial <= {1'd0, s1, 1'b0};
+        default: square_partial <= s1_triple;
+      endcase
+      gain_partial <= gain_bits[0] ? s1 : 15'd0;
+      square_digits <= {2'b00, square_digits[15:2]};
+      gain_bits <= {1'b0, gain_bits[7:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      square_high <= '0;
+      gain_high <= '0;
+    end else if (multiply) begin
+      square_high <= square_sum[16:2];
+      square_low <= {square_sum[1:0], square_low[15:2]};
+      gain_high <= gain_sum[15:1];
+      gain_low <= {gain_sum[0], gain_low[7:1]};
+    end
+  end
+
+  // D = S2 L - S1^2 and the dividend G S1 L; scale = G S1 L / D by long division, with
+  // quotient bit 12 first, and a set bit 12 saturates the scale
+  logic [29:0] divisor;
+  logic [29:0] remainder;
+  logic [12:0] dividend_low;
+  logic [12:0] quotient;
+  logic [30:0] trial;
+  logic        fits;
+  logic [29:0] difference;
+
+  assign trial = {remainder, dividend_low[12]};
+  assign fits = trial >= {1'b0, divisor};
+  assign difference = trial[29:0] - divisor;
+
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      logic [34:0] dividend;
+      dividend = {12'd0, gain_high, gain_low} << pre_log2;
+      divisor <= s2_length - {square_high[13:0], square_low};
+      remainder <= {8'd0, dividend[34:13]};
+      dividend_low <= dividend[12:0];
+    end else if (divide) begin
+      remainder <= fits ? difference : trial[29:0];
+      dividend_low <= {dividend_low[11:0], 1'b0};
+      quotient <= {quotient[11:0], fits};
+    end
   end
 
   // scale times each level
+  logic [14:0] level_scaled [4];
+
   always_ff @(posedge clk) begin
-    if (state == SCALE) begin
-      logic [11:0] scale;
-      scale = quotient[12] ? 12'd4095 : quotient[11:0];
-      level_scaled[0] <= {3'd0, scale};
-      level_scaled[1] <= {2'd0, scale, 1'b0} + {3'd0, scale};
-      level_scaled[2] <= {1'd0, scale, 2'b00} + {3'd0, scale};
-      level_scaled[3] <= {scale, 3'b000} - {3'd0, scale};
+    if (scale) begin
+      logic [11:0] factor;
+      factor = quotient[12] ? 12'd4095 : quotient[11:0];
+      level_scaled[0] <= {3'd0, factor};
+      level_scaled[1] <= {2'd0, factor, 1'b0} + {3'd0, factor};
+      level_scaled[2] <= {1'd0, factor, 2'b00} + {3'd0, factor};
+      level_scaled[3] <= {factor, 3'b000} - {3'd0, factor};
     end
   end
 
   // round, limit to 31 and fill both signs; entry s is code s
   always_ff @(posedge clk) begin
-    if (state == LIMIT) begin
+    if (limit) begin
       for (int m = 0; m < 4; m++) begin
         logic [4:0] rounded;
         logic [5:0] llr;

@@ -36,42 +36,44 @@ module ldpc_frontend (
 
   state_t state;
 
-  // input buffer of two beats
-  logic [49:0] entry [2];
-  logic        write_index;
-  logic        read_index;
-  logic [1:0]  count;
-  logic [1:0]  count_next;
+  // input buffer of two beats; the head is a register of its own, so that the framing
+  // decisions start from flops
+  logic        head_valid;
+  logic [49:0] head;
+  logic        spare_valid;
+  logic [49:0] spare;
+  logic        head_valid_next;
+  logic        spare_valid_next;
   logic        push;
   logic        pop;
 
-  logic        head_valid;
   logic        head_sob;
   logic        head_eob;
   logic [47:0] head_data;
 
   assign push = rx_valid && rx_ready;
-  assign head_valid = count != 2'd0;
-  assign {head_eob, head_sob, head_data} = entry[read_index];
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign {head_eob, head_sob, head_data} = head;
+  assign head_valid_next = pop ? spare_valid || push : head_valid || push;
+  assign spare_valid_next = pop ? spare_valid && push : spare_valid || (head_valid && push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       rx_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      write_index <= write_index ^ push;
-      read_index <= read_index ^ pop;
-      rx_ready <= count_next != 2'd2;
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      rx_ready <= !spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (pop || !head_valid) begin
+      head <= spare_valid ? spare : {rx_eob, rx_sob, rx_data};
+    end
     if (push) begin
-      entry[write_index] <= {rx_eob, rx_sob, rx_data};
+      spare <= {rx_eob, rx_sob, rx_data};
     end
   end
 
