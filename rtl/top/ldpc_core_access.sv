@@ -77,9 +77,16 @@ module ldpc_core_access (
       decoded <= '0;
       failed <= '0;
     end else if (out_delivered) begin
-      decoded <= decoded + 32'd1;
+      // carry select across the halves keeps the increment inside a cycle
+      decoded[15:0] <= decoded[15:0] + 16'd1;
+      if (&decoded[15:0]) begin
+        decoded[31:16] <= decoded[31:16] + 16'd1;
+      end
       if (!out_passed) begin
-        failed <= failed + 32'd1;
+        failed[15:0] <= failed[15:0] + 16'd1;
+      end
+      if (!out_passed && &failed[15:0]) begin
+        failed[31:16] <= failed[31:16] + 16'd1;
       end
     end
   end

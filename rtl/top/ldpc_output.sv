@@ -42,6 +42,13 @@ module ldpc_output (
   logic [1:0] alloc_slot;
   logic [1:0] emit_slot;
   logic [1:0] quarter;
+  logic       one_left;
+  logic       any_left;
+
+  // one-hot copies of emit_slot and quarter drive the wide beat multiplexer, so that
+  // the control path does not carry its load
+  logic [2:0] slot_select;
+  logic [3:0] quarter_select;
   logic [2:0] slot_busy;
   logic [2:0] slot_full;
 
@@ -68,8 +75,8 @@ module ldpc_output (
   assign empty_codeword = beats == 8'd0;
   assign issue = active && reads_left != 7'd0 && (read_half || !slot_busy[alloc_slot]);
   assign advance = !dec_valid || dec_ready;
-  assign emit = advance && active && beats_left != 8'd0 && slot_full[emit_slot];
-  assign column_end = quarter == 2'd3 || beats_left == 8'd1;
+  assign emit = advance && active && any_left && slot_full[emit_slot];
+  assign column_end = quarter == 2'd3 || one_left;
   assign leave = dec_valid && dec_ready && dec_last;
 
   assign out_ready = !active;
@@ -187,20 +194,51 @@ module ldpc_output (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= '0;
+      one_left <= 1'b0;
+      any_left <= 1'b0;
       emit_slot <= '0;
+      slot_select <= 3'b001;
       quarter <= '0;
+      quarter_select <= 4'b0001;
     end else begin
       if (take) begin
         beats_left <= beats;
+        one_left <= beats == 8'd1;
+        any_left <= !empty_codeword;
       end else if (emit) begin
         beats_left <= beats_left - 8'd1;
+        one_left <= beats_left == 8'd2;
+        any_left <= !one_left;
       end
       if (emit) begin
         quarter <= column_end ? 2'd0 : quarter + 2'd1;
+        quarter_select <= column_end ? 4'b0001 : {quarter_select[2:0], 1'b0};
       end
       if (emit && column_end) begin
         emit_slot <= emit_slot == 2'd2 ? 2'd0 : emit_slot + 2'd1;
+        slot_select <= {slot_select[1:0], slot_select[2]};
       end
+    end
+  end
+
+  // selected column, then its quarter
+  logic [127:0] column_half_0;
+  logic [127:0] column_half_1;
+  logic [31:0]  quarter_half_0;
+  logic [31:0]  quarter_half_1;
+
+  always_comb begin
+    column_half_0 = '0;
+    column_half_1 = '0;
+    for (int k = 0; k < 3; k++) begin
+      column_half_0 = column_half_0 | (half_0[k] & {128{slot_select[k]}});
+      column_half_1 = column_half_1 | (half_1[k] & {128{slot_select[k]}});
+    end
+    quarter_half_0 = '0;
+    quarter_half_1 = '0;
+    for (int q = 0; q < 4; q++) begin
+      quarter_half_0 = quarter_half_0 | (column_half_0[32 * q +: 32] & {32{quarter_select[q]}});
+      quarter_half_1 = quarter_half_1 | (column_half_1[32 * q +: 32] & {32{quarter_select[q]}});
     end
   end
 
@@ -214,10 +252,11 @@ module ldpc_output (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      for (int i = 0; i < 64; i++) begin
-        dec_data[i] <= i % 2 == 1 ? half_1[emit_slot][32 * quarter + i / 2] : half_0[emit_slot][32 * quarter + i / 2];
+      for (int i = 0; i < 32; i++) begin
+        dec_data[2 * i] <= quarter_half_0[i];
+        dec_data[2 * i + 1] <= quarter_half_1[i];
       end
-      dec_last <= beats_left == 8'd1;
+      dec_last <= one_left;
       dec_status <= status;
     end
   end
