@@ -37,7 +37,8 @@ $(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= build/$(call level_of,$(
 # Abstracts of the partitions for the top
 ABSTRACT_CORNERS := SS FF
 abstract_dir = build/$(call level_of,$(1))/$(1)/abstract
-BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef)
+BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef) \
+    $(call abstract_dir,ldpc_slice_ns)/ldpc_slice.lef
 BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_SS.lib)
 
 # Picture of a placed layout: $(1) layout
@@ -75,10 +76,10 @@ $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
 # Abstract views: the LEF once, the Liberty in one session a corner
 define abstract_rules
-$(call abstract_dir,$(1))/$(1).lef: build/$(call level_of,$(1))/$(1)/place.odb
+$(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
 
-$(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb
+$(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_$$*,ABSTRACT=$$* CORNER=$$*)
 
 abstract-$(1): $(call abstract_dir,$(1))/$(1).lef $(foreach c,$(ABSTRACT_CORNERS),$(call abstract_dir,$(1))/$(1)_$(c).lib)
@@ -89,3 +90,7 @@ $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 # Every placed level
 place-all: $(foreach layout,$(LAYOUTS),place-$(layout))
 .PHONY: place-all
+
+# Where the early sign-off and the equivalence check find the placed layouts
+$(foreach layout,$(LAYOUTS),$(eval EARLY_$(layout) := build/$(call level_of,$(layout))/$(layout)/place.def))
+EQUIV_DEF := build/ldpc_slice/ldpc_slice_ns/global_place.def

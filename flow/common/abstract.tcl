@@ -5,7 +5,8 @@ set views $results/abstract
 file mkdir $views
 
 if {$::env(ABSTRACT) eq "lef"} {
-    # Blockages over every layer in use; the macro takes the layout's name
+    # Blockages over every layer in use. The copy under the module's name lets the top's
+    # netlist link; the top then swaps each instance to its layout's macro.
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
     set handle [open $views/$level.lef]
     set text [read $handle]
@@ -14,7 +15,6 @@ if {$::env(ABSTRACT) eq "lef"} {
     set handle [open $views/$layout.lef w]
     puts -nonewline $handle $text
     close $handle
-    file delete $views/$level.lef
     puts "wrote $views/$layout.lef"
 } else {
     # Timing of one corner, from constraints without the drivers that name the slow

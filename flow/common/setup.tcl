@@ -59,6 +59,11 @@ proc read_constraints {{sdc ""}} {
     set ::scan_free 1
     read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
     source $::platform/setRC.tcl
+    if {[info exists ::layer_resistance]} {
+        foreach {layer resistance} $::layer_resistance {
+            set_layer_rc -layer $layer -resistance $resistance
+        }
+    }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG*}
 }
 

@@ -81,13 +81,14 @@ if {$pin_edge($layout) eq "bottom"} {
     }
     set lane_strip [expr {$y_top + $halo - $core_margin}]
 } else {
-    # Columns from the west edge; neighbouring columns are mirrored pairs, pins facing
+    # Columns from the west edge, stacked up from the south edge so that the room left
+    # over lies beside the crossbar span; neighbouring columns are mirrored pairs
     set x [expr {$core_margin + $halo}]
     set index 0
     foreach line $lines {
         set orientation [expr {$index % 2 ? "R0" : "MY"}]
         set column_width 0.0
-        set y [expr {$core_top - $halo}]
+        set y [expr {$core_margin + $halo}]
         foreach place $line {
             set place_x $x
             set place_orientation $orientation
@@ -97,14 +98,15 @@ if {$pin_edge($layout) eq "bottom"} {
                     set place_x [expr {$place_x + ($place_orientation eq "MY" ? 2 * $halo : $pin_channel)}]
                 }
                 lassign [master_size $master] width item_height
-                put_sram [take_sram $master] $place_x [expr {$y - $item_height}] $place_orientation
+                put_sram [take_sram $master] $place_x $y $place_orientation
                 set place_x [expr {$place_x + $width}]
                 set place_orientation [expr {$place_orientation eq "R0" ? "MY" : "R0"}]
                 set place_height [expr {max($place_height, $item_height)}]
             }
             set column_width [expr {max($column_width, $place_x - $x)}]
-            set y [expr {$y - $place_height - 2 * $halo}]
+            set y [expr {$y + $place_height + 2 * $halo}]
         }
+        if {$y - $halo > $core_top} { error "column $index of SRAMs runs past the core" }
         set x [expr {$x + $column_width}]
         set x [expr {$x + ($index % 2 ? 2 * $halo : $pin_channel)}]
         incr index

@@ -1,0 +1,33 @@
+# Top settings
+
+# Layers; M8 and M9 carry only the supply, and the platform gives them no resistance
+set top_layer M7
+set supply_layer M9
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Schedule SRAM
+set macro_masters {fakeram7_128x64}
+set macro_halo 1.0
+
+# Utilization: the top's own cells over the core area that partitions and the SRAM
+# leave free; the outline follows from the cluster, so the strips are sparse
+set utilization_target 0.05
+set utilization_tolerance 0.04
+
+# Outline in um, 1.4 to 1
+set outline(ldpc_dec) {476.28 340.2}
+set core_margin 1.08
+
+# Pinwheel: each slice faces its crossbar edge across the channel
+set channel 10.0
+set max_channel 12.0
+set partition_grid 0.576
+
+# External pins on the south edge, west to east
+set pin_groups {rx_* clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out* dec_* s_axil_*}
+set receiver_pins {rx_*}
+set core_pins {clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out*}
+set framer_pins {dec_* s_axil_*}
+
+# Placement
+set place_density 0.50
