@@ -19,7 +19,7 @@ Clocks
      - 531.25 MHz (1.8824 ns)
      - 100 MHz
 
-``axi_clk`` must come from the same source as ``clk``, divided by two, so that it rises with every second rising edge of ``clk``. The block times the paths between the two clocks as synchronous paths, with 30 ps of setup and 8 ps of hold uncertainty on both. Any skew between the two clocks and any jitter must therefore stay within that uncertainty. The block generates no clock of its own and holds no synchroniser.
+``axi_clk`` must come from the same source as ``clk``, divided by two, so that it rises with every second rising edge of ``clk``. The block times the paths between the two clocks as synchronous paths and assumes that both arrive together, with 30 ps of setup and 8 ps of hold uncertainty on each. Keep the skew between them at the block's pins small, and include it in the chip's timing. The block derives no clock from another and holds no synchroniser.
 
 Port delays count from the mean arrival of the clock at the block's registers. Balance the chip's clock tree to the clock insertion delay that the block's timing view gives, so that the port budgets below hold at the pins.
 
