@@ -216,12 +216,15 @@ def define_cases():
         ]),
     ]
     cases["offset"] = [
-        Segment(Settings(offset=1, **working), schedule, rows, [Burst([4.5, 4.5])], flagged=range(1, 12, 2)),
-        Segment(Settings(offset=3, **working), schedule, rows, [Burst([4.5, 4.5])], flagged=range(1, 12, 2)),
+        Segment(Settings(True, 6, offset=1, **working), schedule, rows, [Burst([4.5, 4.5])],
+                flagged=range(1, 12, 2)),
+        Segment(Settings(True, 6, offset=3, **working), schedule, rows, [Burst([4.5, 4.5])],
+                flagged=range(1, 12, 2)),
     ]
     cases["code_params"] = [
-        Segment(Settings(pre_log2=4, gain=12, puncture=0, shorten=0), schedule, rows, [Burst([4.5, 4.5])]),
-        Segment(Settings(pre_log2=12, gain=40, puncture=512, shorten=256), schedule, rows,
+        Segment(Settings(True, 6, pre_log2=4, gain=12, puncture=0, shorten=0), schedule, rows,
+                [Burst([4.5, 4.5])]),
+        Segment(Settings(True, 6, pre_log2=12, gain=40, puncture=512, shorten=256), schedule, rows,
                 [Burst([Word(11.0, clear=True), 6.0])]),
     ]
     cases["low_snr"] = [
@@ -294,8 +297,8 @@ README_LINES = {
     "early_term": "early termination, a noise-free codeword that passes in one iteration, then three noisy ones",
     "hazard": "the hazard matrix, early termination on and then off at MAX_ITER 3, two codewords each",
     "truncate": "bursts ended by rx_eob and by rx_sob inside a codeword, one ended inside its preamble, then a normal burst",
-    "offset": "OFFSET 1 and then 3, with ROW_FLAG set on the odd layers, two codewords each",
-    "code_params": "P = 0 and S = 0 with a 16-sample preamble, then P = 512 and S = 256 with PRE_LOG2 12 and LLR_GAIN 40",
+    "offset": "OFFSET 1 and then 3 at MAX_ITER 6, with ROW_FLAG set on the odd layers, two codewords each",
+    "code_params": "at MAX_ITER 6, P = 0 and S = 0 with a 16-sample preamble, then P = 512 and S = 256 with PRE_LOG2 12 and LLR_GAIN 40",
     "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
 }

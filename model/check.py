@@ -44,6 +44,20 @@ def check_schedule(schedule, name):
     expect(Schedule.from_entries(words) == schedule, f"{name}: entries do not read back")
 
 
+def check_hazards(schedule):
+    layers = columns_of(schedule)
+    sizes = schedule.sizes()
+    count = len(layers)
+    expect(any(sizes[i] == 32 and sizes[i + 1] == 12 for i in range(count - 1)),
+           "hazard schedule: no layer of 32 followed by one of 12")
+    expect(min(sizes) <= 12, "hazard schedule: no layer of at most 12")
+    two_back = [c for i in range(1, count - 1) for c in layers[i + 1][:1]
+                if c in layers[i - 1][20:] and c not in layers[i]]
+    expect(two_back, "hazard schedule: no column late in layer N - 1 and first in layer N + 1")
+    wrap = [c for c in layers[0][:1] if c in layers[-1][-2:]]
+    expect(wrap, "hazard schedule: no column late in the last layer and first in the first")
+
+
 def check_noise_free(rows, schedule):
     rng = channel.make_rng("check/noise-free")
     word = channel.encode(rows, channel.random_bits(rng, INFO_POSITIONS))
@@ -183,6 +197,7 @@ def main():
     sizes = schedule.sizes()
     expect(sizes[-1] == min(sizes), "smallest layer is not last")
     expect(sum(sizes) == 280 and max(sizes) <= 32, f"test matrix sizes {sizes}")
+    check_hazards(hazard)
 
     print("check noise-free decoding", flush=True)
     check_noise_free(rows, schedule)

@@ -60,12 +60,10 @@ class Decoder:
         posterior = np.array(llr, dtype=np.int64)
         states = [CheckState() for _ in self.layers]
         edge_signs = {}
-        self.history = []
         iterations = 0
         while True:
             iterations += 1
             passed = self.iteration(posterior, states, edge_signs, iterations == 1)
-            self.history.append(passed)
             if passed and self.early_termination:
                 break
             if iterations == self.max_iter:
