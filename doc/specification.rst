@@ -214,34 +214,55 @@ An iteration passes every edge of the matrix through the lanes once. The test ma
 Cycles per iteration
 ~~~~~~~~~~~~~~~~~~~~
 
+An iteration of the test matrix is its 560 beats plus the stalls of the five rules. The table compares the estimate from the rules with the figures of ``python3 -m model.schedule``, which emulates the issue rules cycle by cycle on the ordered test matrix (layers of 23 and 24 circulants, 23 last).
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Cycles
+     - Estimate
+     - Schedule report
    * - beats, 280 circulants of two beats
      - 560
+     - 560
    * - load gaps (rule 4), one after every 16 circulants while a column is staged
-     - 36 while loading, 0 otherwise
-   * - layer-size stalls (rule 1), layers of 23 and 24 circulants with the smallest last
-     - 2 to 8
-   * - decision wait (rule 5), D + 2n(last) + about 10, with early termination enabled
-     - 74 for a last layer of 23 circulants, 0 with it disabled
-   * - subtotal
-     - about 672 with early termination, about 598 without
-   * - column stalls (rule 2)
-     - the rest, about 48 with early termination and about 122 without
+     - about 36
+     - 35.0
+   * - rule 1, layer-size drops, and load gaps that lengthen the previous layer
+     - a few, more while loading
+     - 6.0, or 33.9 while loading
+   * - column stalls (rule 2) and short layers (rule 3)
+     - depend on the matrix and its order
+     - 0
+   * - decision wait (rule 5), with early termination enabled
+     - D + 2n(last) + about 10 = 74
+     - 71.8
+   * - iteration without a load
+     -
+     - 566.0
+   * - iteration while loading
+     -
+     - 628.9
+   * - iteration with early termination, without a load
+     -
+     - 642.0
+   * - iteration with early termination, while loading
+     -
+     - 704.0
    * - limit
      - 720
+     - 720
 
-The decision wait runs from the iteration's last read until the first read of the next one. It covers the lag D, the last layer's write-back (2n(last) cycles) and about 12 cycles from the last bank write until the decision reaches the issue logic. The column stalls depend on the matrix and its order. ``python3 -m model.schedule`` emulates the issue rules on the test matrix and reports the cycles per iteration with and without load gaps and the stalls by rule. Check its report whenever you change the matrix or the generator.
+The decision wait runs from the iteration's last read until the first read of the next one. It covers the lag D, the last layer's write-back (2n(last) cycles) and about 12 cycles from the last bank write until the decision reaches the issue logic. A load costs about 63 cycles an iteration, its 35 cycles of gaps and about 28 more of rule 1, because every gap also lengthens the write-back stream that the next layer's last read must clear.
+
+The worst case, early termination enabled during a load, leaves 16 cycles (2%) of the 720. The other cases leave 78 to 154 cycles. Column stalls are the part that a change of matrix or of the generator's order can move, so check the schedule report whenever you change either.
 
 Cycles per codeword
 ~~~~~~~~~~~~~~~~~~~
 
-At four iterations a codeword takes at most 4 x 720 = 2,880 cycles, 70 cycles under the 2,950 allowed. The estimate is lower in practice, because the next codeword loads during only two of the four iterations, and no decision wait is needed after an iteration at the cap. With early termination disabled and the input always valid, four iterations take about 4 x 562 + 2 x 36 = 2,320 cycles plus the column stalls and the codeword change. The next codeword starts as soon as it is loaded, its hard-decision buffer is free and the previous codeword's last read has been issued, under the same five rules.
+The next codeword starts as soon as it is loaded, its hard-decision buffer is free and the previous codeword's last read has been issued, under the same five rules. A codeword loads during about two of its predecessor's four iterations, and no decision wait is needed after an iteration at the cap. At four iterations, with early termination disabled and the input always valid, the schedule report gives 2,390 cycles a codeword, 560 cycles (19%) under the 2,950 allowed. Even four iterations at the worst iteration length (4 x 704 = 2,816 cycles) stay 134 cycles under it.
 
-The workload run of the testbench measures both figures with early termination disabled (cycles per codeword at a cap of four, and one iteration without load gaps as the difference between caps of five and four). The cost of the decision wait with early termination enabled is an estimate from the schedule report and is not measured.
+The workload run of the testbench measures both figures on the RTL with early termination disabled (cycles per codeword at a cap of four, and one iteration without load gaps as the difference between caps of five and four). The iteration with early termination enabled is taken from the schedule report and is not measured on the RTL.
 
 Loading
 ~~~~~~~
@@ -400,7 +421,7 @@ Changes from the reviewed plan
 
 The plan was reviewed against the requirements before design work, and the design review document lists what the review found. The design has since departed from the reviewed plan in these points:
 
-* Decision wait. The plan held the first write-back of each iteration until the previous iteration's early-termination decision. The controller holds the first read instead (rule 5), so that no read is ever issued for an iteration that may be abandoned, and the message FIFO never holds beats that are not written back. It costs about D + 2n(last) + 10 cycles an iteration with early termination enabled, which the iteration budget above includes.
+* Decision wait. The plan held the first write-back of each iteration until the previous iteration's early-termination decision. The controller holds the first read instead (rule 5), so that no read is ever issued for an iteration that may be abandoned, and the message FIFO never holds beats that are not written back. It costs about D + 2n(last) + 10 cycles an iteration with early termination enabled (71.8 cycles on the test matrix), which the iteration budget above includes.
 * Write-back overlap. The plan sized the stall after a layer followed by a shorter one as 2(n(L) - n(L + 1)) cycles. The controller enforces the general form at run time, at the last read of each layer, from the actual length of the previous layer's read stream. That length includes load gaps and column stalls, which a count of circulants misses.
 * Layer size. The plan bounded a layer at 32 circulants only. A layer holds 2 to 32 circulants, because with a single circulant each row of the layer would have one edge, whose new message would be formed from the search's start value.
 * Edge-sign memories. The plan split them into even and odd beats. They hold even and odd circulants instead, with both beats of a circulant in one word. A circulant's 64 signs in a slice fill one word exactly, so every circulant costs one whole-word read at its half-0 beat and one whole-word write after its half-1 beat, and alternating the circulants puts all reads on half-0 cycles and all writes on half-1 cycles.
