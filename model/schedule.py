@@ -109,7 +109,6 @@ class Emulation:
         self.iteration_starts = []
         self.codeword_starts = []
         self.trace = []
-        last_writes = []
         iteration_last_write = None
         if codewords > 1:
             loader.start(1, 0)
@@ -122,6 +121,8 @@ class Emulation:
                     reads = []
                     gaps = []
                     for pos, column in enumerate(layer):
+                        # A marked column is issued in the cycle after its write of half 1,
+                        # and rule 1 stalls ahead of the layer, so its gaps stay out of the stream.
                         needs = [("issue", t), ("rule2", pending.get(column, -math.inf) + 2)]
                         if pos == 0 and previous is not None:
                             needs.append(("rule3", previous[0] + LAYER_SPACING))
@@ -164,8 +165,7 @@ class Emulation:
                     previous = (first, last_read, t - first)
                     self.trace.append((codeword, iteration, index, reads, gaps, t - first))
 
-            last_writes.append(iteration_last_write)
-            # the slot of codeword k - 1 takes codeword k + 1 once its writes are done
+            # this codeword's slot loads codeword + 2 once its last write is done
             if codeword + 2 < codewords:
                 loader.advance(t)
                 loader.loaded_time(codeword + 1, t)
