@@ -53,7 +53,7 @@ Software sets the block up over the AXI4-Lite port before any codeword can be de
 #. Write ``FRONT_END``, ``CODE`` and ``OFFSET`` (0x0100).
 #. Write ``CONTROL`` with RUN = 1 and the chosen ET_EN and MAX_ITER.
 
-To load another matrix, clear RUN, wait until ``STATUS.BUSY`` reads 0, and repeat steps 2 to 4. A schedule write while RUN or BUSY is 1 answers SLVERR and changes nothing. After an AXI reset alone, every register, ``OFFSET`` among them, is back at its reset value and RUN is 0, so software must write steps 3 and 4 again. The decode of codewords already received resumes once RUN is 1. ``DECODED`` and ``FAILED`` count the delivered and failed codewords since the last AXI reset.
+To load another matrix, clear RUN, wait until ``STATUS.BUSY`` reads 0, and repeat steps 2 to 4. A schedule write while RUN or BUSY is 1 answers SLVERR and changes nothing. After an AXI reset alone, all registers, ``OFFSET`` among them, is back at its reset value and RUN is 0, so software must write steps 3 and 4 again. The decode of codewords already received resumes once RUN is 1. ``DECODED`` and ``FAILED`` count the delivered and failed codewords since the last AXI reset.
 
 Hand-off views
 --------------
@@ -88,7 +88,7 @@ The layouts are ``ldpc_slice_ns``, ``ldpc_slice_we``, ``ldpc_xbar`` and ``ldpc_d
 Limits at the boundary
 ----------------------
 
-The chip must keep these limits at the block's pins in functional mode. An input delay is the part of the period that the chip's path to the pin may use, and an output delay is the part that the chip's path from the pin needs. The minimum delay of every port is 0, so a signal must not change at a pin before the clock edge has reached the block's registers.
+The chip must keep these limits at the block's pins in functional mode. An input delay is the part of the period that the chip's path to the pin may use, and an output delay is the part that the chip's path from the pin needs. The minimum delay of all ports is 0, so a signal must not change at a pin before the clock edge has reached the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -118,4 +118,4 @@ The chip must keep these limits at the block's pins in functional mode. An input
      - 941.2 ps
      -
 
-In shift mode every port has 5 ns, half of the 10 ns period, on each side. Every input must be driven at least as strongly as a ``BUFx4_ASAP7_75t_R``, and no output may see more than 10 fF. The block's static IR-drop budget of 3% a rail is taken from its connections to the chip's bump array down to every cell, and drop before the bumps is the chip's. The block's SRAMs draw 186.5 mW, as the specification, section Power and IR drop, derives.
+In shift mode every port has 5 ns, half of the 10 ns period, on each side. Every input must be driven at least as strongly as a ``BUFx4_ASAP7_75t_R``, and no output may see more than 10 fF. The block's static IR-drop budget of 3% a rail is taken from its connections to the chip's bump array down to each cell, and drop before the bumps is the chip's. The block's SRAMs draw 186.5 mW, as the specification, section Power and IR drop, derives.

@@ -17,13 +17,13 @@ The decoder must accept one codeword per 2,950 cycles. That is 17,280 samples in
 Algorithm
 ---------
 
-The decoder runs layered offset min-sum. For every layer in schedule order it reads the posterior of each column in the layer, subtracts the old check message to form the extrinsic message Q, and searches the minima of every check row. When the layer's last beat has been searched, the offset is applied and the new check state is stored. The new message is then added to Q and the posterior is written back. The exact arithmetic, bit for bit, is in the microarchitecture document, section Arithmetic.
+The decoder runs layered offset min-sum. For each layer in schedule order it reads the posterior of each column in the layer, subtracts the old check message to form the extrinsic message Q, and searches the minima of each check row. When the layer's last beat has been searched, the offset is applied and the new check state is stored. The new message is then added to Q and the posterior is written back. The exact arithmetic, bit for bit, is in the microarchitecture document, section Arithmetic.
 
 The design takes four methods from the reference paper *Area-efficient 50G-PON LDPC decoder* (Electronics 2023, 12, 3784):
 
 * Reordered processing (section 2.1, Decoding Algorithm, and section 5, Conclusions). The paper reorders both the update steps of a block and the order in which the blocks are processed. This design takes the second. The order of the layers and of the circulants inside each layer is chosen offline, and the model's schedule generator puts the smallest layer last and reads a column shared with the previous layer as late as possible, which keeps the controller's stalls few. The reordered update steps, which store extrinsic values instead of posteriors to save a FIFO, are not used. This design keeps posteriors in the banks and holds Q in the message FIFO from read to write-back.
 * Compressed check state (section 3, Design and Implementation). Each check row keeps its minimum, second minimum, index of the minimum and sign product, 16 bits in all, instead of one message an edge.
-* Edge-sign storage reuse (section 3.1, Partially Block-Parallel). The sign of every edge message is stored once, in the edge-sign memories, and overwritten in place each iteration. The magnitude of an old message is rebuilt from the check state.
+* Edge-sign storage reuse (section 3.1, Partially Block-Parallel). The sign of each edge message is stored once, in the edge-sign memories, and overwritten in place each iteration. The magnitude of an old message is rebuilt from the check state.
 * Early termination by a full parity test (section 3.2, Decoding Early Termination). An iteration passes when no row of any layer had parity 1 and no hard decision changed during it.
 
 The offset is subtracted once, when a layer's search closes, and the check state is stored after it. The old and new messages of a row are therefore formed from the same offset, even while one layer writes back and the next one reads. A second offset for flagged rows can then be added at that single point (see ECO provision).
@@ -253,7 +253,7 @@ An iteration of the test matrix is its 560 beats plus the stalls of the five rul
      - 720
      - 720
 
-The decision wait runs from the iteration's last read until the first read of the next one. It covers the lag D, the last layer's write-back (2n(last) cycles) and about 12 cycles from the last bank write until the decision reaches the issue logic. A load costs about 63 cycles an iteration, its 35 cycles of gaps and about 28 more of rule 1, because every gap also lengthens the write-back stream that the next layer's last read must clear.
+The decision wait runs from the iteration's last read until the first read of the next one. It covers the lag D, the last layer's write-back (2n(last) cycles) and about 12 cycles from the last bank write until the decision reaches the issue logic. A load costs about 63 cycles an iteration, its 35 cycles of gaps and about 28 more of rule 1, because each gap also lengthens the write-back stream that the next layer's last read must clear.
 
 The worst case, early termination enabled during a load, leaves 16 cycles (2%) of the 720. The other cases leave 78 to 154 cycles. Column stalls are the part that a change of matrix or of the generator's order can move, so check the schedule report whenever you change either.
 
@@ -299,7 +299,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the AXI domain. Both are synchronous and active low, each is registered at the edge of its own clock and spread by a pipelined tree, and either can be asserted alone at any time. The AXI reset also reaches the ``clk`` domain as a timed path, for the slices' registers (``cfg_rst_n``) and the codeword counters. The crossbar has no reset, because nothing in it outlives a beat.
 
-A core reset alone clears the input, the decode and the output and keeps every register, the slices' registers among them. An AXI reset alone returns the registers to their reset values and lets a codeword in flight finish with the register copies taken at its start. The interface document, section Resets and accesses, gives the outcome for each case, including AXI accesses that meet a reset.
+A core reset alone clears the input, the decode and the output and keeps all registers, the slices' registers among them. An AXI reset alone returns the registers to their reset values and lets a codeword in flight finish with the register copies taken at its start. The interface document, section Resets and accesses, gives the outcome for each case, including AXI accesses that meet a reset.
 
 Power and IR drop
 -----------------
@@ -311,7 +311,7 @@ The IR-drop analysis takes 4 mW for each ``fakeram_256x64`` and 2.5 mW for each 
 Scan
 ----
 
-The design is full scan. Every flip-flop is replaced by its scan twin after the floorplan, and the chains are stitched by location after a first global placement. Clock gates are inserted by synthesis where the RTL has enables, and their test enable is driven by ``scan_en`` so that every register is clocked in shift.
+The design is full scan. Every flip-flop is replaced by its scan twin after the floorplan, and the chains are stitched by location after a first global placement. Clock gates are inserted by synthesis where the RTL has enables, and their test enable is driven by ``scan_en`` so that all registers are clocked in shift.
 
 .. list-table::
    :header-rows: 1
@@ -424,5 +424,5 @@ The plan was reviewed against the requirements before design work, and the desig
 * Decision wait. The plan held the first write-back of each iteration until the previous iteration's early-termination decision. The controller holds the first read instead (rule 5), so that no read is ever issued for an iteration that may be abandoned, and the message FIFO never holds beats that are not written back. It costs about D + 2n(last) + 10 cycles an iteration with early termination enabled (71.8 cycles on the test matrix), which the iteration budget above includes.
 * Write-back overlap. The plan sized the stall after a layer followed by a shorter one as 2(n(L) - n(L + 1)) cycles. The controller enforces the general form at run time, at the last read of each layer, from the actual length of the previous layer's read stream. That length includes load gaps and column stalls, which a count of circulants misses.
 * Layer size. The plan bounded a layer at 32 circulants only. A layer holds 2 to 32 circulants, because with a single circulant each row of the layer would have one edge, whose new message would be formed from the search's start value.
-* Edge-sign memories. The plan split them into even and odd beats. They hold even and odd circulants instead, with both beats of a circulant in one word. A circulant's 64 signs in a slice fill one word exactly, so every circulant costs one whole-word read at its half-0 beat and one whole-word write after its half-1 beat, and alternating the circulants puts all reads on half-0 cycles and all writes on half-1 cycles.
+* Edge-sign memories. The plan split them into even and odd beats. They hold even and odd circulants instead, with both beats of a circulant in one word. A circulant's 64 signs in a slice fill one word exactly, so each circulant costs one whole-word read at its half-0 beat and one whole-word write after its half-1 beat, and alternating the circulants puts all reads on half-0 cycles and all writes on half-1 cycles.
 * Row flag. The plan delayed the row flag to the close of the search in the base design. The base design carries it to each slice but does not delay it, because nothing in this revision would use that logic. The change adds the delay within its 200 cells.
