@@ -22,7 +22,9 @@ module ldpc_slice (
   input  logic         cmd_rd_first_iter,
   input  logic         cmd_rd_cw_start,
   input  logic [8:0]   cmd_rd_edge,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         cmd_rd_row_flag,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Write-back beats
   input  logic         cmd_wb_valid,
@@ -62,8 +64,10 @@ module ldpc_slice (
   output logic         st_hd_change,
 
   // Scan
+  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]   scan_out
 );
 
@@ -116,16 +120,20 @@ module ldpc_slice (
   logic       edge_load_c3;
   logic       edge_half_c3;
   logic       edge_bank_c3;
-  logic       layer_odd_c4;
-  logic       check_half_c4;
+  logic       layer_odd_c3;
+  logic       check_half_c3;
   logic [4:0] pos_c4;
   logic       first_iter_c4;
+  logic       read_c5;
+  logic       check_half_c5;
+  logic       first_circulant_c5;
   logic       read_c6;
   logic       half_c6;
-  logic       check_half_c6;
   logic [4:0] pos_c6;
   logic       layer_start_c6;
   logic [8:0] edge_c6;
+  logic       close_c6;
+  logic       layer_odd_c6;
   logic       close_c7;
   logic [3:0] layer_c7;
   logic       write_back_u0;
@@ -184,16 +192,20 @@ module ldpc_slice (
     .edge_load_c3             (edge_load_c3),
     .edge_half_c3             (edge_half_c3),
     .edge_bank_c3             (edge_bank_c3),
-    .layer_odd_c4             (layer_odd_c4),
-    .check_half_c4            (check_half_c4),
+    .layer_odd_c3             (layer_odd_c3),
+    .check_half_c3            (check_half_c3),
     .pos_c4                   (pos_c4),
     .first_iter_c4            (first_iter_c4),
+    .read_c5                  (read_c5),
+    .check_half_c5            (check_half_c5),
+    .first_circulant_c5       (first_circulant_c5),
     .read_c6                  (read_c6),
     .half_c6                  (half_c6),
-    .check_half_c6            (check_half_c6),
     .pos_c6                   (pos_c6),
     .layer_start_c6           (layer_start_c6),
     .edge_c6                  (edge_c6),
+    .close_c6                 (close_c6),
+    .layer_odd_c6             (layer_odd_c6),
     .close_c7                 (close_c7),
     .layer_c7                 (layer_c7),
     .write_back_u0            (write_back_u0),
@@ -321,11 +333,13 @@ module ldpc_slice (
     .reset_n          (core_reset_n[2]),
     .layer_start_c0   (layer_start_c0),
     .layer_c0         (layer_c0),
+    .close_c6         (close_c6),
+    .layer_odd_c6     (layer_odd_c6),
     .close_c7         (close_c7),
     .layer_c7         (layer_c7),
     .closed_c7        (closed_c7),
-    .layer_odd_c4     (layer_odd_c4),
-    .check_half_c4    (check_half_c4),
+    .layer_odd_c3     (layer_odd_c3),
+    .check_half_c3    (check_half_c3),
     .pos_c4           (pos_c4),
     .old_magnitude_c4 (old_magnitude_c4),
     .old_sign_c4      (old_sign_c4),
@@ -354,29 +368,30 @@ module ldpc_slice (
 
   // Check lanes
   ldpc_slice_check u_check (
-    .clk               (clk),
-    .reset_n           (core_reset_n[3]),
-    .fwd_chk           (fwd_chk),
-    .codeword_start_c0 (codeword_start_c0),
-    .first_iter_c4     (first_iter_c4),
-    .read_c6           (read_c6),
-    .check_half_c6     (check_half_c6),
-    .pos_c6            (pos_c6),
-    .layer_start_c6    (layer_start_c6),
-    .close_c7          (close_c7),
-    .write_back_u1     (write_back_u1),
-    .old_magnitude_c4  (old_magnitude_c4),
-    .old_sign_c4       (old_sign_c4),
-    .edge_sign_c4      (edge_sign_c4),
-    .offset            (offset),
-    .q_sign_c6         (q_sign_c6),
-    .fifo_data_c6      (fifo_data_c6),
-    .closed_c7         (closed_c7),
-    .new_magnitude_u0  (new_magnitude_u0),
-    .new_sign_u0       (new_sign_u0),
-    .fifo_data_u1      (fifo_data_u1),
-    .inv_chk           (inv_chk),
-    .st_parity_fail    (st_parity_fail)
+    .clk                (clk),
+    .reset_n            (core_reset_n[3]),
+    .fwd_chk            (fwd_chk),
+    .codeword_start_c0  (codeword_start_c0),
+    .first_iter_c4      (first_iter_c4),
+    .read_c5            (read_c5),
+    .check_half_c5      (check_half_c5),
+    .first_circulant_c5 (first_circulant_c5),
+    .pos_c6             (pos_c6),
+    .layer_start_c6     (layer_start_c6),
+    .close_c7           (close_c7),
+    .write_back_u1      (write_back_u1),
+    .old_magnitude_c4   (old_magnitude_c4),
+    .old_sign_c4        (old_sign_c4),
+    .edge_sign_c4       (edge_sign_c4),
+    .offset             (offset),
+    .q_sign_c6          (q_sign_c6),
+    .fifo_data_c6       (fifo_data_c6),
+    .closed_c7          (closed_c7),
+    .new_magnitude_u0   (new_magnitude_u0),
+    .new_sign_u0        (new_sign_u0),
+    .fifo_data_u1       (fifo_data_u1),
+    .inv_chk            (inv_chk),
+    .st_parity_fail     (st_parity_fail)
   );
 
 endmodule

@@ -9,8 +9,9 @@ module ldpc_slice_check (
   // Commands
   input  logic         codeword_start_c0,
   input  logic         first_iter_c4,
-  input  logic         read_c6,
-  input  logic         check_half_c6,
+  input  logic         read_c5,
+  input  logic         check_half_c5,
+  input  logic         first_circulant_c5,
   input  logic [4:0]   pos_c6,
   input  logic         layer_start_c6,
   input  logic         close_c7,
@@ -56,9 +57,6 @@ module ldpc_slice_check (
   end
 
   logic [63:0] parity;
-  logic        first_c6;
-
-  assign first_c6 = pos_c6 == 5'd0;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
     // -R_old as an addend and carry: magnitude inverted when R_old is positive
@@ -73,31 +71,54 @@ module ldpc_slice_check (
       carry_c5 <= first_iter_c4 ? 1'b0 : negate_c4;
     end
 
-    // Q = P - R_old, c6
+    // Q = P - R_old, registered in sign and magnitude, c6
     logic [5:0] p;
-    logic [6:0] q_c6;
+    logic [6:0] q;
+    logic       sign_c6;
+    logic [5:0] q_magnitude_c6;
     logic       p_sign_c6;
 
     assign p = p_c5[6 * lane +: 6];
+    assign q = {p[5], p} + addend_c5 + {6'd0, carry_c5};
 
     always_ff @(posedge clk) begin
-      q_c6 <= {p[5], p} + addend_c5 + {6'd0, carry_c5};
+      sign_c6 <= q[6];
+      q_magnitude_c6 <= q[6] ? 6'(-q) : q[5:0];
       p_sign_c6 <= p[5];
     end
 
-    assign q_sign_c6[lane] = q_c6[6];
-    assign fifo_data_c6[8 * lane +: 8] = {p_sign_c6, q_c6};
+    assign q_sign_c6[lane] = sign_c6;
+    assign fifo_data_c6[8 * lane +: 8] = {p_sign_c6, sign_c6, q_magnitude_c6};
+
+    // Search controls, a copy in each lane for the fan-out
+    logic update_c6;
+    logic check_half_c6;
+    logic first_c6;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        update_c6 <= 1'b0;
+      end else begin
+        update_c6 <= read_c5;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      check_half_c6 <= check_half_c5;
+      first_c6 <= first_circulant_c5;
+    end
 
     // Row search and close
     logic [15:0] closed [2];
 
     ldpc_slice_search u_search (
       .clk        (clk),
-      .update     (read_c6),
+      .update     (update_c6),
       .check_half (check_half_c6),
       .first      (first_c6),
       .pos        (pos_c6),
-      .q          (q_c6),
+      .q_sign     (sign_c6),
+      .magnitude  (q_magnitude_c6),
       .p_sign     (p_sign_c6),
       .offset     (layer_offset),
       .closed     (closed),
@@ -116,20 +137,22 @@ module ldpc_slice_check (
       new_sign_u1 <= new_sign_u0[lane];
     end
 
-    // FIFO register with R_new as an addend and carry, u2
-    logic [6:0] q_u1;
+    // FIFO register with Q back in two's complement and R_new as an addend and carry, u2
+    logic       q_sign_u1;
+    logic [5:0] q_magnitude_u1;
     logic       negate_u1;
     logic [6:0] q_u2;
     logic       p_sign_u2;
     logic [6:0] addend_u2;
     logic       carry_u2;
 
-    assign q_u1 = fifo_data_u1[8 * lane +: 7];
-    assign negate_u1 = new_sign_u1 ^ q_u1[6];
+    assign q_sign_u1 = fifo_data_u1[8 * lane + 6];
+    assign q_magnitude_u1 = fifo_data_u1[8 * lane +: 6];
+    assign negate_u1 = new_sign_u1 ^ q_sign_u1;
 
     always_ff @(posedge clk) begin
       if (write_back_u1) begin
-        q_u2 <= q_u1;
+        q_u2 <= q_sign_u1 ? 7'(-{1'b0, q_magnitude_u1}) : {1'b0, q_magnitude_u1};
         p_sign_u2 <= fifo_data_u1[8 * lane + 7];
         addend_u2 <= {2'd0, new_magnitude_u1} ^ {7{negate_u1}};
         carry_u2 <= negate_u1;

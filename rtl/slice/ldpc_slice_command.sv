@@ -49,18 +49,24 @@ module ldpc_slice_command (
   output logic       edge_load_c3,
   output logic       edge_half_c3,
   output logic       edge_bank_c3,
-  output logic       layer_odd_c4,
-  output logic       check_half_c4,
+  output logic       layer_odd_c3,
+  output logic       check_half_c3,
   output logic [4:0] pos_c4,
   output logic       first_iter_c4,
+
+  // c5 to c8
+  output logic       read_c5,
+  output logic       check_half_c5,
+  output logic       first_circulant_c5,
 
   // c6 to c8
   output logic       read_c6,
   output logic       half_c6,
-  output logic       check_half_c6,
   output logic [4:0] pos_c6,
   output logic       layer_start_c6,
   output logic [8:0] edge_c6,
+  output logic       close_c6,
+  output logic       layer_odd_c6,
   output logic       close_c7,
   output logic [3:0] layer_c7,
 
@@ -81,7 +87,7 @@ module ldpc_slice_command (
   // Read stages c0 to c7, valid bits reset
   logic [7:0] valid;
   logic [6:0] half;
-  logic [6:0] check_half;
+  logic [5:0] check_half;
   logic [4:0] pos [7];
   logic [3:0] layer [8];
   logic [6:0] layer_start;
@@ -101,7 +107,7 @@ module ldpc_slice_command (
 
   always_ff @(posedge clk) begin
     half <= {half[5:0], cmd_rd_half};
-    check_half <= {check_half[5:0], cmd_rd_chk_half};
+    check_half <= {check_half[4:0], cmd_rd_chk_half};
     layer_start <= {layer_start[5:0], cmd_rd_layer_start};
     layer_end <= {layer_end[6:0], cmd_rd_layer_end};
     first_iter <= {first_iter[3:0], cmd_rd_first_iter};
@@ -137,18 +143,23 @@ module ldpc_slice_command (
   assign edge_half_c3 = half[3];
   assign edge_bank_c3 = circulant[3][0];
 
-  assign layer_odd_c4 = layer[4][0];
-  assign check_half_c4 = check_half[4];
+  assign layer_odd_c3 = layer[3][0];
+  assign check_half_c3 = check_half[3];
   assign pos_c4 = pos[4];
   assign first_iter_c4 = first_iter[4];
 
+  assign read_c5 = valid[5];
+  assign check_half_c5 = check_half[5];
+  assign first_circulant_c5 = pos[5] == 5'd0;
+
   assign read_c6 = valid[6];
   assign half_c6 = half[6];
-  assign check_half_c6 = check_half[6];
   assign pos_c6 = pos[6];
   assign layer_start_c6 = valid[6] & layer_start[6];
   assign edge_c6 = circulant[6];
 
+  assign close_c6 = valid[6] & layer_end[6];
+  assign layer_odd_c6 = layer[6][0];
   assign close_c7 = valid[7] & layer_end[7];
   assign layer_c7 = layer[7];
 

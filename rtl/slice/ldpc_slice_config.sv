@@ -5,7 +5,9 @@ module ldpc_slice_config (
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [5:0]  cfg_addr,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] cfg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] cfg_rdata,
   output logic [2:0]  offset
 );

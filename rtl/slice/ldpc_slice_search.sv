@@ -5,7 +5,8 @@ module ldpc_slice_search (
   input  logic        check_half,
   input  logic        first,
   input  logic [4:0]  pos,
-  input  logic [6:0]  q,
+  input  logic        q_sign,
+  input  logic [5:0]  magnitude,
   input  logic        p_sign,
   input  logic [2:0]  offset,
   output logic [15:0] closed [2],
@@ -17,11 +18,6 @@ module ldpc_slice_search (
   logic [5:0] min2 [2];
   logic [4:0] index [2];
   logic [1:0] sign_product;
-
-  // Magnitude of Q, at most 62
-  logic [5:0] magnitude;
-
-  assign magnitude = q[6] ? 6'(-q) : q[5:0];
 
   // Current row, or the start values at the layer's first circulant
   logic [5:0] current_min1;
@@ -46,7 +42,7 @@ module ldpc_slice_search (
         if (below1) begin
           index[row] <= pos;
         end
-        sign_product[row] <= current_sign ^ q[6];
+        sign_product[row] <= current_sign ^ q_sign;
         parity[row] <= current_parity ^ p_sign;
       end
     end

@@ -7,14 +7,16 @@ module ldpc_slice_state (
   input  logic        layer_start_c0,
   input  logic [3:0]  layer_c0,
 
-  // Layer close, c7
+  // Layer close, c6 and c7
+  input  logic        close_c6,
+  input  logic        layer_odd_c6,
   input  logic        close_c7,
   input  logic [3:0]  layer_c7,
   input  logic [15:0] closed_c7 [64],
 
-  // Old state of the read beat, c4
-  input  logic        layer_odd_c4,
-  input  logic        check_half_c4,
+  // Old state of the read beat, selected in c4
+  input  logic        layer_odd_c3,
+  input  logic        check_half_c3,
   input  logic [4:0]  pos_c4,
   output logic [4:0]  old_magnitude_c4 [32],
   output logic [31:0] old_sign_c4,
@@ -78,11 +80,34 @@ module ldpc_slice_state (
     end
   end
 
-  // Close into the buffer of the layer's parity
+  // Close into the buffer of the layer's parity, with an enable copy for each 8 rows
+  logic [7:0] close_enable [2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      close_enable[0] <= '0;
+      close_enable[1] <= '0;
+    end else begin
+      close_enable[0] <= {8{close_c6 & ~layer_odd_c6}};
+      close_enable[1] <= {8{close_c6 & layer_odd_c6}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (close_c7) begin
       closed_layer[layer_c7[0]] <= layer_c7;
-      closed_state[layer_c7[0]] <= closed_c7;
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_closed
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (close_enable[buffer][group]) begin
+          for (int row = 8 * group; row < 8 * group + 8; row++) begin
+            closed_state[buffer][row] <= closed_c7[row];
+          end
+        end
+      end
     end
   end
 
@@ -144,10 +169,22 @@ module ldpc_slice_state (
 
   // Messages of the beats: min2 at the stored index, min1 elsewhere
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+    logic [3:0]  select_c4;
     logic [15:0] old_row;
     logic [15:0] new_row;
 
-    assign old_row = old_state[layer_odd_c4][2 * lane + check_half_c4];
+    // One-hot copy of the buffer and half for each lane, for the fan-out
+    always_ff @(posedge clk) begin
+      select_c4[0] <= ~layer_odd_c3 & ~check_half_c3;
+      select_c4[1] <= ~layer_odd_c3 & check_half_c3;
+      select_c4[2] <= layer_odd_c3 & ~check_half_c3;
+      select_c4[3] <= layer_odd_c3 & check_half_c3;
+    end
+
+    assign old_row = {16{select_c4[0]}} & old_state[0][2 * lane]
+                   | {16{select_c4[1]}} & old_state[0][2 * lane + 1]
+                   | {16{select_c4[2]}} & old_state[1][2 * lane]
+                   | {16{select_c4[3]}} & old_state[1][2 * lane + 1];
     assign old_magnitude_c4[lane] = old_row[14:10] == pos_c4 ? old_row[9:5] : old_row[4:0];
     assign old_sign_c4[lane] = old_row[15];
 

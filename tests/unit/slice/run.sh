@@ -11,7 +11,7 @@ echo "slice unit: generating the case"
 python3 "$root/tests/unit/slice/slice_case.py" "$out" "$seed" "$@"
 
 echo "slice unit: building"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert --timescale 1ns/1ps \
   --x-assign unique --x-initial unique -j 4 --Mdir "$out/obj" \
   --top-module tb_slice -o tb_slice \
   "$root"/models/fakeram_256x64.v "$root"/models/fakeram7_256x32.v "$root"/models/fakeram7_64x256.v \

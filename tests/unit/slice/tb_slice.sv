@@ -1,5 +1,4 @@
 // Slice unit testbench
-`timescale 1ns / 1ps
 module tb_slice;
 
   // Field order of slice_case.py
