@@ -4,6 +4,8 @@ set -euo pipefail
 
 threads=4
 clocks=()
+resets=()
+reset_cycles=16
 libs=()
 blackboxes=()
 while [ $# -gt 0 ]; do
@@ -14,6 +16,8 @@ while [ $# -gt 0 ]; do
         -netlist) netlist=$2; shift 2 ;;
         -hints) hints=$2; shift 2 ;;
         -clock) clocks+=("$2"); shift 2 ;;
+        -reset) resets+=("$2"); shift 2 ;;
+        -reset_cycles) reset_cycles=$2; shift 2 ;;
         -lib) libs+=("$2"); shift 2 ;;
         -blackbox) blackboxes+=("$2"); shift 2 ;;
         -budget) budget=$2; shift 2 ;;
@@ -60,6 +64,7 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; t
 fi
 
 clock_list=$(printf "'%s', " "${clocks[@]}")
+reset_map=$(printf "%s, " "${resets[@]/=/: }")
 libraries=$(IFS=,; echo "${lib_list[*]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -73,6 +78,8 @@ golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {scan_en: 0}
+reset: {${reset_map%, }}
+reset_cycles: $reset_cycles
 hints: ['in/hints']
 budget_wall_s: $budget
 threads: $threads
