@@ -116,7 +116,7 @@ bench:
 # Equivalence of the slice's placed netlist with its RTL
 EQUIV_LAYOUT := ldpc_slice_ns
 EQUIV_DEF ?= $(BUILD)/ldpc_slice/$(EQUIV_LAYOUT)/global_place.def
-EQUIV_DIR := $(BUILD)/$(EQUIV_LAYOUT)/equiv
+EQUIV_DIR := $(BUILD)/ldpc_slice/equiv/$(EQUIV_LAYOUT)
 PLATFORM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(VT_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
@@ -130,7 +130,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 	NETLIST_LEFS="$(PLATFORM_LEFS)" NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/netlist.v \
 	    $(DEF_NETLIST_RUN) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	$(EQUIV_RUN) -top ldpc_slice -work $(EQUIV_DIR)/job -netlist $(EQUIV_DIR)/netlist.v \
-	    -hints $(BUILD)/ldpc_slice/synth/hints -clock clk -budget 1800 \
+	    -hints $(BUILD)/ldpc_slice/synth/hints -clock clk -reset rst_n=0 -reset cfg_rst_n=0 -budget 1800 \
 	    $(addprefix -lib ,$(KIT_LIBS) $(SRAM_LIBS)) -- $(RTL_ldpc_slice)
 	touch $@
 
