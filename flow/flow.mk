@@ -6,7 +6,7 @@ PNR_RUN ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
-PICTURE_WIDTH ?= 640
+PICTURE_SIZE ?= 560
 
 LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
 PARTITIONS := ldpc_slice_ns ldpc_slice_we ldpc_xbar
@@ -46,7 +46,7 @@ define picture
 	@mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(call level_of,$(1))/$(1)/place.def \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) $(BLOCK_LEFS_$(1))" \
-	    PICTURE_PNG=doc/images/$(1).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    PICTURE_PNG=doc/images/$(1).png PICTURE_SIZE=$(PICTURE_SIZE) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/$(call level_of,$(1))/$(1)/logs/picture.log 2>&1 \
 	    || { tail -5 build/$(call level_of,$(1))/$(1)/logs/picture.log; exit 1; }
 	@echo "picture: doc/images/$(1).png"
@@ -56,7 +56,7 @@ define layout_rules
 $(1)_DIR := build/$(call level_of,$(1))/$(1)
 
 floorplan-$(1): $$($(1)_DIR)/floorplan.odb
-place-$(1): $$($(1)_DIR)/place.odb
+place-$(1): $$($(1)_DIR)/place.checked
 gpl-$(1): $$($(1)_DIR)/global_place.odb
 
 $$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) $$(BLOCK_LEFS_$(1))
@@ -67,8 +67,11 @@ $$($(1)_DIR)/global_place.odb: $$($(1)_DIR)/floorplan.odb $(call GLOBAL_PLACE_TC
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/global_place.odb $(call PLACE_TCL,$(1))
 	$$(call run_stage,$(1),place,place)
+
+$$($(1)_DIR)/place.checked: $$($(1)_DIR)/place.odb scripts/check_floorplan.py scripts/layout_picture.tcl
 	$(PYTHON) scripts/check_floorplan.py --layout $(1)
 	$$(call picture,$(1))
+	@touch $$@
 
 .PHONY: floorplan-$(1) place-$(1) gpl-$(1)
 endef
@@ -76,7 +79,7 @@ $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
 # Abstract views: the LEF once, the Liberty in one session a corner
 define abstract_rules
-$(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
+$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef): build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
 
 $(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl

@@ -23,11 +23,12 @@ set channel 10.0
 set max_channel 12.0
 set partition_grid 0.576
 
-# External pins on the south edge, west to east
-set pin_groups {rx_* clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out* dec_* s_axil_*}
-set receiver_pins {rx_*}
+# External pins on the south edge, west to east in this order; inside one pattern the
+# buses go in alphabetical order, each from bit 0 up
+set receiver_pins {rx_valid rx_ready rx_sob rx_eob rx_data*}
 set core_pins {clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out*}
-set framer_pins {dec_* s_axil_*}
+set framer_pins {dec_valid dec_ready dec_last dec_status* dec_data* s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}
+set pin_groups {rx_* clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out* dec_* s_axil_*}
 
 # Placement
 set place_density 0.50

@@ -108,7 +108,7 @@ if {$pin_edge($layout) eq "bottom"} {
         }
         if {$y - $halo > $core_top} { error "column $index of SRAMs runs past the core" }
         set x [expr {$x + $column_width}]
-        set x [expr {$x + ($index % 2 ? 2 * $halo : $pin_channel)}]
+        set x [expr {$x + ($index % 2 ? 2 * $halo : [lindex $column_channels($layout) [expr {$index / 2}]])}]
         incr index
     }
     set lane_strip [expr {$core_right - $x + $halo}]

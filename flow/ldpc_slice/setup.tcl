@@ -43,6 +43,10 @@ set sram_lines(ldpc_slice_we) {
 }
 set min_lane_strip 3.0
 
+# Pin channels of the tall layout between columns 0 and 1, and 2 and 3; the second
+# takes the message FIFOs' 265 inputs and their hold buffers
+set column_channels(ldpc_slice_we) {4.5 8.0}
+
 # Free sites kept beside the layer-offset register for the second offset
 set eco_register {*layer_offset*}
 set eco_window 20.0
