@@ -193,7 +193,7 @@ def check_utilization(check, design, masters, settings):
     return core
 
 
-def check_macros(check, design, masters, settings, core):
+def check_macros(check, design, masters, settings, core, legal):
     halo = float(settings.get("macro_halo", 0.0))
     macros = []
     for component in design["components"]:
@@ -208,9 +208,11 @@ def check_macros(check, design, masters, settings, core):
         for other, other_box in macros:
             if other is not component and overlaps(grow(box, halo), other_box):
                 check.fail("%s lies in the keep-out of %s" % (other["name"], component["name"]))
-    # No standard cell inside a macro's keep-out
+    # No standard cell inside a macro's keep-out, once the cells are legal
     keep_outs = [grow(box, halo) for _, box in macros]
-    if keep_outs:
+    if keep_outs and not legal:
+        print("  cells are not legalized at global placement: their keep-outs are judged on the placed DEF")
+    if keep_outs and legal:
         for component in design["components"]:
             master = masters.get(component["master"] or "")
             if not master or master["class"].startswith("BLOCK"):
@@ -374,6 +376,7 @@ def check_cluster(check, design, masters, settings):
 
 
 def check_layout(layout, def_path, lef_paths):
+    legal = not os.path.basename(def_path).startswith("global_place")
     level = level_of(layout)
     settings = read_settings(level)
     check = Check(layout)
@@ -399,7 +402,7 @@ def check_layout(layout, def_path, lef_paths):
     check.step("pins", count)
 
     count = len(check.faults)
-    check_macros(check, design, masters, settings, core)
+    check_macros(check, design, masters, settings, core, legal)
     check.step("macros and keep-outs", count)
 
     count = len(check.faults)

@@ -54,11 +54,13 @@ proc report_stage {stage} {
 
 # Overflow figures from a congestion report
 proc report_overflow {file} {
-    set marks 0
-    if {[file exists $file]} {
-        set handle [open $file]
-        set marks [llength [regexp -all -inline {violation} [read $handle]]]
-        close $handle
+    if {![file exists $file]} {
+        puts "overflow: no congestion report, so no gcell is over its capacity"
+        return
     }
-    puts "overflow: $marks congested gcells marked in [file tail $file]"
+    set handle [open $file]
+    set excess [lmap {- value} [regexp -all -inline {congestion:(\d+)} [read $handle]] { set value }]
+    close $handle
+    set worst [expr {[llength $excess] ? max(0, [join $excess ,]) : 0}]
+    puts "overflow: [llength $excess] gcells over the adjusted capacity, the worst by $worst tracks"
 }
