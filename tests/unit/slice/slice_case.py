@@ -23,6 +23,7 @@ STIM_FIELDS = [
     ("ld_valid", 1), ("ld_beat", 2), ("ld_data", 96),
     ("hd_valid", 1), ("hd_buf", 1), ("hd_addr", 8),
     ("cfg_valid", 1), ("cfg_write", 1), ("cfg_addr", 6), ("cfg_wdata", 32),
+    ("fwd_rot", 5), ("inv_rot", 5),
 ]
 
 EXPECT_FIELDS = [
@@ -92,8 +93,12 @@ class Codeword:
 
 
 def reference_layer(codeword, layer, first, offset, edge_base):
-    columns = codeword.layers[layer]
-    reads = [list(codeword.posterior[column]) for column in columns]
+    columns = [column for column, _ in codeword.layers[layer]]
+    shifts = [shift for _, shift in codeword.layers[layer]]
+    before = [list(codeword.posterior[column]) for column in columns]
+    # Row r of a circulant with shift s meets column bit (r + s) mod 64
+    reads = [[before[pos][(row + shifts[pos]) % 64] for row in range(64)]
+             for pos in range(len(columns))]
     q = []
     for pos, column in enumerate(columns):
         row_q = []
@@ -135,8 +140,9 @@ def reference_layer(codeword, layer, first, offset, edge_base):
             change.append(int((p_new < 0) != (reads[pos][row] < 0)))
             signs.append(q_sign)
         codeword.edge_sign[edge_base + pos] = signs
-        codeword.posterior[column] = new
-        results.append((reads[pos], new, change))
+        for row in range(64):
+            codeword.posterior[column][(row + shifts[pos]) % 64] = new[row]
+        results.append((before[pos], new, change))
     return results, parity
 
 
@@ -144,9 +150,10 @@ def beat_lanes(values, half):
     return [values[2 * lane + half] for lane in range(32)]
 
 
-# The crossbar is looped back with a rotation of 0, so every circulant has shift 0 and
-# check lane c, half g meets variable-node lane c, half g. Cycle t is the cycle in
-# which a value is on the port.
+# The bench rotates the slice's 32 lanes in place of the crossbar, so a circulant is
+# 64 rows of this slice with a shift of 0 to 63, and check lane c, half g = h xor b
+# meets variable-node lane (c + t + b(1 - h)) mod 32 for s = 2t + b. Cycle t is the
+# cycle in which a value is on the port.
 def main():
     out = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
@@ -179,6 +186,7 @@ def main():
         # Every column must be written back at least once
         for column in set(range(COLUMNS)) - {c for layer in layers for c in layer}:
             rng.choice(layers).append(column)
+        layers = [[(column, rng.randrange(64)) for column in layer] for layer in layers]
         codewords.append(Codeword(rng, slot, slot, layers))
 
     # Load both codewords: four beats a column, two staging entries, commits in idle cycles
@@ -224,7 +232,7 @@ def main():
                 # Place circulants, with gaps for busy columns and for rule 1 before the last one
                 beats = []
                 time = start
-                for pos, column in enumerate(columns):
+                for pos, (column, _) in enumerate(columns):
                     while time <= busy.get((codeword.slot, column), -1):
                         time += 2
                     if pos == len(columns) - 1 and previous_end is not None:
@@ -240,25 +248,30 @@ def main():
                                                   offsets[number], edge)
                 for time, pos, column in beats:
                     reads, new, change = results[pos]
+                    shift_t, shift_b = divmod(columns[pos][1], 2)
                     for half in range(2):
                         c0 = time + half
+                        check_half = half ^ shift_b
+                        rotation = (shift_t + shift_b * (1 - half)) % 32
                         schedule.drive(
                             c0 - 1, rd_valid=1, rd_col=column, rd_slot=codeword.slot,
-                            rd_half=half, rd_chk_half=half, rd_pos=pos, rd_layer=layer,
+                            rd_half=half, rd_chk_half=check_half, rd_pos=pos, rd_layer=layer,
                             rd_layer_start=int(pos == 0 and half == 0),
                             rd_layer_end=int(pos == len(columns) - 1 and half == 1),
                             rd_first_iter=int(iteration == 0),
                             rd_cw_start=int(iteration == 0 and layer == 0 and pos == 0 and half == 0),
                             rd_edge=edge + pos, rd_row_flag=rng.randint(0, 1))
+                        schedule.drive(c0 + 2, fwd_rot=rotation)
                         schedule.check(c0 + 2, fwd_check=1, fwd_vn=lanes(beat_lanes(reads, half), 6))
                         u0 = c0 + shift
                         schedule.drive(
                             u0 - 1, wb_valid=1, wb_col=column, wb_slot=codeword.slot,
-                            wb_half=half, wb_chk_half=half, wb_pos=pos, wb_layer_odd=layer % 2,
-                            wb_hd_buf=codeword.hard_buffer)
-                        flags = beat_lanes(change, half)
+                            wb_half=half, wb_chk_half=check_half, wb_pos=pos,
+                            wb_layer_odd=layer % 2, wb_hd_buf=codeword.hard_buffer)
+                        schedule.drive(u0 + 3, inv_rot=rotation)
+                        flags = beat_lanes(change, check_half)
                         values = [(flag << 6) | (p & 63) for p, flag in
-                                  zip(beat_lanes(new, half), flags)]
+                                  zip(beat_lanes(new, check_half), flags)]
                         schedule.check(u0 + 3, inv_check=1, inv_chk=lanes(values, 7))
                         schedule.check(u0 + 7, hd_change=int(any(flags)))
                     busy[(codeword.slot, column)] = time + 1 + shift + 6

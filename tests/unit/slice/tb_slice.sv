@@ -40,6 +40,8 @@ module tb_slice;
     logic        cfg_write;
     logic [5:0]  cfg_addr;
     logic [31:0] cfg_wdata;
+    logic [4:0]  fwd_rot;
+    logic [4:0]  inv_rot;
   } stimulus_t;
 
   typedef struct packed {
@@ -136,14 +138,16 @@ module tb_slice;
     .scan_out           (scan_out)
   );
 
-  // Crossbar loop-back: rotation 0, two registers each way
+  // Crossbar loop-back inside the slice's 32 lanes, two registers each way
   logic [191:0] forward_stage;
   logic [223:0] inverse_stage;
 
   always @(posedge clk) begin
-    forward_stage <= fwd_vn;
+    for (int lane = 0; lane < 32; lane++) begin
+      forward_stage[6 * lane +: 6] <= fwd_vn[6 * ((lane + int'(now.fwd_rot)) % 32) +: 6];
+      inverse_stage[7 * lane +: 7] <= inv_chk[7 * ((lane + 32 - int'(now.inv_rot)) % 32) +: 7];
+    end
     fwd_chk <= forward_stage;
-    inverse_stage <= inv_chk;
     inv_vn <= inverse_stage;
   end
 
