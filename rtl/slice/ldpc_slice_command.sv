@@ -54,12 +54,10 @@ module ldpc_slice_command (
   output logic [4:0] pos_c4,
   output logic       first_iter_c4,
 
-  // c5 to c8
+  // c5 to c7
   output logic       read_c5,
   output logic       check_half_c5,
   output logic       first_circulant_c5,
-
-  // c6 to c8
   output logic       read_c6,
   output logic       half_c6,
   output logic [4:0] pos_c6,
