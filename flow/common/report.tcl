@@ -61,6 +61,6 @@ proc report_overflow {file} {
     set handle [open $file]
     set excess [lmap {- value} [regexp -all -inline {congestion:(\d+)} [read $handle]] { set value }]
     close $handle
-    set worst [expr {[llength $excess] ? max(0, [join $excess ,]) : 0}]
+    set worst [tcl::mathfunc::max 0 {*}$excess]
     puts "overflow: [llength $excess] gcells over the adjusted capacity, the worst by $worst tracks"
 }

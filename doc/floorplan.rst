@@ -1,0 +1,239 @@
+Floorplan
+=========
+
+The decoder is laid out in three levels. Each slice (``ldpc_slice``) is hardened twice from one netlist, as a wide layout ``ldpc_slice_ns`` for the north and south copies and a tall layout ``ldpc_slice_we`` for the west and east copies. The crossbar (``ldpc_xbar``) is hardened once. The top (``ldpc_dec``) places the four slices around the crossbar in a pinwheel and holds its own logic in a strip on each side. ASAP7 forbids turning a cell or a macro by 90 degrees, so the south and east copies are the north and west layouts turned by 180 degrees, never mirrored.
+
+The flow is in ``flow/`` and runs from the top-level make file. The layout pictures below come from the placed DEF of each level.
+
+Outlines
+--------
+
+Utilization is the standard-cell area (no taps, fill or decap) over the core area that the macros leave free. The outline of each partition follows from its synthesized cell area, plus the growth of every flip-flop into its scan twin (``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), at the target utilization.
+
+.. list-table:: Outline of each level
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flip-flops
+     - Cell area with scan (um2)
+     - Target
+     - Macro area (um2)
+     - Core (um)
+     - Die (um)
+   * - slice, ns
+     - 24,616
+     - 9,070
+     - 5,186
+     - 52 %
+     - 10,135
+     - 174.438 x 116.280
+     - 175.518 x 117.360
+   * - slice, we
+     - same netlist
+     -
+     -
+     - 52 %
+     - 10,135
+     - 116.280 x 174.432
+     - 117.360 x 175.512
+   * - crossbar
+     - 18,423
+     - 3,342
+     - 2,735
+     - 48 %
+     -
+     - 75.600 x 75.600
+     - 76.680 x 76.680
+   * - top
+     - own logic only
+     -
+     -
+     -
+     - 361 (schedule SRAM)
+     - 474.120 x 338.040
+     - 476.280 x 340.200
+
+The slice's core is 20,280 um2: 10,135 um2 of SRAM and 10,145 um2 that the cells fill to 51 %. The outline was fixed from a first netlist of 5,276 um2 with scan twins, and both layouts have this core area within 1 um2. The first estimate of 154 x 102 um assumed 2,900 um2 of cells, so the slice grew by 14 % on each side, and the cluster with it. The crossbar's core of 5,715 um2 holds its 2,735 um2 at 48 %. The core margin is 0.54 um on every side.
+
+Two sizes are chosen so that a copy turned by 180 degrees keeps its pins on the top's routing tracks. The wide slice is an odd multiple of 0.018 um wide (its pins are on M3, pitch 0.036 um, offset 0.009 um). The tall slice is 0.024 um over a multiple of 0.192 um high (its pins are on M4 and M6, both with an offset of 0.012 um in every level). The crossbar stands on a 0.576 um grid at the top, a multiple of every pitch from M3 to M6, and each slice is placed so that bit 0 of its span meets the crossbar's pin, which puts the whole span on the same tracks.
+
+Slice
+-----
+
+All the slice's pins are on one long edge: the south edge of the wide layout and the east edge of the tall one. The 832 crossbar pins (``fwd_vn``, ``fwd_chk``, ``inv_chk``, ``inv_vn``) lie in a span as long as the crossbar's side (76.68 um) at the far end of that edge, east in ``ns`` and north in ``we``. The other 297 ports (``cmd_``, ``ld_``, ``hd_``, ``cfg_``, ``st_``, resets, ``clk`` and scan) share the rest of the edge.
+
+Inside the span the pins run lane by lane from bit 0 of lane 0: the six ``fwd_vn`` bits, the six ``fwd_chk`` bits, the seven ``inv_chk`` bits and the seven ``inv_vn`` bits of the lane, then the next lane. A horizontal edge takes M3 pins every 0.072 um (60 um for the span). A vertical edge takes seven pins every 0.384 um, four on M4 and three on M6 (46 um for the span). The crossbar's edges use the same order and pitch, so that each bus crosses the channel straight.
+
+The lane logic runs along the pin edge and the SRAMs stand behind it, none turned by 90 degrees. The pins of every SRAM are on its left edge (M4), so neighbouring SRAMs are mirrored (``MY``) to face one shared pin channel, and the backs of two pairs stand 2 um apart. Every SRAM has a keep-out of 1 um. The channel leaves room for about five hold buffers on each SRAM input (0.09 um2 each): 33 um2 for a 256x64 macro and 115 um2 for a message FIFO.
+
+The wide layout holds two rows. The row at the far edge holds the two message FIFOs, the check state and the two edge-sign memories. The row nearer the pins holds the six variable-node banks and the two hard-decision memories. The tall layout holds four columns from west to east: check state and edge signs, then the two variable-node banks (three macros each), then the message FIFOs with the hard-decision pair side by side above them. Its columns stand on the south edge, so that the free rows lie beside the crossbar span. The flow finds the SRAMs by their master and ranks them by name (check state, edge signs, banks, hard decisions, FIFOs) to fill the rows and columns.
+
+.. list-table:: Both packings at the core of 20,280 um2
+   :header-rows: 1
+
+   * - Figure
+     - ``ldpc_slice_ns`` (two rows)
+     - ``ldpc_slice_we`` (four columns)
+   * - SRAM pairs sharing a pin channel
+     - 3 in the far row, 4 in the near row
+     - columns 0 and 1, columns 2 and 3, and the hard-decision pair
+   * - pin channels
+     - 17.3 um (far row), 12.4 um (near row)
+     - 4.5 um and 8.0 um
+   * - lane logic along the pin edge
+     - 23.5 um strip, 174 um long
+     - 16.4 um strip, 174 um long, and 34 to 43 um above the columns
+   * - free area near the crossbar span
+     - the whole strip
+     - the strip and the rows above the columns
+
+The wide layout has the easier packing. The tall one has narrow channels between its columns and puts most of its free area above them, beside the crossbar span. The global router finds both within the real capacity of every gcell at placement (the wide layout exceeds the adjusted capacity at 728 gcells and the tall one at 1,184, by at most 4 tracks), and both meet timing by about 50 ps, so the outline stands for both.
+
+About 5 % of the sites near the layer-offset register (``u_check.layer_offset``) are kept free for the second offset: after global placement a placement blockage of 5 % of a 20 um window is set beside the register, clear of taps, and the detailed placement keeps it empty. The change that adds the second offset removes the blockage.
+
+.. image:: images/ldpc_slice_ns.png
+
+.. image:: images/ldpc_slice_we.png
+
+Crossbar
+--------
+
+The crossbar is a square of 76.68 um at 48 %. Slice N's four buses stand on one edge: slice 0 on the north edge, slice 1 on the east, slice 2 on the south and slice 3 on the west. The north and west edges count the span from their west and south ends, the south and east edges from their east and north ends, because those slices are turned by 180 degrees. ``fwd_rot``, ``inv_rot``, ``clk`` and scan are at the north end of the west edge (64 to 75.6 um), which faces the channel to the controller in the west strip.
+
+.. image:: images/ldpc_xbar.png
+
+Top
+---
+
+The four slices sit around the crossbar in a pinwheel. With the slices' long side a, short side b, the crossbar's side X and a channel c, the cluster is a square of side 2b + 2c + X, and each slice's span faces its crossbar edge in full when the slices stand c apart from each other as well. With c = 10 um the cluster is 331.4 um square. The flow aligns bit 0 of each span with the crossbar's pin, so every bus of the span crosses its channel straight.
+
+.. list-table:: Partitions in the top
+   :header-rows: 1
+
+   * - Side
+     - Slice
+     - Layout
+     - Orientation
+     - Channel to the crossbar
+   * - north
+     - 0
+     - ``ldpc_slice_ns``
+     - R0
+     - 10 um
+   * - east
+     - 1
+     - ``ldpc_slice_we``
+     - R180
+     - 10 um
+   * - south
+     - 2
+     - ``ldpc_slice_ns``
+     - R180
+     - 10 um
+   * - west
+     - 3
+     - ``ldpc_slice_we``
+     - R0
+     - 10 um
+
+The channels between neighbouring slices are also 10 um wide and carry the command, load, configuration and read-back buses from the strips. The die is 476.28 x 340.2 um (1.4 to 1), so each side strip is 71 um wide. The front end and the controller with the schedule SRAM use the west strip, next to the receiver's pins. The output, the registers and the AXI4-Lite slave use the east strip, next to the framer's pins. The top routes signals on M1 to M7, and the partitions are blocked up to M6.
+
+Every external pin is on the south edge, in this order from west to east. Inside one group the buses go in alphabetical order, each from bit 0 up.
+
+.. list-table:: Pins on the south edge
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Stretch of the edge
+   * - receiver
+     - ``rx_valid``, ``rx_ready``, ``rx_sob``, ``rx_eob``, ``rx_data``
+     - under the west strip
+   * - clocks, resets and scan
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - under the cluster
+   * - framer
+     - ``dec_valid``, ``dec_ready``, ``dec_last``, ``dec_status``, ``dec_data``
+     - under the east strip
+   * - control port
+     - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
+     - under the east strip, east of the framer
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um). The M6 straps are the partition's supply pins. Every SRAM has a macro grid of its own M5 straps (every 2.16 um) that joins its M4 rails to the M6 straps.
+
+The top adds M7 straps (0.544 um every 10.8 um), which join the partitions' M6 pins through a macro grid, and M8 and M9 straps (1.6 um every 25 um, VDD and VSS alternating). The vias from M6 to M7 and from M8 to M9 are set to cut pitches of 0.078 um and 0.114 um to keep the via spacing rules. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um for them.
+
+The M9 straps are fed from the chip's bump array. The assumed array has a pitch of 50 um with VDD and VSS in alternate columns, so each M9 strap lies under one bump column and each rail has a bump every 50 um along its straps. The static IR-drop budget is 1 % of the supply in each partition and 2 % in the top.
+
+Scan flip-flops
+---------------
+
+After the floorplan every flip-flop is replaced by its scan twin of the same size and threshold voltage (``DFFHQNx*`` by ``SDFHx*``), under the same name and on the same nets. ``SE`` goes to ``scan_en`` and ``SI`` to the flop's own ``QN`` until the chains are stitched. The clock gates stay as they are, with their test pin tied. ``SDFHx*`` has only ``QN``, so the chains will invert.
+
+Placement
+---------
+
+Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for setup at the slow corner (SS, 0.63 V, 100 C) and detailed placement. Timing is reported at SS with the constraints' 5 % derates and 30 ps setup uncertainty, with ideal clocks. The target is a setup WNS no worse than -47 ps at every level.
+
+.. list-table:: Placed results at SS
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Utilization
+     - Worst setup slack (ps)
+     - TNS (ps)
+     - SLVT share
+     - Stages run in
+   * - slice, ns
+     - 28,859
+     - 54.2 %
+     - +51.0
+     - 0
+     - 4.2 %
+     - about 1 minute
+   * - slice, we
+     - 29,038
+     - 54.6 %
+     - +48.5
+     - 0
+     - 3.4 %
+     - about 1 minute
+   * - crossbar
+     - 19,780
+     - 50.3 %
+     - +64.6
+     - 0
+     - 0 %
+     - about 30 s
+
+Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from the posterior register ``u_check.p_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, that of the tall slice from ``q_u2`` to the ``inv_chk`` output register, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``.
+
+Running the flow
+----------------
+
+Synthesize the level first (``make synth-ldpc_slice``), then run its stages. Each stage saves a database and a DEF under ``build/<level>/<layout>/``, and make restarts from the stage whose script or input changed.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``floorplan-<layout>``
+     - outline, macros, pins, scan flops, taps and power grid (``floorplan.odb``)
+   * - ``gpl-ldpc_slice_ns``
+     - the wide slice through global placement (``global_place.odb``)
+   * - ``place-<layout>``
+     - repaired, legal placement (``place.odb``), its reports, the floorplan check and the picture
+   * - ``abstract-<layout>``
+     - LEF abstract and one Liberty view a corner of a partition
+   * - ``place-all``
+     - every level; the top needs the partitions' abstracts
+
+The floorplan and global placement stop on an endpoint without constraints, a constraint that matches nothing, an illegal macro placement or a supply pin off its net.
+
+``scripts/check_floorplan.py --layout <layout>`` checks a placed layout against the settings in ``flow/<level>/setup.tcl``: utilization within its tolerance of the target, pins on their edge and inside or outside the span, SRAMs upright, inside the core and out of each other's keep-outs, no cell in a keep-out, no layer above the level's top layer, and at the top a channel of at most 12 um between each slice's span and the crossbar. Without ``--layout`` it checks every layout that has been placed.
