@@ -14,7 +14,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views exist at one typical corner only, so they take 10% instead of 5%.
-set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
+set sram_cells [get_lib_cells */fakeram7_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
