@@ -164,7 +164,9 @@ ci-floorplan:
 -include flow/flow.mk
 
 # Continuous integration: every part runs, and each is timed
+# Early sign-off runs its four levels side by side, about three threads each
 CI_PARTS := bench gpl-ldpc_slice_ns eqcheck early ci-floorplan
+CI_JOBS_early := 4
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -172,7 +174,8 @@ ci:
 	@: > $(BUILD)/ci/times.txt; passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
 	    echo "ci: $$part"; start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); verdict=passed; \
+	    jobs=1; [ $$part = early ] && jobs=$(CI_JOBS_early); \
+	    if $(MAKE) --no-print-directory -j$$jobs $$part; then passed=$$((passed + 1)); verdict=passed; \
 	    else failed=$$((failed + 1)); verdict=FAILED; fi; \
 	    echo "ci: $$part $$verdict in $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci/times.txt; \
 	    tail -1 $(BUILD)/ci/times.txt; \

@@ -34,7 +34,11 @@
   "bench": {
     "top": "ldpc_dec_tb",
     "files": [
-      "tb/*.sv"
+      "tb/tb_pkg.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_dec_monitor.sv",
+      "tb/tb_rx_driver.sv",
+      "tb/ldpc_dec_tb.sv"
     ],
     "inc": [],
     "data": [

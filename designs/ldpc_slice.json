@@ -32,7 +32,11 @@
       "rtl/common/ldpc_sram_128x64.sv",
       "rtl/xbar/*.sv",
       "rtl/top/*.sv",
-      "tb/*.sv"
+      "tb/tb_pkg.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_dec_monitor.sv",
+      "tb/tb_rx_driver.sv",
+      "tb/ldpc_dec_tb.sv"
     ],
     "inc": [],
     "data": [
