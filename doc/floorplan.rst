@@ -88,7 +88,7 @@ The wide layout holds two rows. The row at the far edge holds the two message FI
      - the whole strip
      - the strip and the rows above the columns
 
-The wide layout has the easier packing. The tall one has narrow channels between its columns and puts most of its free area above them, beside the crossbar span. The global router finds both within the real capacity of every gcell at placement (the wide layout exceeds the adjusted capacity at 728 gcells and the tall one at 1,184, by at most 4 tracks), and both meet timing by about 50 ps, so the outline stands for both.
+The wide layout has the easier packing. The tall one has narrow channels between its columns and puts most of its free area above them, beside the crossbar span. At placement the global router keeps both within the real capacity of every gcell, with the 25 % reserve of each layer partly used (801 gcells of the wide layout and 1,952 of the tall one, by at most 5 tracks), and both meet timing with 38 ps or more to spare, so the outline stands for both. The tall layout is the more crowded, as expected.
 
 About 5 % of the sites near the layer-offset register (``u_check.layer_offset``) are kept free for the second offset: after global placement a placement blockage of 5 % of a 20 um window is set beside the register, clear of taps, and the detailed placement keeps it empty. The change that adds the second offset removes the blockage.
 
@@ -163,11 +163,33 @@ Every external pin is on the south edge, in this order from west to east. Inside
 Power
 -----
 
-Each partition has M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps (0.288 um every 5.4 um). The M6 straps are the partition's supply pins. Every SRAM has a macro grid of its own M5 straps (every 2.16 um) that joins its M4 rails to the M6 straps.
+Each partition has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um every 5.4 um. The slice has its M5 straps every 2.7 um, which brings its static drop under the budget. The M6 straps are the partition's supply pins. Every SRAM has a macro grid of its own M5 straps (every 2.16 um) that joins its M4 rails to the M6 straps. Rows end one row short of each macro's keep-out, so no row is left in the gap between two stacked SRAMs, where no strap reaches it.
 
 The top adds M7 straps (0.544 um every 10.8 um), which join the partitions' M6 pins through a macro grid, and M8 and M9 straps (1.6 um every 25 um, VDD and VSS alternating). The vias from M6 to M7 and from M8 to M9 are set to cut pitches of 0.078 um and 0.114 um to keep the via spacing rules. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um for them.
 
 The M9 straps are fed from the chip's bump array. The assumed array has a pitch of 50 um with VDD and VSS in alternate columns, so each M9 strap lies under one bump column and each rail has a bump every 50 um along its straps. The static IR-drop budget is 1 % of the supply in each partition and 2 % in the top.
+
+.. list-table:: Static drop of the placed partitions, fed at their M6 pins
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - VDD drop
+     - VSS rise
+   * - slice, ns
+     - 74.5
+     - 0.45 %
+     - 0.41 %
+   * - slice, we
+     - 73.8
+     - 0.70 %
+     - 0.54 %
+   * - crossbar
+     - 15.8
+     - 0.67 %
+     - 0.63 %
+
+These figures use placement parasitics and an activity of 0.2 on every input (2 on ``clk``), not the sign-off workload. With the slice's M5 straps every 5.4 um the wide slice dropped 1.3 %.
 
 Scan flip-flops
 ---------------
@@ -190,19 +212,19 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - SLVT share
      - Stages run in
    * - slice, ns
-     - 28,859
-     - 54.2 %
-     - +51.0
+     - 28,934
+     - 54.5 %
+     - +53.0
      - 0
-     - 4.2 %
-     - about 1 minute
+     - 3.9 %
+     - about 50 s
    * - slice, we
-     - 29,038
-     - 54.6 %
-     - +48.5
+     - 28,953
+     - 54.5 %
+     - +38.0
      - 0
-     - 3.4 %
-     - about 1 minute
+     - 3.1 %
+     - about 60 s
    * - crossbar
      - 19,780
      - 50.3 %
@@ -211,7 +233,7 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - 0 %
      - about 30 s
 
-Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from the posterior register ``u_check.p_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, that of the tall slice from ``q_u2`` to the ``inv_chk`` output register, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``.
+Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from ``u_check.g_lane[3].carry_u2`` to the ``inv_chk`` output register, that of the tall slice from ``addend_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``. The slack moves by about 20 ps from one netlist or setting to the next.
 
 Running the flow
 ----------------

@@ -16,9 +16,11 @@ source $flow_dir/$level/floorplan.tcl
 # Swap the flops for scan flops
 source $flow_dir/common/scan_swap.tcl
 
-# Cut the rows around macros, place taps and end caps
+# Cut the rows around macros, place taps and end caps. One more row goes above and
+# below each macro, so that no row is left in the gap between stacked macros, where
+# no strap reaches its rails.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 0.27}]
 
 # Build the power grid
 source $flow_dir/$level/pdn.tcl
