@@ -59,7 +59,8 @@ floorplan-$(1): $$($(1)_DIR)/floorplan.odb
 place-$(1): $$($(1)_DIR)/place.checked
 gpl-$(1): $$($(1)_DIR)/global_place.odb
 
-$$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) $$(BLOCK_LEFS_$(1))
+$$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) \
+    $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1))
 	$$(call run_stage,$(1),floorplan,floorplan)
 
 $$($(1)_DIR)/global_place.odb: $$($(1)_DIR)/floorplan.odb $(call GLOBAL_PLACE_TCL,$(1))
@@ -77,9 +78,9 @@ $$($(1)_DIR)/place.checked: $$($(1)_DIR)/place.odb scripts/check_floorplan.py sc
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
-# Abstract views: the LEF once, the Liberty in one session a corner
+# Abstract views: the LEFs in one session, the Liberty in one session a corner
 define abstract_rules
-$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef): build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
+$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef) &: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
 
 $(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
