@@ -30,28 +30,32 @@ module ldpc_xbar (
   output logic [3:0]   scan_out
 );
 
+  // Eight copies of each rotation register, to keep its fanout tree short
+  localparam int COPIES = 8;
+
   logic [767:0] fwd_in_q;
-  logic [6:0]   fwd_rot_q;
+  logic [7*COPIES-1:0] fwd_rot_q;
   logic [767:0] fwd_rotated;
   logic [767:0] fwd_out_q;
 
   logic [895:0] inv_in_q;
-  logic [6:0]   inv_rot_q;
+  logic [7*COPIES-1:0] inv_rot_q;
   logic [895:0] inv_rotated;
   logic [895:0] inv_out_q;
 
   // Input registers
   always_ff @(posedge clk) begin
     fwd_in_q <= {fwd_in_3, fwd_in_2, fwd_in_1, fwd_in_0};
-    fwd_rot_q <= fwd_rot;
+    fwd_rot_q <= {COPIES{fwd_rot}};
     inv_in_q <= {inv_in_3, inv_in_2, inv_in_1, inv_in_0};
-    inv_rot_q <= inv_rot;
+    inv_rot_q <= {COPIES{inv_rot}};
   end
 
   // Forward: check lane c takes variable-node lane c + rot
   ldpc_xbar_rotate #(
     .WIDTH   (6),
-    .INVERSE (1'b0)
+    .INVERSE (1'b0),
+    .COPIES  (COPIES)
   ) u_forward (
     .data_in  (fwd_in_q),
     .rot      (fwd_rot_q),
@@ -61,7 +65,8 @@ module ldpc_xbar (
   // Inverse: variable-node lane v takes check lane v - rot
   ldpc_xbar_rotate #(
     .WIDTH   (7),
-    .INVERSE (1'b1)
+    .INVERSE (1'b1),
+    .COPIES  (COPIES)
   ) u_inverse (
     .data_in  (inv_in_q),
     .rot      (inv_rot_q),
