@@ -43,6 +43,7 @@ module ldpc_ctrl_schedule (
   typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_LOCATE,
+    ACCESS_DIVIDE,
     ACCESS_READ,
     ACCESS_WAIT,
     ACCESS_DATA,
@@ -97,6 +98,8 @@ module ldpc_ctrl_schedule (
   logic        access_write;
   logic [8:0]  access_index;
   logic [16:0] access_wdata;
+  logic [6:0]  access_sum;
+  logic [6:0]  access_base;
   logic [6:0]  access_word;
   logic [1:0]  access_offset;
   logic [63:0] access_data;
@@ -282,6 +285,9 @@ module ldpc_ctrl_schedule (
           end
         end
         ACCESS_LOCATE: begin
+          access_state <= ACCESS_DIVIDE;
+        end
+        ACCESS_DIVIDE: begin
           access_state <= ACCESS_READ;
         end
         ACCESS_READ: begin
@@ -321,9 +327,14 @@ module ldpc_ctrl_schedule (
       access_wdata <= sch_req_wdata;
       sch_rsp_error <= sch_req_write && write_refused;
     end
+    // Divide the index by 3 in two steps: index = 63a + (a + b) for a = index[8:6], b = index[5:0]
     if (access_state == ACCESS_LOCATE) begin
-      access_word <= 7'(access_index / 9'd3);
-      access_offset <= 2'(access_index % 9'd3);
+      access_sum <= {4'd0, access_index[8:6]} + {1'b0, access_index[5:0]};
+      access_base <= 7'd21 * {4'd0, access_index[8:6]};
+    end
+    if (access_state == ACCESS_DIVIDE) begin
+      access_word <= access_base + access_sum / 7'd3;
+      access_offset <= 2'(access_sum % 7'd3);
     end
     if (access_state == ACCESS_DATA) begin
       access_data <= sram_read_data;
