@@ -23,9 +23,9 @@ All values are two's complement.
    * - posterior P, channel LLR
      - 6 bits, -31 to +31
    * - check message R
-     - sign and 5-bit magnitude, 0 to 31
+     - sign and 5-bit magnitude, 0 to 10
    * - extrinsic message Q = P - R_old
-     - 7 bits, -62 to +62, no saturation needed
+     - 7 bits, -41 to +41, no saturation needed
    * - check state of a row
      - min1 (5), min2 (5), index of min1 (5), sign product (1): 16 bits, magnitudes stored after the offset
    * - offset
@@ -38,7 +38,7 @@ For each layer, in schedule order, each of its circulants at position pos (0 to 
 1. R_old is 0 in the first iteration of a codeword. Otherwise its magnitude is min2 when pos equals the stored index and min1 otherwise, and its sign is the stored sign product xor the stored edge sign of this edge.
 2. Q = P - R_old. The new edge sign is sign(Q).
 3. The row's search keeps min1, min2 and the index over abs(Q), in position order, starting from 63 and 63. A value below min1 moves min1 to min2 and becomes min1 with its position. A value below min2 only (not equal) becomes min2. The sign product is the xor of sign(Q). The row parity is the xor of sign(P).
-4. When the layer closes, each row stores min1' = min(max(min1 - offset, 0), 31), min2' likewise, the index and the sign product.
+4. When the layer closes, each row stores min1' = min(max(min1 - offset, 0), 10), min2' likewise, the index and the sign product.
 5. At write-back, R_new has magnitude min2' when pos equals the index and min1' otherwise, and sign equal to the sign product xor sign(Q). The new posterior is P' = Q + R_new, saturated to -31 and +31. The hard decision changes when sign(P') differs from sign(P).
 
 An iteration passes when no row of any layer had parity 1 and no hard decision changed during the iteration. Because a read never overtakes a pending write-back of the same column (see the issue rules), a passing iteration proves that the hard decisions satisfy every parity check.

@@ -41,17 +41,17 @@ Quantization
      - 6 bits, -31 to +31
      - The reference paper reaches an output BER below 1e-12 with a 6-bit decoder (section 4.2, BER Performance Test). The range is symmetric so that sign-magnitude and two's complement convert without error (section 2.2, Quantization).
    * - check message
-     - sign and 5-bit magnitude
-     - The magnitude is clamped at 31 when the search closes, so a message never exceeds the posterior range.
+     - sign and 5-bit magnitude, 0 to 10
+     - The magnitude is clamped at 10 when the search closes. A posterior saturated at 31 then keeps an extrinsic value of at least 21, twice any message, so saturation never makes it a row's minimum. With the clamp at 31 the model's decode collapsed after the first iteration at every SNR from 3.5 to 10 dB once the channel LLRs used more than a quarter of their range; with 10 it converged from 3.5 to 12 dB at the reset LLR_GAIN of 16 (see the table below).
    * - extrinsic message Q
-     - 7 bits, -62 to +62
+     - 7 bits, -41 to +41
      - The difference of two 6-bit values is exact, so Q is never saturated. Only the new posterior is saturated.
    * - message FIFO entry
      - 8 bits a lane
      - Q and the sign of the posterior that was read, which gives the hard-decision change flag at write-back.
    * - row search
      - 6 bits
-     - abs(Q) reaches 62 and the search starts from 63.
+     - abs(Q) reaches 41 and the search starts from 63.
    * - check state of a row
      - 16 bits
      - min1 (5), min2 (5), index (5, a position 0 to 31 in a layer of at most 32 circulants) and sign product (1). Four rows fill a 64-bit word.
@@ -61,6 +61,38 @@ Quantization
    * - offset
      - 3 bits
      - 0 to 7, the slice register ``OFFSET``.
+
+The clamp and the reset LLR_GAIN were chosen with the model on the test matrix, four codewords at each Eb/N0 (offset 1, early termination, cap 12), as ``python3 -m model.convergence GAIN CLAMP`` prints them. Mean iterations of the codewords that passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0 (dB)
+     - 3.5
+     - 4
+     - 5
+     - 6
+     - 8
+     - 10
+     - 12
+   * - clamp 10, LLR_GAIN 16
+     - 4 of 4, 7.5
+     - 4 of 4, 5.2
+     - 4 of 4, 3.5
+     - 4 of 4, 3.0
+     - 4 of 4, 2.0
+     - 4 of 4, 2.0
+     - 4 of 4, 2.0
+   * - clamp 10, LLR_GAIN 24
+     -
+     - 1 of 4, 5.0
+     -
+     -
+     - 4 of 4, 2.0
+     -
+     -
+
+With the clamp at 31 no LLR_GAIN from 4 to 64 decoded every SNR, and at LLR_GAIN 64 every codeword with a channel error failed. The gain must keep the channel LLRs of the inner levels well below the clamp, which 12 to 16 does.
 
 Data flow
 ---------

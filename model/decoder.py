@@ -5,6 +5,10 @@ import numpy as np
 from .matrix import BLOCK, INFO_POSITIONS
 
 LLR_MAX = 31
+
+# Largest check-message magnitude. A saturated posterior then keeps an extrinsic
+# value of at least 21, twice any message, so it never becomes a row's minimum.
+MESSAGE_MAX = 10
 SEARCH_START = 63
 ROWS = np.arange(BLOCK)
 
@@ -112,8 +116,8 @@ class Decoder:
                 edge += 1
 
             # step 4: layer close
-            state.min1 = np.minimum(np.maximum(min1 - self.offset, 0), LLR_MAX)
-            state.min2 = np.minimum(np.maximum(min2 - self.offset, 0), LLR_MAX)
+            state.min1 = np.minimum(np.maximum(min1 - self.offset, 0), MESSAGE_MAX)
+            state.min2 = np.minimum(np.maximum(min2 - self.offset, 0), MESSAGE_MAX)
             state.index = index
             state.sign = sign_product
             parity_fail |= bool(parity.any())

@@ -48,6 +48,8 @@ module ldpc_slice_search (
     end
 
     // Close with the layer offset
+    // Magnitudes saturate at 10, so that a posterior saturated at 31 keeps an
+    // extrinsic value of at least 21 and never becomes a row's minimum.
     logic [6:0] low;
     logic [6:0] high;
     logic [4:0] low_closed;
@@ -55,8 +57,8 @@ module ldpc_slice_search (
 
     assign low = {1'b0, min1[row]} - {4'd0, offset};
     assign high = {1'b0, min2[row]} - {4'd0, offset};
-    assign low_closed = low[6] ? 5'd0 : low[5] ? 5'd31 : low[4:0];
-    assign high_closed = high[6] ? 5'd0 : high[5] ? 5'd31 : high[4:0];
+    assign low_closed = low[6] ? 5'd0 : low[5:0] > 6'd10 ? 5'd10 : low[4:0];
+    assign high_closed = high[6] ? 5'd0 : high[5:0] > 6'd10 ? 5'd10 : high[4:0];
     assign closed[row] = {sign_product[row], index[row], high_closed, low_closed};
   end
 

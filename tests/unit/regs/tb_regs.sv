@@ -303,7 +303,7 @@ module tb_regs;
     write_waiting = 1'b1;
     expect_read(16'h0000, 32'h4C44_5043);
     expect_read(16'h0004, 32'h0000_00C2);
-    expect_read(16'h0008, 32'h0000_4009);
+    expect_read(16'h0008, 32'h0000_1009);
     expect_read(16'h000C, 32'h0002_0010);
     expect_read(16'h0010, 32'h0000_0000);
     expect_read(16'h0014, 32'h0000_0000);

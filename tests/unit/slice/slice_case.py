@@ -10,6 +10,7 @@ RESET_CYCLES = 20
 COLUMNS = 16
 LAYERS = 12
 LLR_MAX = 31
+MESSAGE_MAX = 10
 
 # Stimulus fields, most significant first (the bench's packed struct)
 STIM_FIELDS = [
@@ -77,7 +78,7 @@ def search_close(values, offset):
         elif magnitude < min2:
             min2 = magnitude
     def close(value):
-        return min(max(value - offset, 0), LLR_MAX)
+        return min(max(value - offset, 0), MESSAGE_MAX)
     return close(min1), close(min2), index
 
 
