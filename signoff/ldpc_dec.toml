@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Hardened partitions; their views come from the layout flow
+[[macro]]
+name = "ldpc_slice"
+
+[[macro]]
+name = "ldpc_xbar"
