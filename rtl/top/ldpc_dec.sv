@@ -48,6 +48,7 @@ module ldpc_dec (
   logic       output_rst_n;
   logic       access_rst_n;
   logic [3:0] slice_rst_n;
+  logic       port_enable;
   logic       regs_rst_n;
   logic       access_cfg_rst_n;
   logic [3:0] slice_cfg_rst_n;
@@ -62,6 +63,7 @@ module ldpc_dec (
     .output_rst_n     (output_rst_n),
     .access_rst_n     (access_rst_n),
     .slice_rst_n      (slice_rst_n),
+    .port_enable      (port_enable),
     .regs_rst_n       (regs_rst_n),
     .access_cfg_rst_n (access_cfg_rst_n),
     .slice_cfg_rst_n  (slice_cfg_rst_n)
@@ -85,6 +87,7 @@ module ldpc_dec (
   logic [31:0] acc_rsp_rdata;
   logic        acc_rsp_error;
   logic        core_in_reset;
+  logic        access_in_reset;
 
   logic        cfg_valid;
   logic        cfg_write;
@@ -150,6 +153,9 @@ module ldpc_dec (
     .core_in_reset  (core_in_reset)
   );
 
+  // The registers see the core reset from the edge that samples it, a cycle before the access unit does
+  assign core_in_reset = access_in_reset || !port_enable;
+
   ldpc_core_access u_core_access (
     .clk            (clk),
     .rst_n          (access_rst_n),
@@ -162,7 +168,7 @@ module ldpc_dec (
     .acc_rsp_toggle (acc_rsp_toggle),
     .acc_rsp_rdata  (acc_rsp_rdata),
     .acc_rsp_error  (acc_rsp_error),
-    .core_in_reset  (core_in_reset),
+    .core_in_reset  (access_in_reset),
     .fe_busy        (fe_busy),
     .ctrl_busy      (ctrl_busy),
     .out_busy       (out_busy),
@@ -191,11 +197,13 @@ module ldpc_dec (
   logic        fe_truncated;
   logic [8:0]  fe_shorten;
 
+  logic        frontend_rx_ready;
+
   ldpc_frontend u_frontend (
     .clk          (clk),
     .rst_n        (frontend_rst_n),
-    .rx_valid     (rx_valid),
-    .rx_ready     (rx_ready),
+    .rx_valid     (rx_valid && port_enable),
+    .rx_ready     (frontend_rx_ready),
     .rx_data      (rx_data),
     .rx_sob       (rx_sob),
     .rx_eob       (rx_eob),
@@ -211,6 +219,8 @@ module ldpc_dec (
     .fe_shorten   (fe_shorten),
     .fe_busy      (fe_busy)
   );
+
+  assign rx_ready = frontend_rx_ready && port_enable;
 
   // Controller
   logic        out_valid;
@@ -322,6 +332,8 @@ module ldpc_dec (
   logic [7:0]  hd_rd_addr;
   logic [31:0] hd_rd_data [4];
 
+  logic        output_dec_valid;
+
   ldpc_output u_output (
     .clk           (clk),
     .rst_n         (output_rst_n),
@@ -341,12 +353,14 @@ module ldpc_dec (
     .hd_rd_data_1  (hd_rd_data[1]),
     .hd_rd_data_2  (hd_rd_data[2]),
     .hd_rd_data_3  (hd_rd_data[3]),
-    .dec_valid     (dec_valid),
-    .dec_ready     (dec_ready),
+    .dec_valid     (output_dec_valid),
+    .dec_ready     (dec_ready && port_enable),
     .dec_data      (dec_data),
     .dec_last      (dec_last),
     .dec_status    (dec_status)
   );
+
+  assign dec_valid = output_dec_valid && port_enable;
 
   // Slices and crossbar
   logic [191:0] fwd_vn [4];

@@ -10,6 +10,7 @@ module ldpc_reset_tree (
   output logic       output_rst_n,
   output logic       access_rst_n,
   output logic [3:0] slice_rst_n,
+  output logic       port_enable,
 
   output logic       regs_rst_n,
   output logic       access_cfg_rst_n,
@@ -19,6 +20,7 @@ module ldpc_reset_tree (
   logic core_root;
   logic core_units;
   logic core_slices;
+  logic access_leaf;
 
   logic axi_root;
   logic cfg_root;
@@ -27,6 +29,9 @@ module ldpc_reset_tree (
   always_ff @(posedge clk) begin
     core_root <= rst_n;
   end
+
+  // The stream handshakes close at the first edge that samples the reset, before the tree reaches the units
+  assign port_enable = core_root;
 
   always_ff @(posedge axi_clk) begin
     axi_root <= axi_rst_n;
@@ -42,9 +47,13 @@ module ldpc_reset_tree (
     frontend_rst_n <= core_units;
     controller_rst_n <= core_units;
     output_rst_n <= core_units;
-    access_rst_n <= core_units;
+    access_leaf <= core_units;
     slice_rst_n <= {4{core_slices}};
   end
+
+  // Core accesses see the reset from its first edge, so that an access cut by it ends with SLVERR, and
+  // leave it with the other units, so that a waiting access never reaches a unit still in reset
+  assign access_rst_n = core_root && access_leaf;
 
   // AXI tree on axi_clk for the registers
   always_ff @(posedge axi_clk) begin
