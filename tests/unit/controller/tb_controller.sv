@@ -291,6 +291,7 @@ module tb_controller;
   longint expected_fwd_rot [longint];
   longint expected_inv_rot [longint];
   int     circulants_run = 0;
+  longint decision_gap = -1;
 
   function automatic int rotation(int shift, int half);
     return ((shift >> 1) + (shift & 1) * (1 - half)) % 128;
@@ -330,6 +331,8 @@ module tb_controller;
             automatic string key = $sformatf("%0d.%0d", cw_count, iter - 1);
             if (!iteration_last_u7.exists(key) || c0 <= iteration_last_u7[key]) begin
               report("iteration started before the previous decision was possible");
+            end else if (decision_gap < 0 || c0 - iteration_last_u7[key] < decision_gap) begin
+              decision_gap = c0 - iteration_last_u7[key];
             end
           end
         end
@@ -550,6 +553,10 @@ module tb_controller;
       report("controller busy after the last codeword");
     end
     $display("tb_controller: %0d circulants issued, %0d column commits", circulants_run, commits_done);
+    if (decision_gap >= 0) begin
+      $display("tb_controller: first read of an iteration at least %0d cycles after u7 of the last write-back",
+               decision_gap);
+    end
     if (errors != 0) begin
       $error("tb_controller: FAIL, %0d errors", errors);
     end else begin
