@@ -331,7 +331,7 @@ module ldpc_controller (
 
   // Check bank accesses and the lag from each layer's last read to its first write-back
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1) begin
       cycle <= 32'd0;
       last_read_in <= 2'd0;
       last_read_out <= 2'd0;
