@@ -51,19 +51,21 @@ module ldpc_ctrl_schedule (
     ACCESS_WRITE
   } access_t;
 
-  // SRAM port, driven from registers
+  // SRAM port, driven from registers; the merged word stays in access_data through the write
   logic        sram_read;
   logic        sram_write;
   logic [6:0]  sram_address;
-  logic [63:0] sram_write_data;
+  // Bits 63:51 hold no entry
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] sram_read_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   ldpc_sram_128x64 u_sram (
     .clk        (clk),
     .read       (sram_read),
     .write      (sram_write),
     .address    (sram_address),
-    .write_data (sram_write_data),
+    .write_data ({13'd0, access_data}),
     .read_data  (sram_read_data)
   );
 
@@ -102,7 +104,7 @@ module ldpc_ctrl_schedule (
   logic [6:0]  access_base;
   logic [6:0]  access_word;
   logic [1:0]  access_offset;
-  logic [63:0] access_data;
+  logic [50:0] access_data;
 
   // Read a word while fewer than two are held or on the way
   assign fetch_want = !restart
@@ -124,7 +126,6 @@ module ldpc_ctrl_schedule (
     end else begin
       sram_address <= access_word;
     end
-    sram_write_data <= access_data;
   end
 
   // Entry under the word pointer
@@ -337,7 +338,7 @@ module ldpc_ctrl_schedule (
       access_offset <= 2'(access_sum % 7'd3);
     end
     if (access_state == ACCESS_DATA) begin
-      access_data <= sram_read_data;
+      access_data <= sram_read_data[50:0];
       case (access_offset)
         2'd0: sch_rsp_rdata <= sram_read_data[16:0];
         2'd1: sch_rsp_rdata <= sram_read_data[33:17];
