@@ -66,7 +66,9 @@
     "fakeram7_128x64",
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ldpc_slice",
+    "ldpc_xbar"
   ],
   "platform": "asap7",
   "flow": {
