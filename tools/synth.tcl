@@ -75,6 +75,9 @@ puts $summary "logic_cells [expr {$cells - [dict get $counts buffers]}]"
 puts $summary "flops [dict get $counts flops]"
 puts $summary "clock_gates [dict get $counts gates]"
 puts $summary "macros [dict get $counts macros]"
+if {[llength $option(-blackboxes)]} {
+    puts $summary "stubs $option(-blackboxes)"
+}
 puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "slvt_pct %.1f" [expr {$cells ? 100.0 * [dict get $counts slvt] / $cells : 0.0}]]
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
