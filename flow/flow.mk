@@ -16,6 +16,11 @@ FLOORPLAN_TCL = $(SETUP_TCL) $(addprefix flow/common/,floorplan.tcl checks.tcl t
     $(addprefix flow/$(call level_of,$(1))/,floorplan.tcl pdn.tcl)
 GLOBAL_PLACE_TCL = $(SETUP_TCL) flow/common/global_place.tcl
 PLACE_TCL = $(SETUP_TCL) $(addprefix flow/common/,place.tcl report.tcl) $(wildcard flow/$(call level_of,$(1))/place.tcl)
+STAGE_TCL = $(SETUP_TCL) flow/$(call level_of,$(1))/backend.tcl $(addprefix flow/common/,$(2).tcl checks.tcl report.tcl clock.tcl)
+
+# Corners of the stages after the tree: setup at the first, hold at both
+REPAIR_CORNERS ?= SS FF
+ROUTE_THREADS ?= $(THREADS)
 
 # Run one stage of a layout: $(1) layout, $(2) script, $(3) log name, $(4) extra variables
 define run_stage
@@ -27,15 +32,21 @@ define run_stage
 	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(4) \
 	    $(PNR_RUN) flow/common/$(2).tcl > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
-	@grep -E '^(saved|scan swap|macro placement|supply|constraints|placed|utilization|wns|tns|overflow)' \
+	@grep -E '^(saved|scan|clock tree|macro placement|supply|constraints|placed|utilization|wns|tns|setup_|hold_|overflow|drc)' \
 	    build/$(call level_of,$(1))/$(1)/logs/$(3).log || true
 endef
 
 # Netlists from synthesis
 $(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= build/$(call level_of,$(layout))/synth/$(call level_of,$(layout)).v))
 
-# Abstracts of the partitions for the top
-ABSTRACT_CORNERS := SS FF
+# Kit views for the GDS merge
+SRAM_MASTERS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+    $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Abstracts of the partitions for the top, from the final layout
+ABSTRACT_CORNERS := SS TT FF
 abstract_dir = build/$(call level_of,$(1))/$(1)/abstract
 BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef) \
     $(call abstract_dir,ldpc_slice_ns)/ldpc_slice.lef
@@ -74,16 +85,55 @@ $$($(1)_DIR)/place.checked: $$($(1)_DIR)/place.odb scripts/check_floorplan.py sc
 	$$(call picture,$(1))
 	@touch $$@
 
-.PHONY: floorplan-$(1) place-$(1) gpl-$(1)
+# Scan chains, clock tree, global and detailed routes, fill
+scan-$(1): $$($(1)_DIR)/scan.odb
+cts-$(1): $$($(1)_DIR)/cts.odb
+groute-$(1): $$($(1)_DIR)/groute.odb
+route-$(1): $$($(1)_DIR)/route.odb
+final-$(1): $$($(1)_DIR)/final.odb
+
+$$($(1)_DIR)/scan.odb: $$($(1)_DIR)/place.odb $(call STAGE_TCL,$(1),scan)
+	$$(call run_stage,$(1),scan,scan)
+
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/scan.odb $(call STAGE_TCL,$(1),cts)
+	$$(call run_stage,$(1),cts,cts,CORNERS="$(REPAIR_CORNERS)")
+
+$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(call STAGE_TCL,$(1),groute)
+	$$(call run_stage,$(1),groute,groute,CORNERS="$(REPAIR_CORNERS)")
+
+$$($(1)_DIR)/route.odb: THREADS = $(ROUTE_THREADS)
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/groute.odb $(call STAGE_TCL,$(1),route)
+	$$(call run_stage,$(1),route,route)
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/route.odb $(call STAGE_TCL,$(1),final)
+	$$(call run_stage,$(1),final,final,CORNERS="$(REPAIR_CORNERS)")
+
+# GDS of the final layout, and the copies that the sign-off configuration names
+gds-$(1): $$($(1)_DIR)/final.gds
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/common/gds.py
+	$(PYTHON) flow/common/gds.py --def $$($(1)_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(MERGE_LEFS) --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds) \
+	    --abstract $(SRAM_MASTERS) --out $$@.part > $$($(1)_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $$($(1)_DIR)/logs/gds.log; exit 1; }
+	@mv $$@.part $$@
+	@cat $$($(1)_DIR)/logs/gds.log
+
+signoff-files-$(1): build/$(1)/final/$(call level_of,$(1)).gds
+build/$(1)/final/$(call level_of,$(1)).gds: $$($(1)_DIR)/final.gds
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/final.def $$(@D)/$(call level_of,$(1)).def
+	cp $$< $$@
+
+.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1)
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
 # Abstract views: the LEFs in one session, the Liberty in one session a corner
 define abstract_rules
-$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef) &: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
+$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef) &: build/$(call level_of,$(1))/$(1)/final.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
 
-$(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/place.odb flow/common/abstract.tcl
+$(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/final.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_$$*,ABSTRACT=$$* CORNER=$$*)
 
 abstract-$(1): $(call abstract_dir,$(1))/$(1).lef $(foreach c,$(ABSTRACT_CORNERS),$(call abstract_dir,$(1))/$(1)_$(c).lib)

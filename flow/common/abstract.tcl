@@ -1,6 +1,6 @@
-# Abstract views of a placed partition
+# Abstract views of a routed partition
 source $::env(FLOW_DIR)/common/setup.tcl
-read_db $results/place.odb
+read_db $results/final.odb
 set views $results/abstract
 file mkdir $views
 
@@ -22,11 +22,13 @@ if {$::env(ABSTRACT) eq "lef"} {
     set handle [open $::env(SDC)]
     set lines [split [read $handle] "\n"]
     close $handle
-    set handle [open $views/$level.views.sdc w]
+    set handle [open $views/$level.$corner.sdc w]
     puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
     close $handle
-    read_constraints $views/$level.views.sdc
-    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_constraints $views/$level.$corner.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $results/final.spef
     write_timing_model -cell_name $layout -library_name ${layout}_$corner $views/${layout}_$corner.lib
     puts "wrote $views/${layout}_$corner.lib"
 }

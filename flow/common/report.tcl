@@ -43,11 +43,22 @@ proc report_stage {stage} {
     puts $summary [format "wns_ps %.1f" [expr {min(0.0, $wns)}]]
     puts $summary [format "tns_ps %.1f" $tns]
     puts $summary [format "worst_slack_ps %.1f" $wns]
+    foreach name $::corners {
+        set scene [expr {[llength $::corners] > 1 ? [list -scene $name] : {}}]
+        puts $summary [format "setup_%s_ps %.1f" $name [worst_slack -max {*}$scene]]
+        puts $summary [format "hold_%s_ps %.1f" $name [worst_slack -min {*}$scene]]
+        puts $summary [format "hold_tns_%s_ps %.1f" $name [total_negative_slack -min {*}$scene]]
+    }
     close $summary
     puts [string trim [read [set file [open $reports/$stage.summary]]]][close $file]
     report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
         -digits 1 > $reports/$stage.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.rpt
+    if {[llength $::corners] > 1} {
+        foreach name $::corners {
+            report_checks -path_delay min -scenes $name -group_path_count 5 -digits 1 > $reports/$stage.hold_$name.rpt
+        }
+    }
     report_design_area > $reports/$stage.area.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
 }

@@ -8,37 +8,60 @@ file mkdir $results
 set_thread_count $::env(THREADS)
 
 source $flow_dir/$level/setup.tcl
+if {[file exists $flow_dir/$level/backend.tcl]} { source $flow_dir/$level/backend.tcl }
 
-# Library files, at the slow corner unless a view of another is written
-set corner SS
-if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
-    set corner $::env(CORNER)
+# Library files of a corner: the kit's three flavours, then the SRAMs' only view
+proc corner_libraries {corner} {
+    set files {}
+    set lib_dir $::platform/lib/NLDM
+    foreach flavour {RVT LVT SLVT} {
+        lappend files \
+            $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    foreach macro $::macro_masters {
+        lappend files $lib_dir/$macro.lib
+    }
+    foreach lib [split [string trim $::env(BLOCK_LIBS)]] {
+        if {$lib ne ""} { lappend files [string map [list _SS.lib _$corner.lib] $lib] }
+    }
+    return $files
 }
-set flavours {RVT LVT SLVT}
-set liberty_files {}
-foreach flavour $flavours {
-    set lib_dir $platform/lib/NLDM
-    lappend liberty_files \
-        $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+
+# Corners: the slow one unless a stage or a view asks for others. The first is the
+# one that setup repair and the stage reports time.
+set corners SS
+if {[info exists ::env(CORNERS)] && [string trim $::env(CORNERS)] ne ""} {
+    set corners [string trim $::env(CORNERS)]
+} elseif {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corners $::env(CORNER)
 }
+set corner [lindex $corners 0]
+
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {R L SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro $macro_masters {
     lappend lef_files $platform/lef/$macro.lef
-    lappend liberty_files $platform/lib/NLDM/$macro.lib
 }
 foreach lef [split [string trim $::env(BLOCK_LEFS)]] { if {$lef ne ""} { lappend lef_files $lef } }
-foreach lib [split [string trim $::env(BLOCK_LIBS)]] { if {$lib ne ""} { lappend liberty_files $lib } }
 
 # Read the standard cells first, so that they set ps and fF
-foreach lib $liberty_files {
-    read_liberty $lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach name $corners {
+        foreach lib [corner_libraries $name] {
+            read_liberty -corner $name $lib
+        }
+    }
+} else {
+    foreach lib [corner_libraries $corner] {
+        read_liberty $lib
+    }
 }
 
 # Stop on a constraint that matches nothing; -quiet queries may come back empty.
@@ -65,6 +88,9 @@ proc read_constraints {{sdc ""}} {
         }
     }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG*}
+    # Free the hold buffers, which cover the zero-delay hold of every input register in
+    # one cell where BUFx2 takes two or three
+    unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 }
 
 # Save a stage as database and DEF
