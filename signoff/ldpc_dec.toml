@@ -47,3 +47,8 @@ name = "ldpc_slice"
 
 [[macro]]
 name = "ldpc_xbar"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the control port ignores the AXI protection bits, as the interface states"
