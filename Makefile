@@ -184,9 +184,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level through the stages that the layout flow has, then the whole sign-off
+# Every level to GDS, then the whole sign-off of each, one run at a time
+# and the partitions first, because the top's check of its levels reads their runs
+PARTITION_RUNS := "signoff/ldpc_xbar.toml" "signoff/ldpc_slice.toml -D variant=ns" "signoff/ldpc_slice.toml -D variant=we"
 .PHONY: signoff
-signoff: place-all
+signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec)
+	@failed=0; for run in $(PARTITION_RUNS) "signoff/ldpc_dec.toml"; do \
+	    echo "signoff: $$run"; signoff run $$run || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 .PHONY: help
 help:
@@ -202,11 +207,18 @@ help:
 	@echo "eqcheck            equivalence of the placed slice (ns) with its RTL"
 	@echo "ci                 every check of continuous integration, timed"
 	@echo "ci-floorplan       floorplan check of the slice (ns) after global placement"
-	@echo "signoff            every level through the layout stages that exist"
+	@echo "signoff            every layout to GDS, then the whole sign-off of every level"
 	@echo "floorplan-LAYOUT   floorplan, pins, macros, grid and scan swap of one layout"
 	@echo "gpl-LAYOUT         the same, then global placement"
 	@echo "place-LAYOUT       the same, then repair, detailed placement, the floorplan check and a picture"
+	@echo "scan-LAYOUT        the placed layout with its scan chains stitched"
+	@echo "cts-LAYOUT         the same, with its clock tree and repair"
+	@echo "groute-LAYOUT      the same, globally routed and repaired"
+	@echo "route-LAYOUT       the same, with detailed routing"
+	@echo "final-LAYOUT       the routed layout filled, with its parasitics and final reports"
+	@echo "gds-LAYOUT         the final layout merged into GDS"
+	@echo "signoff-files-LAYOUT  the final DEF and GDS where the sign-off configuration reads them"
+	@echo "picture-LAYOUT     a picture of the routed layout"
 	@echo "abstract-LAYOUT    LEF and timing views of a partition layout for the top"
 	@echo "place-all          every layout through placement"
-	@echo "check-floorplan    floorplan check of every placed layout"
 	@echo "                   (LAYOUT: ldpc_slice_ns, ldpc_slice_we, ldpc_xbar, ldpc_dec)"
