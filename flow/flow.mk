@@ -52,15 +52,15 @@ BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).
     $(call abstract_dir,ldpc_slice_ns)/ldpc_slice.lef
 BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_SS.lib)
 
-# Picture of a placed layout: $(1) layout
+# Picture of a layout: $(1) layout, $(2) stage, $(3) picture name, $(4) extra variables
 define picture
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(call level_of,$(1))/$(1)/place.def \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(call level_of,$(1))/$(1)/$(or $(2),place).def $(4) \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) $(BLOCK_LEFS_$(1))" \
-	    PICTURE_PNG=doc/images/$(1).png PICTURE_SIZE=$(PICTURE_SIZE) \
+	    PICTURE_PNG=doc/images/$(or $(3),$(1)).png PICTURE_SIZE=$(PICTURE_SIZE) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > build/$(call level_of,$(1))/$(1)/logs/picture.log 2>&1 \
 	    || { tail -5 build/$(call level_of,$(1))/$(1)/logs/picture.log; exit 1; }
-	@echo "picture: doc/images/$(1).png"
+	@echo "picture: doc/images/$(or $(3),$(1)).png"
 endef
 
 define layout_rules
@@ -118,13 +118,17 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/common/gds.py
 	@mv $$@.part $$@
 	@cat $$($(1)_DIR)/logs/gds.log
 
+# Picture of the routed layout
+picture-$(1): $$($(1)_DIR)/final.odb scripts/layout_picture.tcl
+	$$(call picture,$(1),final,$(1)_routed,PICTURE_ROUTED=1)
+
 signoff-files-$(1): build/$(1)/final/$(call level_of,$(1)).gds
 build/$(1)/final/$(call level_of,$(1)).gds: $$($(1)_DIR)/final.gds
 	@mkdir -p $$(@D)
 	cp $$($(1)_DIR)/final.def $$(@D)/$(call level_of,$(1)).def
 	cp $$< $$@
 
-.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1)
+.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1) picture-$(1)
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 

@@ -6,13 +6,17 @@ read_def $env(PICTURE_DEF)
 puts "read $env(PICTURE_DEF)"
 
 # Show macros, the M6 straps and the placement density as a heat map; single
-# standard cells are left out, since at this size they are noise
+# standard cells are left out, since at this size they are noise. A routed layout
+# shows its clock nets instead.
+set controls {Layers/* false Tracks/* false Misc/Instances/Pins false Instances/StdCells/* false}
+if {[info exists env(PICTURE_ROUTED)] && $env(PICTURE_ROUTED)} {
+    lappend controls Layers/M4 true Layers/M5 true Layers/M6 true \
+        Nets/Signal false Nets/Power false Nets/Ground false Nets/Clock true Instances/Physical/* false
+} else {
+    lappend controls Layers/M6 true {Heat Maps/Placement Density} true
+}
 set options {}
-foreach {control value} {
-    Layers/* false Layers/M6 true Tracks/* false Misc/Instances/Pins false
-    Instances/StdCells/* false
-    {Heat Maps/Placement Density} true
-} {
+foreach {control value} $controls {
     lappend options -display_option [list $control $value]
 }
 
