@@ -61,3 +61,50 @@ proc check_constrained {} {
     if {[llength $lines]} { error "constraints: [join [lrange $lines 0 5] "\n"]" }
     puts "constraints: every endpoint constrained"
 }
+
+# Ports that reach logic with no buffer between: an input must feed buffers alone, and
+# an output must not feed logic of its own
+proc bare_ports {} {
+    set bare {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set input [expr {[$port getIoType] eq "INPUT"}]
+        if {$input && [sta::is_clock_src [sta::find_pin [$port getName]]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {!$input || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare $port
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+# Put a buffer on each input port that meets logic, at the port, and keep it there
+proc buffer_bare_ports {cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set count 0
+    foreach port [bare_ports] {
+        if {[$port getIoType] ne "INPUT"} continue
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set buffer [insert_buffer -buffer_cell $cell -net [$port getNet] -location [list $x $y] \
+            -buffer_name port_buffer_$count -net_name port_net_$count]
+        set_dont_touch $buffer
+        incr count
+    }
+    puts "ports: $count input ports buffered"
+}
+
+proc check_port_buffers {} {
+    set bare [bare_ports]
+    if {[llength $bare]} {
+        error "ports: [llength $bare] meet logic with no buffer, such as [lmap port [lrange $bare 0 5] { $port getName }]"
+    }
+    puts "ports: every port that switches has a buffer"
+}

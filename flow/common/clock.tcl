@@ -54,14 +54,15 @@ proc hang_on_register_tree {pins} {
 
 # Skew and insertion delay of every clock, into a report and the log
 proc report_clock_tree {file} {
-    with_output_to_variable skew { report_clock_skew -setup -digits 1 }
-    with_output_to_variable hold_skew { report_clock_skew -hold -digits 1 }
-    with_output_to_variable latency { report_clock_latency -digits 1 }
     set handle [open $file w]
-    puts $handle $skew
-    puts $handle $hold_skew
-    puts $handle $latency
+    foreach name $::corners {
+        set scene [expr {[llength $::corners] > 1 ? [list -scenes $name] : {}}]
+        with_output_to_variable skew { report_clock_skew -setup -digits 1 {*}$scene }
+        with_output_to_variable hold_skew { report_clock_skew -hold -digits 1 {*}$scene }
+        with_output_to_variable latency { report_clock_latency -digits 1 {*}$scene }
+        puts $handle "== $name\n$skew\n$hold_skew\n$latency"
+        puts "clock tree at $name:"
+        puts $latency
+    }
     close $handle
-    puts $skew
-    puts $latency
 }

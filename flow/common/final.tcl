@@ -13,6 +13,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
+check_port_buffers
 save_stage final
 
 # Time the extracted layout at each corner

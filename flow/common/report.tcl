@@ -28,7 +28,7 @@ proc report_stage {stage} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_* $name] || [string match TAPCELL* $name]} continue
+        if {![string match *_ASAP7_75t_* $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
         incr total
         if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
     }

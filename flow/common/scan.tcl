@@ -101,7 +101,8 @@ proc sweep_dead_drivers {net} {
 # stage inverts.
 set swept 0
 set report [open $results/reports/scan_chains.rpt w]
-puts $report "# chain position instance (scan_in to scan_out; each flop inverts)"
+puts $report "# chain position instance, from scan_in\[chain\] to scan_out\[chain\]; names unescaped"
+puts $report "# every flop shifts through SI and drives the next from QN, so each stage inverts"
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lindex $chain_of $chain]
@@ -121,7 +122,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {$last_x ne ""} { set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}] }
         set last_x $x
         set last_y $y
-        puts $report "$chain $position [$inst getName]"
+        puts $report "$chain $position [string map {\\ {}} [$inst getName]]"
         set previous [flop_output $inst]
         incr position
     }

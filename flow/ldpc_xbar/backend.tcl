@@ -10,6 +10,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set hold_margin 5
 
+# Buffer for input ports left bare by the repairs
+set port_buffer BUFx4_ASAP7_75t_R
+
 # Global routing: capacity kept back on each layer
 set routing_adjustment 0.25
 
