@@ -195,7 +195,7 @@ module ldpc_core_access (
     end
   end
 
-  schedule_response: assert property (@(posedge clk) disable iff (!rst_n)
+  schedule_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !sch_rsp_valid || state == SCHEDULE_WAIT)
     else $error("schedule response without a request");
 

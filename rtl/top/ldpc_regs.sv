@@ -234,13 +234,17 @@ module ldpc_regs (
   end
 
   // core request, held until answered
+  // An access counts as started from its address handshake, so that a core reset
+  // between the handshake and the request still ends it with SLVERR.
   always_ff @(posedge axi_clk) begin
+    if ((s_axil_awready && s_axil_awvalid) || (s_axil_arready && s_axil_arvalid)) begin
+      started <= !core_in_reset;
+    end
     if (state == DECODE && to_core) begin
       acc_write <= is_write;
       acc_space <= hit_window ? SPACE_WINDOW : hit_schedule ? SPACE_SCHEDULE : SPACE_STATUS;
       acc_index <= addr[10:2];
       acc_wdata <= wdata;
-      started <= !core_in_reset;
       expect_toggle <= acc_rsp_toggle;
     end
     if (state == CORE_WAIT && core_in_reset) begin
@@ -327,11 +331,11 @@ module ldpc_regs (
   assign cfg_shorten = shorten;
 
   // address channels are taken a cycle after valid is seen, so valid and address must hold
-  aw_held: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+  aw_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     !$past(axi_rst_n && s_axil_awvalid && !s_axil_awready) || (s_axil_awvalid && s_axil_awaddr == $past(s_axil_awaddr)))
     else $error("awvalid or awaddr changed before awready");
 
-  ar_held: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+  ar_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     !$past(axi_rst_n && s_axil_arvalid && !s_axil_arready) || (s_axil_arvalid && s_axil_araddr == $past(s_axil_araddr)))
     else $error("arvalid or araddr changed before arready");
 
