@@ -26,6 +26,7 @@ if {$::env(ABSTRACT) eq "lef"} {
     puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
     close $handle
     set ::clock_tree_built 1
+    set ::keep_scan_enable_setup 1
     read_constraints $views/$level.$corner.sdc
     set_propagated_clock [all_clocks]
     read_spef $results/final.spef

@@ -37,7 +37,7 @@ report_clock_tree $results/reports/cts_clock.rpt
 
 # Setup at the slow corner, then hold at the slow and fast ones
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 check_supplies

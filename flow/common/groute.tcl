@@ -16,10 +16,13 @@ global_route -congestion_report_file $results/reports/groute_congestion.rpt
 puts "overflow: none over the real capacity"
 report_overflow $results/reports/groute_congestion.rpt
 
-# Repair on the routes' parasitics, then route the changes
+# Repair on the routes' parasitics, then route the changes. Setup repair resizes cells
+# all over the block, the hold cells too, so it runs only where setup fails.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp
+}
+repair_hold $hold_margin
 
 # Buffer the input ports whose buffers the repairs took away
 buffer_bare_ports $port_buffer

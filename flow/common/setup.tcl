@@ -87,10 +87,24 @@ proc read_constraints {{sdc ""}} {
             set_layer_rc -layer $layer -resistance $resistance
         }
     }
+    # scan_en is left free only so that repair sees the hold of the shift paths. It is
+    # 0 in functional mode and has 10 ns in shift mode, so its setup at the functional
+    # period is no path; timed, it builds an SLVT tree that decides the worst slack.
+    # The views for the top keep it.
+    if {![info exists ::keep_scan_enable_setup]} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICG*}
-    # Free the hold buffers, which cover the zero-delay hold of every input register in
-    # one cell where BUFx2 takes two or three
-    unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+}
+
+# Repair hold with the hold buffers freed. They cover the zero-delay hold of an input
+# register in one cell where BUFx2 takes two or three, but they are barred elsewhere:
+# as plain buffers they are slow and weak (one left a 300 ps slew on a setup path).
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
 }
 
 # Save a stage as database and DEF
