@@ -1,0 +1,148 @@
+Layout runs
+===========
+
+Each row is one run of the partitions' layout flow, from the stage that its change touched to the last stage it reached. The figures are the flow's own reports at that stage (``reports/<stage>.summary`` under ``build/<level>/<layout>/``): setup at SS, hold at SS and at FF, both with the constraints' derates and uncertainty, and the standard-cell area over the core area that the SRAMs leave free. A sign-off run gives its own figures in its record. Overflow is over the routing capacity, and the DRC count is the router's markers after detailed routing. A run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2, utilization)
+     - Record
+   * - 1
+     - crossbar
+     - clock tree
+     - +14.1
+     - 0
+     - +7.5 / +5.0
+     - 
+     - 
+     - 56.9 %
+     - 01
+   * - 2
+     - crossbar
+     - detailed route; fill stopped
+     - +53.4 (global route)
+     - 0
+     - +3.9 / +0.5
+     - 0
+     - 0
+     - 55.6 %
+     - 02
+   * - 3
+     - both slices
+     - placement; scan stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 03
+   * - 4
+     - crossbar
+     - final, GDS, sign-off
+     - +73.1
+     - 0
+     - +12.1 / +5.0
+     - 0
+     - 0
+     - 3,176 (55.6 %)
+     - 04
+   * - 5
+     - slice, ns
+     - final, GDS
+     - +27.3
+     - 0
+     - +21.9 / +5.4
+     - 0
+     - 0
+     - 6,179 (61.1 %)
+     - 
+   * - 5
+     - slice, we
+     - final, GDS
+     - +15.9
+     - 0
+     - +25.5 / +5.3
+     - 0
+     - 0
+     - 6,285 (62.0 %)
+     - 
+   * - 6
+     - crossbar
+     - final
+     - +53.1
+     - 0
+     - +24.0 / +6.2
+     - 0
+     - 0
+     - 55.6 %
+     - 04
+   * - 7
+     - slice, ns
+     - final
+     - +1.1
+     - 0
+     - +22.5 / +9.0
+     - 0
+     - 0
+     - 6,180 (61.1 %)
+     - 05
+   * - 8
+     - slice, ns
+     - final
+     - +70.8
+     - 0
+     - +23.8 / +7.6
+     - 0
+     - 0
+     - 6,082 (60.1 %)
+     - 05
+   * - 8
+     - slice, we
+     - final
+     - -7.7
+     - -8.4
+     - +16.6 / +3.3
+     - 0
+     - 0
+     - 60.2 %
+     - 06
+   * - 9
+     - crossbar
+     - final, GDS, views, sign-off
+     - +50.4
+     - 0
+     - +27.6 / +5.6
+     - 0
+     - 0
+     - 3,129 (54.7 %)
+     - 06
+   * - 9
+     - slice, ns
+     - final, GDS, views
+     - +74.5
+     - 0
+     - +20.0 / +6.8
+     - 0
+     - 0
+     - 6,073 (60.0 %)
+     - 06
+   * - 9
+     - slice, we
+     - final, GDS, views
+     - +38.3
+     - 0
+     - +17.7 / +4.2
+     - 0
+     - 0
+     - 6,195 (61.1 %)
+     - 06
