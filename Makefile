@@ -41,17 +41,29 @@ RTL_ALL := $(sort $(wildcard rtl/*/*.sv))
 MODELS := $(sort $(wildcard models/*.v))
 
 # Partitions' timing views, once the layout flow has written them; until then the top
-# sees only their RTL ports. The slice's views are named after its layouts, not after
-# the module that the top instantiates, so the slice stays a stub for now.
-VIEW_ldpc_slice ?=
-VIEW_ldpc_xbar ?= $(BUILD)/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib
-SYNTH_MACROS_ldpc_dec := $(wildcard $(VIEW_ldpc_slice) $(VIEW_ldpc_xbar))
-BLACKBOXES_ldpc_dec := $(if $(wildcard $(VIEW_ldpc_slice)),,ldpc_slice) $(if $(wildcard $(VIEW_ldpc_xbar)),,ldpc_xbar)
+# sees only their RTL ports. The slice's views are named after its layouts, while the top
+# instantiates the module ldpc_slice: synthesis reads the wide layout's view under the
+# module's name, and the floorplan swaps each copy to its own layout.
+SLICE_VIEW := $(BUILD)/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib
+VIEW_ldpc_slice ?= $(if $(wildcard $(SLICE_VIEW)),$(BUILD)/ldpc_dec/views/ldpc_slice_SS.lib)
+VIEW_ldpc_xbar ?= $(wildcard $(BUILD)/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib)
+SYNTH_MACROS_ldpc_dec := $(VIEW_ldpc_slice) $(VIEW_ldpc_xbar)
+BLACKBOXES_ldpc_dec := $(if $(VIEW_ldpc_slice),,ldpc_slice) $(if $(VIEW_ldpc_xbar),,ldpc_xbar)
+
+# Rename the view's cell by content, never by date, so that the partitions' own
+# stages are not remade from here
+$(BUILD)/ldpc_dec/views/ldpc_slice_SS.lib: FORCE
+	@mkdir -p $(@D)
+	@sed -e 's/^library (ldpc_slice_ns_SS)/library (ldpc_slice_SS)/' \
+	    -e 's/^\( *cell *(\)"\?ldpc_slice_ns"\?)/\1"ldpc_slice")/' $(SLICE_VIEW) > $@.new
+	@grep -q '^ *cell *("ldpc_slice")' $@.new || { echo "no cell ldpc_slice_ns in $(SLICE_VIEW)"; rm $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+$(BUILD)/ldpc_dec/synth/inputs.sha: $(VIEW_ldpc_slice)
 
 SYNTH_FILES_ldpc_xbar := $(RTL_ldpc_xbar)
 SYNTH_FILES_ldpc_slice := $(RTL_ldpc_slice)
 SYNTH_FILES_ldpc_dec := $(RTL_ldpc_dec) \
-    $(if $(wildcard $(VIEW_ldpc_slice)),,$(RTL_ldpc_slice)) $(if $(wildcard $(VIEW_ldpc_xbar)),,$(RTL_ldpc_xbar))
+    $(if $(VIEW_ldpc_slice),,$(RTL_ldpc_slice)) $(if $(VIEW_ldpc_xbar),,$(RTL_ldpc_xbar))
 RESETS_ldpc_xbar :=
 RESETS_ldpc_slice := rst_n cfg_rst_n
 RESETS_ldpc_dec := rst_n axi_rst_n
