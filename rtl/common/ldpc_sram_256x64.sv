@@ -18,9 +18,18 @@ module ldpc_sram_256x64 (
   );
 
   // Check one access a cycle
+  // The check starts at the 32nd clock, after the users' reset has cleared the
+  // random state that a two-state simulation starts from; the wrapper has no reset.
+  logic [5:0] settle = 6'd0;
+
   always_ff @(posedge clk) begin
-    assert ((read & write) !== 1'b1)
-      else $error("%m: read and write in one cycle");
+    if (!settle[5]) begin
+      settle <= settle + 6'd1;
+    end
+    if (settle[5]) begin
+      assert ((read & write) !== 1'b1)
+        else $error("%m: read and write in one cycle");
+    end
   end
 
 endmodule

@@ -47,9 +47,19 @@ module ldpc_slice_fifo (
       .read_data  (read_data[half])
     );
 
+    // Judge the checks only once this unit has seen its reset, because a
+    // two-state simulation starts from random register values
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
     // Check level and access count
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && reset_seen) begin
         assert (!(half_push && write_pointer - read_pointer == 7'd64))
           else $error("message FIFO %0d: push when full", half);
         assert (!(half_pop && write_pointer == read_pointer))

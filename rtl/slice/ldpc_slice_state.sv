@@ -193,9 +193,19 @@ module ldpc_slice_state (
     assign new_sign_u0[lane] = new_row[15];
   end
 
+  // Judge the checks only once this unit has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the controller's spacing of layer starts and the closes
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(layer_start_c0 && active && step != 5'd31))
         else $error("check state: layer start %0d cycles after the previous one", step + 1);
       assert (!(close_c7 && pending[layer_c7[0]]))

@@ -329,9 +329,19 @@ module ldpc_controller (
     end
   end
 
+  // Judge the checks only once the controller has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check bank accesses and the lag from each layer's last read to its first write-back
   always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_seen) begin
       cycle <= 32'd0;
       last_read_in <= 2'd0;
       last_read_out <= 2'd0;

@@ -294,9 +294,19 @@ module ldpc_ctrl_issue (
   assign iter_slot = cw_slot;
   assign iter_hd_buf = cw_hd_buf;
 
+  // Judge the checks only once this unit has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the scoreboard, the decision phase and the gap counters
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(issue && marked[head_col]))
         else $error("%m: read issued for column %0d with a write-back pending", head_col);
       assert (!(clear_valid && !marked[clear_col]))

@@ -137,9 +137,19 @@ module ldpc_ctrl_loader (
 
   assign loader_busy = receive_beat != 4'd0 || receive_col != 7'd0 || allocated != 2'd0 || load_done;
 
+  // Judge the checks only once this unit has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the front end's last beat closes column 68
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && fe_last) || (receive_col == 7'd68 && receive_beat == 4'd15))
         else $error("%m: codeword end at column %0d beat %0d", receive_col, receive_beat);
       assert (!(accept && receive_col == 7'd68 && receive_beat == 4'd15) || fe_last)

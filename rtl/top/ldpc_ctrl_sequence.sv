@@ -214,9 +214,19 @@ module ldpc_ctrl_sequence (
 
   assign sequence_busy = slot_full != 2'd0 || out_valid;
 
+  // Judge the checks only once this unit has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the output entries
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(cw_end && spare_valid && !out_take))
         else $error("%m: third decoded codeword waiting for the output unit");
     end

@@ -247,9 +247,19 @@ module ldpc_ctrl_writeback (
 
   assign iter_done = done_count == 4'd1;
 
+  // Judge the checks only once this unit has seen its reset, because a
+  // two-state simulation starts from random register values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the replay store and the order of the write-back streams
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && fifo_count == 6'(DEPTH)))
         else $error("%m: write-back store overflow");
       assert (!(emit0 && fifo_count == 6'd0))
