@@ -52,6 +52,12 @@ BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).
     $(call abstract_dir,ldpc_slice_ns)/ldpc_slice.lef
 BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_SS.lib)
 
+# The top follows the views by content, so that a new view remakes its floorplan but
+# the top never remakes a partition's stages
+BLOCK_VIEWS_ldpc_dec := build/ldpc_dec/ldpc_dec/views.sha
+build/ldpc_dec/ldpc_dec/views.sha: FORCE
+	$(call stamp,$(BLOCK_LEFS_ldpc_dec) $(BLOCK_LIBS_ldpc_dec),partition views)
+
 # Picture of a layout: $(1) layout, $(2) stage, $(3) picture name, $(4) extra variables
 define picture
 	@mkdir -p doc/images
@@ -71,7 +77,7 @@ place-$(1): $$($(1)_DIR)/place.checked
 gpl-$(1): $$($(1)_DIR)/global_place.odb
 
 $$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) \
-    $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1))
+    $$(BLOCK_VIEWS_$(1))
 	$$(call run_stage,$(1),floorplan,floorplan)
 
 $$($(1)_DIR)/global_place.odb: $$($(1)_DIR)/floorplan.odb $(call GLOBAL_PLACE_TCL,$(1))
