@@ -1,11 +1,39 @@
 # Top floorplan
-lassign $outline($layout) die_width die_height
+
+# Sizes and pin positions in um
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+proc master_of {name} { [ord::get_db] findMaster $name }
+proc master_size {name} {
+    set master [master_of $name]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+proc pin_centre {master pin} {
+    set box [[[master_of $master] findMTerm $pin] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [master_size ldpc_xbar] crossbar_side
+lassign [master_size ldpc_slice_ns] long short
+if {abs($short - [lindex [master_size ldpc_slice_we] 0]) > 0.01} { error "ns and we layouts differ in size" }
+
+# Outline: the cluster stands on the core's south and north edges, with the crossbar on
+# the track grid, and the width follows from the aspect ratio
+set cluster [expr {2 * $short + 2 * $channel + $crossbar_side}]
+set grid $partition_grid
+set crossbar_y [expr {$grid * ceil(($core_margin + $short + $channel) / $grid - 1e-6)}]
+set cluster_top [expr {$crossbar_y + $crossbar_side + $channel + $short}]
+set core_height [expr {$row_height * ceil(($cluster_top - $core_margin) / $row_height - 1e-6)}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$site_width * round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin $core_right $core_top] \
     -site asap7sc7p5t
 source $flow_dir/common/tracks.tcl
+puts [format "outline %.3f x %.3f um (%.4f to 1), cluster %.2f um square" \
+    $die_width $die_height [expr {$die_width / $die_height}] $cluster]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -42,24 +70,10 @@ foreach {number side master orientation} $sides {
     [set slice($number)] swapMaster [$db findMaster $master]
 }
 
-# Sizes and pin positions in um
-proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
-proc master_of {name} { [ord::get_db] findMaster $name }
-proc pin_centre {master pin} {
-    set box [[[master_of $master] findMTerm $pin] getBBox]
-    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set crossbar_side [um [[master_of ldpc_xbar] getWidth]]
-lassign [list [um [[master_of ldpc_slice_ns] getWidth]] [um [[master_of ldpc_slice_ns] getHeight]]] long short
-if {abs($short - [um [[master_of ldpc_slice_we] getWidth]]) > 0.01} { error "ns and we layouts differ in size" }
-
-# Centre the cluster in the core, with the crossbar on the track grid
-set cluster [expr {2 * $short + 2 * $channel + $crossbar_side}]
-set grid $partition_grid
+# Centre the cluster across the core, with the crossbar on the track grid
 set crossbar_x [expr {$grid * round((($die_width - $cluster) / 2 + $short + $channel) / $grid)}]
-set crossbar_y [expr {$grid * round((($die_height - $cluster) / 2 + $short + $channel) / $grid)}]
 place_inst -name [$crossbar getName] -location [list $crossbar_x $crossbar_y] -orientation R0 -status FIRM
-puts [format "crossbar %s at %.3f %.3f, cluster %.1f um square" [$crossbar getName] $crossbar_x $crossbar_y $cluster]
+puts [format "crossbar %s at %.3f %.3f" [$crossbar getName] $crossbar_x $crossbar_y]
 
 # Each slice along its crossbar edge, so that bit 0 of its span meets the crossbar's
 foreach {number side master orientation} $sides {
@@ -91,7 +105,6 @@ foreach {number side master orientation} $sides {
 }
 
 # Schedule SRAM in the west strip beside the controller, pins facing east
-set strip_right [expr {$crossbar_x - $channel - $short}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} continue
     set height [um [[$inst getMaster] getHeight]]
@@ -105,8 +118,42 @@ foreach inst [concat [list $crossbar] $slices] {
     $inst setPlacementStatus FIRM
 }
 
+# Take the rows out of the four channels between the crossbar and the spans, so that no
+# cell or tap stands where the span buses cross straight
+proc cut_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        lassign [list [$row getName] [$row getOrient] [$row getDirection] [$box xMin] [$box xMax] [$box yMin]] \
+            name orient direction left right bottom
+        odb::dbRow_destroy $row
+        set sites [expr {($x0 - $left) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_a $site $left $bottom $orient $direction $sites $step
+        }
+        set start [expr {$left + $step * int(ceil(double($x1 - $left) / $step))}]
+        set sites [expr {($right - $start) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_b $site $start $bottom $orient $direction $sites $step
+        }
+    }
+}
+set xbar_box [$crossbar getBBox]
+set reach [expr {round($channel * $dbu)}]
+foreach {x0 y0 x1 y1} [list \
+    [$xbar_box xMin] [$xbar_box yMax] [$xbar_box xMax] [expr {[$xbar_box yMax] + $reach}] \
+    [$xbar_box xMin] [expr {[$xbar_box yMin] - $reach}] [$xbar_box xMax] [$xbar_box yMin] \
+    [expr {[$xbar_box xMin] - $reach}] [$xbar_box yMin] [$xbar_box xMin] [$xbar_box yMax] \
+    [$xbar_box xMax] [$xbar_box yMin] [expr {[$xbar_box xMax] + $reach}] [$xbar_box yMax]] {
+    cut_rows $x0 $y0 $x1 $y1
+}
+
 # External pins on the south edge: receiver under the west strip, clocks, resets and scan
-# under the cluster, framer and control port under the east strip
+# under the cluster where it leaves the corner below the west slice open, framer and
+# control port under the east strip
 proc ports_of {patterns} {
     set names {}
     foreach port [[ord::get_db_block] getBTerms] {
@@ -123,9 +170,10 @@ proc ports_of {patterns} {
 }
 set cluster_left [expr {$crossbar_x - $channel - $short}]
 set cluster_right [expr {$crossbar_x + $crossbar_side + $channel + $short}]
+set south_left [um [[[set slice(2)] getBBox] xMin]]
 set regions [list \
     $receiver_pins [list [expr {$core_margin + 2}] [expr {$cluster_left - 2}]] \
-    $core_pins [list [expr {$cluster_left + 2}] [expr {$cluster_right - 2}]] \
+    $core_pins [list [expr {$cluster_left + 2}] [expr {$south_left - 2}]] \
     $framer_pins [list [expr {$cluster_right + 2}] [expr {$core_right - 2}]]]
 foreach {patterns span} $regions {
     set names [ports_of $patterns]

@@ -14,9 +14,11 @@ set macro_halo 1.0
 set utilization_target 0.05
 set utilization_tolerance 0.04
 
-# Outline in um, 1.4 to 1
-set outline(ldpc_dec) {476.28 340.2}
+# Outline: 1.4 to 1, as high as the cluster, in rows and sites of the kit (um)
+set aspect_ratio 1.4
 set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
 
 # Pinwheel: each slice faces its crossbar edge across the channel
 set channel 10.0
