@@ -1,4 +1,72 @@
-# Top power grid
+# Units' strips and the top power grid
+
+# Hold each unit in the strip beside its pins during global placement. Its registers
+# are known by name, and a gate joins the strip that most of its neighbours on small
+# nets are in. The strips are set here, after the scan swap, because the swap's new
+# flops would leave any group set before it; the top's place.tcl lifts them again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set side_of [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach side {west east} {
+        foreach unit $strip_units($side) {
+            if {[string match "$unit.*" $name] && ![[$inst getMaster] isBlock]} { dict set side_of $name $side }
+        }
+    }
+}
+
+# Let the gates join in rounds, each from the sides known before it
+for {set round 0} {$round < 30} {incr round} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $side_of $name] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+        set votes [dict create west 0 east 0]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $strip_max_fanout} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $side_of $other_name]} { dict incr votes [dict get $side_of $other_name] }
+            }
+        }
+        set west [dict get $votes west]
+        set east [dict get $votes east]
+        if {$west > $east} { lappend joined $name west }
+        if {$east > $west} { lappend joined $name east }
+    }
+    if {[llength $joined] == 0} break
+    foreach {name side} $joined { dict set side_of $name $side }
+}
+
+# Cluster's extent across the die; the strips lie on either side of it
+set low {}
+set high {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} continue
+    lappend low [[$inst getBBox] xMin]
+    lappend high [[$inst getBBox] xMax]
+}
+set strip_edges [list west [$core xMin] [tcl::mathfunc::min {*}$low] east [tcl::mathfunc::max {*}$high] [$core xMax]]
+foreach {side low high} $strip_edges {
+    set region [odb::dbRegion_create $block strip_$side]
+    odb::dbBox_create $region $low [$core yMin] $high [$core yMax]
+    set group($side) [odb::dbGroup_create $region strip_$side]
+    set count($side) 0
+}
+dict for {name side} $side_of {
+    $group($side) addInst [$block findInst $name]
+    incr count($side)
+}
+foreach {side low high} $strip_edges {
+    if {$count($side) == 0} { error "strip $side: no cell of $strip_units($side)" }
+    puts [format "strip %s: %d cells of %s, from %.1f to %.1f um" $side $count($side) $strip_units($side) \
+        [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+# Power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

@@ -32,5 +32,11 @@ set core_pins {clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out*}
 set framer_pins {dec_valid dec_ready dec_last dec_status* dec_data* s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}
 set pin_groups {rx_* clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out* dec_* s_axil_*}
 
+# Units held in the strip on each side of the cluster for global placement; a gate
+# joins the strip of most of its neighbours on nets of at most this many pins
+set strip_units(west) {u_frontend u_controller u_core_access}
+set strip_units(east) {u_output u_regs}
+set strip_max_fanout 16
+
 # Placement
 set place_density 0.50
