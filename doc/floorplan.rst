@@ -46,13 +46,13 @@ Utilization is the standard-cell area (no taps, fill or decap) over the core are
      - 75.600 x 75.600
      - 76.680 x 76.680
    * - top
-     - own logic only
-     -
-     -
+     - 11,983
+     - 4,371
+     - 2,445
      -
      - 361 (schedule SRAM)
-     - 474.120 x 338.040
-     - 476.280 x 340.200
+     - 465.048 x 331.560
+     - 467.208 x 333.720
 
 The slice's core is 20,280 um2: 10,135 um2 of SRAM and 10,145 um2 that the cells fill to 51 %. The outline was fixed from a first netlist of 5,276 um2 with scan twins, and both layouts have this core area within 1 um2. The first estimate of 154 x 102 um assumed 2,900 um2 of cells, so the slice grew by 14 % on each side, and the cluster with it. The crossbar's core of 5,715 um2 holds its 2,735 um2 at 48 %. The core margin is 0.54 um on every side.
 
@@ -108,6 +108,8 @@ Top
 
 The four slices sit around the crossbar in a pinwheel. With the slices' long side a, short side b, the crossbar's side X and a channel c, the cluster is a square of side 2b + 2c + X, and each slice's span faces its crossbar edge in full when the slices stand c apart from each other as well. With c = 10 um the cluster is 331.4 um square. The flow aligns bit 0 of each span with the crossbar's pin, so every bus of the span crosses its channel straight.
 
+The top's netlist instantiates the module ``ldpc_slice`` four times, while the slice's views are named after its layouts. Synthesis therefore reads the slow view of the wide layout under the module's name (``build/ldpc_dec/views/ldpc_slice_SS.lib``, a copy with the cell renamed, rewritten only when its content changes). The floorplan links the netlist against the wide layout's LEF under the same name, then swaps each copy to ``ldpc_slice_ns`` or ``ldpc_slice_we``. Both layouts have the same pins, so the swap changes no net, and from then on every copy is timed by the view of its own layout. The top's floorplan follows the partitions' views by content, so a new view remakes it, but making the top never remakes a partition.
+
 .. list-table:: Partitions in the top
    :header-rows: 1
 
@@ -137,7 +139,13 @@ The four slices sit around the crossbar in a pinwheel. With the slices' long sid
      - R0
      - 10 um
 
-The channels between neighbouring slices are also 10 um wide and carry the command, load, configuration and read-back buses from the strips. The die is 476.28 x 340.2 um (1.4 to 1), so each side strip is 71 um wide. The front end and the controller with the schedule SRAM use the west strip, next to the receiver's pins. The output, the registers and the AXI4-Lite slave use the east strip, next to the framer's pins. The top routes signals on M1 to M7, and the partitions are blocked up to M6.
+The channels between neighbouring slices are also 10 um wide and carry the command, load, configuration and read-back buses from the strips. Each slice's ports other than its span face one of these channels. The channels between the crossbar and the spans have no rows, so that no cell stands in the span buses' way.
+
+The cluster stands on the core's south and north edges, and the die is 1.4 times as wide as it is high: 467.208 x 333.72 um, with a strip of 66.8 um on each side. The outline follows from the abstracts' sizes, so you need not change it when a partition's size changes. The pinwheel leaves a corner of 127 x 28.5 um open at each end of the cluster. The south-west one, below the west slice, takes the clock, reset and scan pins.
+
+The front end, the controller with the schedule SRAM and the core-side register access (``ldpc_core_access``) use the west strip, next to the receiver's pins. The output and the AXI4-Lite registers (``ldpc_regs``) use the east strip, next to the framer's pins. The core-side access stays with the controller because its schedule requests and responses are single-cycle paths through logic on both sides. Global placement holds each unit in its strip by a region. The registers are found by their names, and each gate joins the strip that most of its neighbours on small nets are in. The regions are lifted before repair, because the legaliser keeps every cell outside a group out of the regions, and repair buffers would otherwise be moved far. The reset trees are free. The schedule SRAM stands at the west edge of the west strip, halfway up, with its pins facing the controller.
+
+The top routes signals on M1 to M7, and the partitions are blocked up to M6.
 
 Every external pin is on the south edge, in this order from west to east. Inside one group the buses go in alphabetical order, each from bit 0 up.
 
@@ -232,8 +240,17 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - 0
      - 0 %
      - about 30 s
+   * - top, own cells
+     - 18,735
+     - 4.7 %
+     - -383.2
+     - -15,536
+     - 8.6 %
+     - about 55 s
 
 Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from ``u_check.g_lane[3].carry_u2`` to the ``inv_chk`` output register, that of the tall slice from ``addend_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``. The slack moves by about 20 ps from one netlist or setting to the next.
+
+The top misses the target. Its 111 failing endpoints are single-cycle paths between the two strips, which lie about 340 um apart by the shortest route, around the cluster or through the channel ring. They are the request and response between ``ldpc_regs`` and ``ldpc_core_access`` in both directions (-237 ps), the core reset's root register to the AXI read data (-220 ps), the configuration from ``ldpc_regs`` to the front end (-225 ps), ``out_valid`` from the controller to the output (-82 ps), and the scan ports of the slices, whose pins lie under the south-west corner (-92 ps). ``dec_ready`` reaches an output register at the north end of the east strip and misses by 383 ps. The command, load, read-back and configuration buses from the strips to the four slices all meet timing, with at least 98 ps to spare over up to 465 um.
 
 Running the flow
 ----------------
