@@ -146,3 +146,63 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 6,195 (61.1 %)
      - 06
+   * - top 1
+     - top
+     - placement; legal check stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ldpc_dec_place
+   * - top 2
+     - top
+     - placement
+     - -322.7
+     - -3,429
+     - -5.9 / not run
+     - 8,327 gcells
+     - 
+     - 4.6 %
+     - ldpc_dec_place
+   * - top 3
+     - top
+     - placement
+     - -314.0
+     - -13,967
+     - -6.4 / not run
+     - 12,009 gcells
+     - 
+     - 4.6 %
+     - ldpc_dec_place
+   * - top 4
+     - top
+     - placement
+     - -436.5
+     - -16,064
+     - -6.2 / not run
+     - 10,973 gcells
+     - 
+     - 4.6 %
+     - ldpc_dec_place
+   * - top 5
+     - top
+     - placement
+     - -890.7
+     - -2,513
+     - -6.0 / not run
+     - 11,157 gcells
+     - 
+     - 4.6 %
+     - ldpc_dec_place
+   * - top 6
+     - top
+     - placement
+     - -383.2
+     - -15,536
+     - -6.1 / not run
+     - 12,239 gcells
+     - 
+     - 3,094 (4.7 %)
+     - ldpc_dec_place
