@@ -46,9 +46,9 @@ Utilization is the standard-cell area (no taps, fill or decap) over the core are
      - 75.600 x 75.600
      - 76.680 x 76.680
    * - top
-     - 11,983
+     - 12,008
      - 4,371
-     - 2,445
+     - 2,449
      -
      - 361 (schedule SRAM)
      - 465.048 x 331.560
@@ -143,7 +143,7 @@ The channels between neighbouring slices are also 10 um wide and carry the comma
 
 The cluster stands on the core's south and north edges, and the die is 1.4 times as wide as it is high: 467.208 x 333.72 um, with a strip of 66.8 um on each side. The outline follows from the abstracts' sizes, so you need not change it when a partition's size changes. The pinwheel leaves a corner of 127 x 28.5 um open at each end of the cluster. The south-west one, below the west slice, takes the clock, reset and scan pins.
 
-The front end, the controller with the schedule SRAM and the core-side register access (``ldpc_core_access``) use the west strip, next to the receiver's pins. The output and the AXI4-Lite registers (``ldpc_regs``) use the east strip, next to the framer's pins. The core-side access stays with the controller because its schedule requests and responses are single-cycle paths through logic on both sides. Global placement holds each unit in its strip by a region. The registers are found by their names, and each gate joins the strip that most of its neighbours on small nets are in. The regions are lifted before repair, because the legaliser keeps every cell outside a group out of the regions, and repair buffers would otherwise be moved far. The reset trees are free. The schedule SRAM stands at the west edge of the west strip, halfway up, with its pins facing the controller.
+The front end, the controller with the schedule SRAM and the core-side register access (``ldpc_core_access``) use the west strip, next to the receiver's pins. The output and the AXI4-Lite registers (``ldpc_regs``) use the east strip, next to the framer's pins. The core-side access stays with the controller because its schedule requests and responses are single-cycle paths through logic on both sides. Global placement holds each unit in its strip by a region. The registers are found by their names, and a gate joins a strip when its neighbours on small nets lie in that strip alone. Gates between the strips stay free, so that a path crosses the die once. The regions are lifted before repair, because the legaliser keeps every cell outside a group out of the regions, and repair buffers would otherwise be moved far. The reset trees are free. The schedule SRAM stands at the west edge of the west strip, halfway up, with its pins facing the controller.
 
 The top routes signals on M1 to M7, and the partitions are blocked up to M6.
 
@@ -241,16 +241,16 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - 0 %
      - about 30 s
    * - top, own cells
-     - 18,735
+     - 18,492
      - 4.7 %
-     - -383.2
-     - -15,536
-     - 8.6 %
-     - about 55 s
+     - -298.4
+     - -13,344
+     - 8.2 %
+     - about 60 s
 
 Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from ``u_check.g_lane[3].carry_u2`` to the ``inv_chk`` output register, that of the tall slice from ``addend_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``. The slack moves by about 20 ps from one netlist or setting to the next.
 
-The top misses the target. Its 111 failing endpoints are single-cycle paths between the two strips, which lie about 340 um apart by the shortest route, around the cluster or through the channel ring. They are the request and response between ``ldpc_regs`` and ``ldpc_core_access`` in both directions (-237 ps), the core reset's root register to the AXI read data (-220 ps), the configuration from ``ldpc_regs`` to the front end (-225 ps), ``out_valid`` from the controller to the output (-82 ps), and the scan ports of the slices, whose pins lie under the south-west corner (-92 ps). ``dec_ready`` reaches an output register at the north end of the east strip and misses by 383 ps. The command, load, read-back and configuration buses from the strips to the four slices all meet timing, with at least 98 ps to spare over up to 465 um.
+The top misses the target. Most of its 70 failing endpoints are single-cycle paths between the two strips, which lie about 350 um apart by the shortest route, around the cluster or through the channel ring. They are the request and response between ``ldpc_regs`` and ``ldpc_core_access`` in both directions (-298 ps), ``out_valid`` from the controller to the output (-163 ps), the configuration from ``ldpc_regs`` to the front end (-132 ps) and the scan outputs of the east slice, whose pins lie under the south-west corner (-20 ps). ``dec_ready`` misses by 227 ps through the output's logic over only 31 um, and one path inside the front end's LLR table by 48 ps. The command, load, read-back and configuration buses from the strips to the four slices all meet timing, with at least 83 ps to spare over up to 460 um.
 
 Running the flow
 ----------------
