@@ -1,8 +1,8 @@
 # Units' strips and the top power grid
 
 # Hold each unit in the strip beside its pins during global placement. Its registers
-# are known by name, and a gate joins the strip that most of its neighbours on small
-# nets are in. The strips are set here, after the scan swap, because the swap's new
+# are known by name, and a gate joins a strip when its neighbours on small nets lie in
+# that strip alone; gates between the strips stay free, so that a path crosses once. The strips are set here, after the scan swap, because the swap's new
 # flops would leave any group set before it; the top's place.tcl lifts them again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,8 +34,8 @@ for {set round 0} {$round < 30} {incr round} {
         }
         set west [dict get $votes west]
         set east [dict get $votes east]
-        if {$west > $east} { lappend joined $name west }
-        if {$east > $west} { lappend joined $name east }
+        if {$west > 0 && $east == 0} { lappend joined $name west }
+        if {$east > 0 && $west == 0} { lappend joined $name east }
     }
     if {[llength $joined] == 0} break
     foreach {name side} $joined { dict set side_of $name $side }

@@ -33,7 +33,7 @@ set framer_pins {dec_valid dec_ready dec_last dec_status* dec_data* s_axil_aw* s
 set pin_groups {rx_* clk axi_clk rst_n axi_rst_n scan_en scan_in* scan_out* dec_* s_axil_*}
 
 # Units held in the strip on each side of the cluster for global placement; a gate
-# joins the strip of most of its neighbours on nets of at most this many pins
+# joins a strip when its neighbours on nets of at most this many pins lie in it alone
 set strip_units(west) {u_frontend u_controller u_core_access}
 set strip_units(east) {u_output u_regs}
 set strip_max_fanout 16
