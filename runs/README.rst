@@ -206,3 +206,23 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 
      - 3,094 (4.7 %)
      - ldpc_dec_place
+   * - top 7
+     - top
+     - placement
+     - -777.1
+     - -34,557
+     - -6.2 / not run
+     - 11,952 gcells
+     - 
+     - 4.7 %
+     - ldpc_dec_place
+   * - top 8
+     - top
+     - placement
+     - -298.4
+     - -13,344
+     - -6.3 / not run
+     - 11,936 gcells
+     - 
+     - 3,065 (4.7 %)
+     - ldpc_dec_place

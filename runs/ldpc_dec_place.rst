@@ -1,7 +1,7 @@
 Top: pinwheel floorplan and placement
 ====================================
 
-The top was placed for the first time with the real netlist: the slices and the crossbar as hardened blocks, read through the SS views and LEF abstracts of their routed layouts (partition run 9), and the top's own 11,983 cells with their 4,371 flip-flops swapped for scan flops. Timing is at SS with the constraints' 5 % derates and 30 ps of setup uncertainty, with ideal clocks. Each run took about a minute from the floorplan to the picture on 4 threads, in under 1 GB.
+The top was placed for the first time with the real netlist: the slices and the crossbar as hardened blocks, read through the SS views and LEF abstracts of their routed layouts (partition run 9, rewritten before run 7), and the top's own 11,983 cells (12,008 from run 7) with their 4,371 flip-flops swapped for scan flops. Timing is at SS with the constraints' 5 % derates and 30 ps of setup uncertainty, with ideal clocks. Each run took about a minute from the floorplan to the picture on 4 threads, in under 1 GB.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -37,10 +37,20 @@ The top was placed for the first time with the real netlist: the slices and the 
      - -2,513
      - 11,157, 27 tracks
    * - 6
-     - gates join the strip of their neighbours, regions lifted before repair
+     - gates join the strip of most of their neighbours, regions lifted before repair
      - -383.2
      - -15,536
      - 12,239, 14 tracks
+   * - 7
+     - new netlist and partition views, scripts of run 6
+     - -777.1
+     - -34,557
+     - 11,952, 13 tracks
+   * - 8
+     - a gate joins a strip only when its neighbours lie in that strip alone
+     - -298.4
+     - -13,344
+     - 11,936, 13 tracks
 
 Outline and channels
 --------------------
@@ -68,51 +78,51 @@ Run 5 also showed a fault of the regions. Only the named registers were in the g
 
 In run 6 each gate joins the strip that most of its neighbours on nets of up to 16 pins are in (9,562 cells west, 2,376 east, the reset trees free), and the top's ``place.tcl`` lifts the regions before repair. Legalisation then moved one cell of the global placement by more than 20 um.
 
+Run 7 repeated run 6 on a new netlist and new partition views and read -777.1 ps. The core reset's root reached the AXI read data through gates that had joined the west strip by a majority of their neighbours, so the path crossed the die twice. In run 8 a gate joins a strip only when its neighbours on small nets lie in that strip alone (9,506 cells west, 2,301 east), and the gates between the strips are placed freely. The reset paths then met.
+
 .. list-table:: Before and after the strips
    :header-rows: 1
 
    * - Figure
      - Run 2, no strips
-     - Run 6, strips
+     - Run 8, strips
    * - controller, median position (um)
      - 291, 306 (north-east corner)
-     - 49, 191 (west strip)
+     - 51, 167 (west strip)
    * - setup WNS / TNS at SS (ps)
      - -322.7 / -3,429
-     - -383.2 / -15,536
+     - -298.4 / -13,344
    * - hold WNS at SS, ideal clocks (ps)
      - -5.9
-     - -6.1
+     - -6.3
    * - utilization of the top's cells
      - 4.6 %
-     - 4.7 % (3,094 of 65,557 um2)
+     - 4.7 % (3,065 of 65,557 um2)
    * - overflow estimate
      - 8,327 gcells, 13 tracks
-     - 12,239 gcells, 14 tracks
+     - 11,936 gcells, 13 tracks
 
-Run 6 is the result. The strips cost timing, because every path between them is single-cycle and about 340 um long:
+Run 8 is the result, with 70 failing endpoints. The strips cost timing, because most paths between them are single-cycle and about 350 um long. The worst of each kind:
 
 .. code-block:: text
 
-   -383.2 ps  dec_ready -> u_output.beats_left[2]                          333.6 um
-   -236.8 ps  u_regs.acc_req -> u_core_access.state[1]                      357.2 um
-   -234.3 ps  u_core_access.acc_rsp_toggle -> u_regs.s_axil_rdata[6]       338.7 um
-   -224.6 ps  u_regs.shorten[0] -> u_frontend.shorten_start[8]              354.2 um
-   -219.6 ps  u_reset.core_root -> u_regs.s_axil_rdata[19]                  337.0 um
-   -159.0 ps  u_reset.controller_rst_n -> u_controller.u_sequence.hd_free[0] 296.8 um
-    -91.9 ps  scan_in[6] -> g_slice[0].u_slice/scan_in[6]                   281.0 um
-    -85.9 ps  g_slice[1].u_slice/scan_out[4] -> scan_out[4]                 364.4 um
-    -82.2 ps  u_controller.u_sequence.out_valid -> u_output.reads_left[2]   342.4 um
+   -298.4 ps  u_regs.acc_req -> u_core_access.state[1]                     370.0 um   50 ends
+   -251.1 ps  u_core_access.acc_rsp_toggle -> u_regs.s_axil_rdata[14]      344.5 um   14 ends
+   -226.5 ps  dec_ready -> u_output.beats_left[2]                           31.3 um    1 end
+   -163.0 ps  u_controller.u_sequence.out_valid -> u_output.beats_left[1]  346.5 um    4 ends
+   -132.2 ps  u_regs.shorten[5] -> u_frontend.is_shortened                 353.2 um    3 ends
+    -48.4 ps  u_frontend.u_table.square_high[0] -> square_high[13]          11.9 um    1 end
+    -20.0 ps  g_slice[1].u_slice/scan_out[4] -> scan_out[4]                364.4 um    3 ends
 
 Lengths are the Manhattan distance from the launching cell to the capturing one. The buses from the strips to the slices all meet timing. The worst of each kind:
 
 .. code-block:: text
 
-   cmd_rd  slice 2  +116.9 ps  312.1 um     cmd_wb  slice 2  +211.3 ps  369.4 um
-   cmd_ld  slice 1  +183.0 ps  246.7 um     ld_     slice 1   +98.6 ps  335.6 um
-   hd_rd   slice 3  +165.3 ps  383.7 um     cfg_    slice 1  +141.9 ps  464.7 um
+   cmd_rd  slice 1   +99.6 ps  298.2 um     cmd_wb  slice 2  +153.1 ps  344.4 um
+   cmd_ld  slice 2  +145.2 ps  247.8 um     ld_     slice 1   +83.3 ps  381.4 um
+   hd_rd   slice 0  +222.8 ps  337.0 um     cfg_    slice 1  +111.4 ps  459.7 um
 
-The overflow lies mostly under the south slice (up to 326 % of the capacity near 274.7, 12.5 um), where west-to-east nets such as the clocks, resets and the register handshake run along the die's edge or across the slice.
+The overflow lies mostly along the south slice (up to 308 % of the capacity near 368.2, 3.4 um), where west-to-east nets such as the clocks, resets and the register handshake run along the die's edge or across the slice.
 
 Early sign-off
 --------------
@@ -138,4 +148,4 @@ A copy of the configuration under ``build/``, with the two layouts' and the cros
 Not done
 --------
 
-The top misses the target of -47 ps by 336 ps. The paths between the strips need a register stage in the RTL or multicycle constraints on the data that the handshake holds stable, and ``dec_ready`` needs its output register near the framer's pins. No routing, clock tree or hold repair was run, and the picture shows the placement density only.
+The top misses the target of -47 ps by 251 ps. The paths between the strips need a register stage in the RTL or multicycle constraints on the data that the handshake holds stable, and ``dec_ready`` feeds too deep a cone for its 425 ps budget. Both early sign-offs gave the same verdicts on run 6's and run 8's layouts; the lines above are from run 6. No routing, clock tree or hold repair was run, and the picture shows the placement density only.
