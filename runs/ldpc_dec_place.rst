@@ -59,7 +59,7 @@ The cluster now stands on the core's south and north edges, and the outline foll
 
 .. code-block:: text
 
-   [WARNING DPL-9532] 1226 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_471_2_Left_4767.
+   [WARNING DPL-0004] Placed in rows check failed (1226).
    [ERROR DPL-0033] detailed placement checks failed during check placement.
 
 The floorplan now cuts the rows out of those channels before the taps are placed. The floorplan check passes with every channel at 10.00 um and every slice facing all 76.7 um of its crossbar edge.
