@@ -213,7 +213,7 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Cells (no taps or fill)
      - Utilization
      - Worst setup slack (ps)
      - TNS (ps)
@@ -252,6 +252,120 @@ Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new ce
 
 The top misses the target. Most of its 70 failing endpoints are single-cycle paths between the two strips, which lie about 350 um apart by the shortest route, around the cluster or through the channel ring. They are the request and response between ``ldpc_regs`` and ``ldpc_core_access`` in both directions (-298 ps), ``out_valid`` from the controller to the output (-163 ps), the configuration from ``ldpc_regs`` to the front end (-132 ps) and the scan outputs of the east slice, whose pins lie under the south-west corner (-20 ps). ``dec_ready`` misses by 227 ps through the output's logic over only 31 um, and one path inside the front end's LLR table by 48 ps. The command, load, read-back and configuration buses from the strips to the four slices all meet timing, with at least 83 ps to spare over up to 460 um.
 
+Scan chains
+-----------
+
+After placement the scan flip-flops are stitched into chains by location. The flow orders them in a serpentine of horizontal bands 5.4 um high, each band from west to east and the next from east to west, and cuts that order into one chain for each ``scan_in`` bit. Chains differ in length by one flip-flop at most. Each chain runs from ``scan_in[k]`` through the flip-flops' ``SI`` pins, each fed from the previous flip-flop's ``QN``, to the buffer that drives ``scan_out[k]``, which until then held the port low. Every stage inverts.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops per chain
+     - Clock gates on ``scan_en``
+   * - slice (both layouts)
+     - 8
+     - 1,133 or 1,134
+     - 1,180
+   * - crossbar
+     - 4
+     - 860
+     - none
+
+The test enable of every clock gate moves from its tie cell to the net of the ``scan_en`` tree that feeds the nearest flip-flop, and the tie cells and their buffers are removed. The partitions hold no synchroniser, so no flip-flop is left out of the chains; ``scan_exclude`` in ``flow/<level>/backend.tcl`` names any that must be. The order of every chain is written to ``reports/scan_chains.rpt`` (chain, position from ``scan_in``, instance), which a scan shift simulation can read.
+
+The flow reads the functional constraints with ``scan_en`` free, so that hold repair sees the shift paths, but it does not time ``scan_en`` for setup at the functional period: sign-off holds it at 0 in that mode, and shift mode has 10 ns. Timed, it had made the ``scan_en`` tree the slice's worst path and filled it with SLVT cells.
+
+Clock tree
+----------
+
+The tree is built after stitching, with clock wires estimated on M5, SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, a ``BUFx16f`` at the root) and a bound of 30 ps on skew. The SRAMs' clock pins are taken off the clock net while the tree is built, since the tree builder would otherwise give them a tree of their own that arrives well ahead of the registers. Afterwards each SRAM gets a buffer of its own, fed from the same net as the register leaf buffer nearest to it, so that it is clocked with the registers and its 25 fF clock pin loads no register leaf. The constraints are then read again with the tree built, so that the port delays count from the mean clock arrival, and timing is repaired: setup at SS, then hold at SS and FF in one session with both corners loaded and a margin of 5 ps.
+
+Hold repair uses the hold buffers ``HB1xp67`` to ``HB4xp67``, which synthesis and the other repairs leave alone. The minimum input delay of 0 gives every input register a hold repair, about 1,700 in each partition. A second hold repair on the global routes adds about as many again in the slices.
+
+.. list-table:: Clock trees at SS
+   :header-rows: 1
+
+   * - Level
+     - Sinks
+     - Clock buffers
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - slice, ns
+     - 9,070 flip-flops, 1,180 clock gates, 13 SRAMs
+     - 2,163 and 13 for the SRAMs
+     - 220 to 248
+     - 28
+   * - slice, we
+     - the same
+     - 2,092 and 13 for the SRAMs
+     - 229 to 256
+     - 27
+   * - crossbar
+     - 3,440 flip-flops
+     - 83
+     - 125 to 133
+     - 8
+
+Insertion delay and skew are the tree builder's figures at the registers, without derates. The clock gates are clocked about 130 ps before the registers that they feed, so their enable paths lose that much. Nearly every clock gate drives fewer than eight registers, so most leaves of the slice's tree drive three to six sinks, which accounts for the number of buffers.
+
+Routing and fill
+----------------
+
+Global routing runs on M2 to M6 (clocks on M4 to M6), with 25 % of every layer's capacity kept back. The router stops on any overflow of the real capacity, so a layout that reaches detailed routing has none. Setup is repaired once more on the global routes' parasitics, only where it fails, and hold again at both corners. Repair can take out the buffer that synthesis put on an input port; each such port gets a ``BUFx4`` at the pin, kept with ``set_dont_touch``, and the final stage stops if a port still meets logic directly. Detailed routing then runs on M2 to M6 and reports the router's markers in ``reports/route_drc.rpt``.
+
+The rows are filled with ``FILLER`` and ``FILLERxp5`` cells of all three flavours, because a gap takes the flavour of its neighbours. No decap cells are placed. The final stage extracts the routed layout and times it at SS and FF.
+
+The GDS is merged with KLayout from the final DEF, the kit's layer map and the kit's cell layouts. The kit gives no layout for the fakeram SRAMs, so they stand in the GDS as their LEF views (pins only).
+
+.. list-table:: Routed results
+   :header-rows: 1
+
+   * - Level
+     - Setup WNS at SS (ps)
+     - Hold at SS / FF (ps)
+     - Cells (no taps or fill)
+     - Utilization
+     - SLVT share
+     - Router markers
+   * - slice, ns
+     - +42.1
+     - +18.2 / +7.3
+     - 34,110
+     - 59.9 %
+     - 9.0 %
+     - 0
+   * - slice, we
+     - +15.1
+     - +14.8 / +7.3
+     - 34,947
+     - 60.7 %
+     - 9.4 %
+     - 0
+   * - crossbar
+     - +50.4
+     - +27.6 / +5.6
+     - 22,486
+     - 54.7 %
+     - 0.2 %
+     - 0
+
+Utilization grows by six to eight points from placement, mostly through hold buffers, clock buffers and the ``scan_en`` tree, so the routed partitions stand above their floorplan targets of 52 % and 48 %.
+
+.. image:: images/ldpc_slice_ns_routed.png
+
+.. image:: images/ldpc_slice_we_routed.png
+
+.. image:: images/ldpc_xbar_routed.png
+
+The pictures show the routed clock nets on M4 to M6.
+
+Views for the top
+-----------------
+
+Each partition layout gives the top a LEF abstract and a Liberty view at SS, TT and FF, all from the final database. Each Liberty view is written in a session of its own with one corner loaded, from the routed layout's extracted parasitics, and from a copy of the functional constraints without their ``set_driving_cell`` lines, which would otherwise be counted into every arc. The views keep the ``scan_en`` arcs. They are written to ``build/<level>/<layout>/abstract/``.
+
 Running the flow
 ----------------
 
@@ -268,11 +382,29 @@ Synthesize the level first (``make synth-ldpc_slice``), then run its stages. Eac
      - the wide slice through global placement (``global_place.odb``)
    * - ``place-<layout>``
      - repaired, legal placement (``place.odb``), its reports, the floorplan check and the picture
+   * - ``scan-<layout>``
+     - scan chains stitched, ``scan_en`` buffered (``scan.odb``, ``reports/scan_chains.rpt``)
+   * - ``cts-<layout>``
+     - clock tree, SRAM clock buffers, setup and hold repair (``cts.odb``, ``reports/cts_clock.rpt``)
+   * - ``groute-<layout>``
+     - global routes without overflow, repair, port buffers (``groute.odb``)
+   * - ``route-<layout>``
+     - detailed routes (``route.odb``, ``reports/route_drc.rpt``)
+   * - ``final-<layout>``
+     - fill, the final database and DEF, extracted timing at SS and FF (``final.odb``, ``reports/final.*``)
+   * - ``gds-<layout>``
+     - the GDS (``final.gds``)
+   * - ``signoff-files-<layout>``
+     - the final DEF and GDS where the sign-off configuration reads them (``build/<layout>/final/``)
+   * - ``picture-<layout>``
+     - the picture of the routed clock tree
    * - ``abstract-<layout>``
-     - LEF abstract and one Liberty view a corner of a partition
+     - LEF abstract and one Liberty view a corner (SS, TT, FF) of a routed partition
    * - ``place-all``
      - every level; the top needs the partitions' abstracts
 
-The floorplan and global placement stop on an endpoint without constraints, a constraint that matches nothing, an illegal macro placement or a supply pin off its net.
+The floorplan and global placement stop on an endpoint without constraints, a constraint that matches nothing, an illegal macro placement or a supply pin off its net. The later stages also stop on a supply pin off its net, on routing overflow and, at the final stage, on a port without a buffer. The settings of the stages after placement are in ``flow/<level>/backend.tcl``. Detailed routing takes ``ROUTE_THREADS`` (default ``THREADS``).
+
+For the sign-off of a partition, run ``make gds-<layout> signoff-files-<layout>``, then ``signoff run signoff/ldpc_xbar.toml`` or ``signoff run signoff/ldpc_slice.toml -D variant=ns`` (or ``we``). The layout runs and their records are in ``runs/``.
 
 ``scripts/check_floorplan.py --layout <layout>`` checks a placed layout against the settings in ``flow/<level>/setup.tcl``: utilization within its tolerance of the target, pins on their edge and inside or outside the span, SRAMs upright, inside the core and out of each other's keep-outs, no cell in a keep-out, no layer above the level's top layer, and at the top a channel of at most 12 um between each slice's span and the crossbar. Without ``--layout`` it checks every layout that has been placed.

@@ -1,55 +1,63 @@
 # Clock tree helpers
 
-# Hang each SRAM clock pin on the leaf net of its clock's register tree that is driven
-# nearest to it, with no inversion on the way; pins is a list of {iterm net}
-proc hang_on_register_tree {pins} {
+# Hang each SRAM clock pin on a buffer of its own, a twin of the register leaf buffer
+# driven nearest to it, so that the pin's 25 fF slows no register leaf; pins is a
+# list of {iterm net}. Only buffers are followed down from the clock's root net.
+proc hang_on_register_tree {pins cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
     foreach entry $pins {
         lassign $entry iterm root
+
+        # Leaf buffers whose nets reach a register
         set leaves {}
-        set queue [list [list $root 0]]
+        set queue [list $root]
         while {[llength $queue]} {
-            set queue [lassign $queue head]
-            lassign $head net inverted
-            set deeper 0
+            set queue [lassign $queue net]
+            set registers 0
             foreach load [$net getITerms] {
                 if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|HB)} $master]} {
-                    set next [$inst findITerm Y]
-                    lappend queue [list [$next getNet] $inverted]
-                    set deeper 1
-                } elseif {[regexp {^INV} $master]} {
-                    set next [$inst findITerm Y]
-                    lappend queue [list [$next getNet] [expr {!$inverted}]]
-                    set deeper 1
+                set master [[$load getInst] getMaster]
+                if {[regexp {^(BUF|HB)} [$master getName]]} {
+                    lappend queue [[[$load getInst] findITerm Y] getNet]
+                } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                    set registers 1
                 }
             }
-            if {!$deeper && !$inverted && $net ne $root} { lappend leaves $net }
+            if {$registers && $net ne $root} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} { lappend leaves [$driver getInst] }
+                }
+            }
         }
         if {![llength $leaves]} { error "clock tree: no register leaf under [$root getName]" }
 
-        # Nearest leaf driver
+        # Twin of the nearest leaf buffer, beside the pin
         lassign [$iterm getAvgXY] found x y
         set best ""
-        foreach net $leaves {
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                lassign [[$driver getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $net
-                    set best_distance $distance
-                }
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
             }
         }
-        $iterm connect $best
+        set name [[$iterm getInst] getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "sram_clock_buffer_$count"]
+        set net [odb::dbNet_create $block "sram_clock_net_$count"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [expr {$x - 2 * $dbu}] $y
+        $buffer setPlacementStatus PLACED
+        incr count
+        puts [format "clock tree: %s on a twin of %s, %.1f um away" $name [$best getName] \
+            [expr {double($best_distance) / $dbu}]]
     }
-    if {[llength $pins]} {
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        puts [format "clock tree: %d SRAM clock pins on register leaves, the last %.1f um from its driver" \
-            [llength $pins] [expr {double($best_distance) / $dbu}]]
-    }
+    global_connect
 }
 
 # Skew and insertion delay of every clock, into a report and the log

@@ -25,7 +25,8 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
-hang_on_register_tree $sram_clocks
+hang_on_register_tree $sram_clocks $sram_clock_buffer
+detailed_placement
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -8,6 +8,7 @@ set scan_exclude {}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set hold_margin 5
 
 # Buffer for input ports left bare by the repairs
