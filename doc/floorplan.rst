@@ -213,7 +213,7 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
    :header-rows: 1
 
    * - Level
-     - Cells (no taps or fill)
+     - Cells
      - Utilization
      - Worst setup slack (ps)
      - TNS (ps)
