@@ -132,8 +132,19 @@ module ldpc_controller (
   logic        layer_closed_last_iter;
   logic        iter_done;
 
+  logic        out_busy_q;
+
+  // output unit's busy, registered on arrival from the far strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_busy_q <= 1'b0;
+    end else begin
+      out_busy_q <= out_busy;
+    end
+  end
+
   assign ctrl_busy = loader_busy || sequence_busy;
-  assign write_refused = cfg_run || ctrl_busy || fe_busy || out_busy;
+  assign write_refused = cfg_run || ctrl_busy || fe_busy || out_busy_q;
 
   ldpc_ctrl_schedule u_schedule (
     .clk            (clk),

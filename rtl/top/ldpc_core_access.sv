@@ -57,9 +57,26 @@ module ldpc_core_access (
   logic [31:0] decoded;
   logic [31:0] failed;
 
+  logic out_busy_q;
+  logic delivered;
+  logic passed;
+
   // core reset seen by the register side
   always_ff @(posedge clk) begin
     core_in_reset <= !rst_n;
+  end
+
+  // output unit's signals, registered on arrival from the far strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_busy_q <= 1'b0;
+      delivered <= 1'b0;
+      passed <= 1'b0;
+    end else begin
+      out_busy_q <= out_busy;
+      delivered <= out_delivered;
+      passed <= out_passed;
+    end
   end
 
   // status and counters
@@ -67,7 +84,7 @@ module ldpc_core_access (
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= fe_busy || ctrl_busy || out_busy;
+      busy <= fe_busy || ctrl_busy || out_busy_q;
     end
   end
 
@@ -76,16 +93,16 @@ module ldpc_core_access (
     if (!cfg_rst_n) begin
       decoded <= '0;
       failed <= '0;
-    end else if (out_delivered) begin
+    end else if (delivered) begin
       // carry select across the halves keeps the increment inside a cycle
       decoded[15:0] <= decoded[15:0] + 16'd1;
       if (&decoded[15:0]) begin
         decoded[31:16] <= decoded[31:16] + 16'd1;
       end
-      if (!out_passed) begin
+      if (!passed) begin
         failed[15:0] <= failed[15:0] + 16'd1;
       end
-      if (!out_passed && &failed[15:0]) begin
+      if (!passed && &failed[15:0]) begin
         failed[31:16] <= failed[31:16] + 16'd1;
       end
     end

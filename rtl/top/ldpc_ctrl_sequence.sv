@@ -65,13 +65,22 @@ module ldpc_ctrl_sequence (
   logic       pass;
   logic       cw_end;
 
-  // Second output entry, behind the one offered
+  // Decoded codewords for the output unit, next one first
+  logic       head_valid;
+  logic       head_buf;
+  logic [7:0] head_status;
+  logic [8:0] head_shorten;
   logic       spare_valid;
   logic       spare_buf;
   logic [7:0] spare_status;
   logic [8:0] spare_shorten;
-  logic       out_take;
+  logic       send;
   logic [7:0] finished_status;
+
+  // output unit idle, and its pulses registered on arrival
+  logic       output_idle;
+  logic       out_ready_q;
+  logic       out_free_q;
 
   // Slice status, registered at the port
   always_ff @(posedge clk) begin
@@ -149,7 +158,7 @@ module ldpc_ctrl_sequence (
         start_slot <= !start_slot;
         start_hd_buf <= !start_hd_buf;
       end
-      if (out_free) begin
+      if (out_free_q) begin
         hd_free[free_buf] <= 1'b1;
         free_buf <= !free_buf;
       end
@@ -174,45 +183,73 @@ module ldpc_ctrl_sequence (
   end
 
   // Decoded codewords to the output unit, in order
-  assign out_take = out_valid && out_ready;
+  assign send = head_valid && output_idle;
   assign finished_status = {2'd0, context_truncated, pass, context_iter};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      head_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      if (cw_end && (!out_valid || out_take) && !spare_valid) begin
-        out_valid <= 1'b1;
-      end else if (out_take) begin
-        out_valid <= spare_valid;
+      if (cw_end && (!head_valid || send) && !spare_valid) begin
+        head_valid <= 1'b1;
+      end else if (send) begin
+        head_valid <= spare_valid;
       end
-      if (cw_end && out_valid && !out_take) begin
+      if (cw_end && head_valid && !send) begin
         spare_valid <= 1'b1;
-      end else if (out_take) begin
+      end else if (send) begin
         spare_valid <= cw_end && spare_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cw_end && (!out_valid || out_take) && !spare_valid) begin
-      out_buf <= context_hd_buf;
-      out_status <= finished_status;
-      out_shorten <= context_shorten;
-    end else if (out_take) begin
-      out_buf <= spare_buf;
-      out_status <= spare_status;
-      out_shorten <= spare_shorten;
+    if (cw_end && (!head_valid || send) && !spare_valid) begin
+      head_buf <= context_hd_buf;
+      head_status <= finished_status;
+      head_shorten <= context_shorten;
+    end else if (send) begin
+      head_buf <= spare_buf;
+      head_status <= spare_status;
+      head_shorten <= spare_shorten;
     end
-    if (cw_end && (out_valid && !out_take || spare_valid)) begin
+    if (cw_end && (head_valid && !send || spare_valid)) begin
       spare_buf <= context_hd_buf;
       spare_status <= finished_status;
       spare_shorten <= context_shorten;
     end
   end
 
-  assign sequence_busy = slot_full != 2'd0 || out_valid;
+  // Send a codeword only to an idle output unit, as a pulse with its fields from
+  // registers of their own; the unit answers with out_ready once its last beat has left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      output_idle <= 1'b1;
+      out_ready_q <= 1'b0;
+      out_free_q <= 1'b0;
+    end else begin
+      out_valid <= send;
+      if (send) begin
+        output_idle <= 1'b0;
+      end else if (out_ready_q) begin
+        output_idle <= 1'b1;
+      end
+      out_ready_q <= out_ready;
+      out_free_q <= out_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_buf <= head_buf;
+      out_status <= head_status;
+      out_shorten <= head_shorten;
+    end
+  end
+
+  assign sequence_busy = slot_full != 2'd0 || head_valid || !output_idle;
 
   // Judge the checks only once this unit has seen its reset, because a
   // two-state simulation starts from random register values
@@ -227,7 +264,7 @@ module ldpc_ctrl_sequence (
   // Check the output entries
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(cw_end && spare_valid && !out_take))
+      assert (!(cw_end && spare_valid && !send))
         else $error("%m: third decoded codeword waiting for the output unit");
     end
   end

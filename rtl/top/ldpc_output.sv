@@ -61,6 +61,18 @@ module ldpc_output (
   logic       tag_half [4];
   logic       tag_last [4];
 
+  // codeword from the controller, registered on arrival
+  logic       offer_valid;
+  logic       offer_buf;
+  logic [7:0] offer_status;
+  logic [8:0] offer_shorten;
+
+  // beat behind the output register, so that dec_ready only steers registers
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic [63:0] beat_data;
+
   logic       take;
   logic [7:0] beats;
   logic       empty_codeword;
@@ -70,33 +82,46 @@ module ldpc_output (
   logic       column_end;
   logic       leave;
 
-  assign take = out_valid && !active;
-  assign beats = 8'(9'd228 - out_shorten);
+  // The controller offers a codeword only while this unit is idle, and waits for out_ready
+  // before the next one, so every signal between the two is a register at both ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_buf <= out_buf;
+    offer_status <= out_status;
+    offer_shorten <= out_shorten;
+  end
+
+  assign take = offer_valid;
+  assign beats = 8'(9'd228 - offer_shorten);
   assign empty_codeword = beats == 8'd0;
   assign issue = active && reads_left != 7'd0 && (read_half || !slot_busy[alloc_slot]);
-  assign advance = !dec_valid || dec_ready;
-  assign emit = advance && active && any_left && slot_full[emit_slot];
+  assign emit = active && any_left && slot_full[emit_slot] && !skid_valid;
   assign column_end = quarter == 2'd3 || one_left;
+  assign advance = !dec_valid || dec_ready;
   assign leave = dec_valid && dec_ready && dec_last;
 
-  assign out_ready = !active;
-  assign out_busy = active;
-
-  // codeword taken from the controller
+  // codeword taken, active until its last beat is emitted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
     end else if (take) begin
       active <= !empty_codeword;
-    end else if (leave) begin
+    end else if (emit && one_left) begin
       active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      buffer <= out_buf;
-      status <= out_status;
+      buffer <= offer_buf;
+      status <= offer_status;
     end
   end
 
@@ -242,35 +267,54 @@ module ldpc_output (
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      beat_data[2 * i] = quarter_half_0[i];
+      beat_data[2 * i + 1] = quarter_half_1[i];
+    end
+  end
+
+  // output and skid registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-    end else if (advance) begin
-      dec_valid <= emit;
+      skid_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        dec_valid <= skid_valid || emit;
+      end
+      skid_valid <= dec_valid && !dec_ready && (skid_valid || emit);
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      for (int i = 0; i < 32; i++) begin
-        dec_data[2 * i] <= quarter_half_0[i];
-        dec_data[2 * i + 1] <= quarter_half_1[i];
-      end
-      dec_last <= one_left;
-      dec_status <= status;
+      skid_data <= beat_data;
+      skid_last <= one_left;
+    end
+    if (advance) begin
+      dec_data <= skid_valid ? skid_data : beat_data;
+      dec_last <= skid_valid ? skid_last : one_left;
     end
   end
+
+  // The status stays until the next take, which waits for the codeword's last beat to leave
+  assign dec_status = status;
 
   // pulses to the controller and the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_ready <= 1'b0;
       out_free <= 1'b0;
       out_delivered <= 1'b0;
       out_passed <= 1'b0;
+      out_busy <= 1'b0;
     end else begin
+      out_ready <= leave || (take && empty_codeword);
       out_free <= (tag_valid[3] && tag_last[3]) || (take && empty_codeword);
       out_delivered <= leave;
       out_passed <= leave && status[4];
+      out_busy <= active || dec_valid;
     end
   end
 
