@@ -226,3 +226,33 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 
      - 3,065 (4.7 %)
      - ldpc_dec_place
+   * - 10
+     - slice, ns
+     - final, GDS, views
+     - +42.1
+     - 0
+     - +18.2 / +7.3
+     - 0
+     - 0
+     - 6,059 (59.9 %)
+     - 07
+   * - 10
+     - slice, we
+     - final, GDS, views
+     - +15.1
+     - 0
+     - +14.8 / +7.3
+     - 0
+     - 0
+     - 6,162 (60.7 %)
+     - 07
+   * - 10
+     - crossbar
+     - final, GDS, views, sign-off
+     - +50.4
+     - 0
+     - +27.6 / +5.6
+     - 0
+     - 0
+     - 3,129 (54.7 %)
+     - 08

@@ -1,0 +1,15 @@
+name,figure,value
+ldpc_xbar,bench_cycles_per_codeword,2306
+ldpc_xbar,bench_cycles_per_iteration,567
+ldpc_xbar,cell_area_um2,3128.69
+ldpc_xbar,core_area_um2,5715.36
+ldpc_xbar,die_area_um2,5879.82
+ldpc_xbar,excepted_endpoints,0
+ldpc_xbar,exceptions,2
+ldpc_xbar,hold_slack_ns,0.004462
+ldpc_xbar,period_ns,0.9412
+ldpc_xbar,power_mw,12.2424
+ldpc_xbar,setup_slack_ns,0.054519
+ldpc_xbar,synth_cells,18616
+ldpc_xbar,timed_endpoints,17096
+ldpc_xbar,wire_length_um,274010
