@@ -18,6 +18,7 @@ module ldpc_fe_table (
   logic       prime;
   logic       load;
   logic       multiply;
+  logic       resolve;
   logic       prepare;
   logic       divide;
   logic       scale;
@@ -29,6 +30,7 @@ module ldpc_fe_table (
       prime <= 1'b0;
       load <= 1'b0;
       multiply <= 1'b0;
+      resolve <= 1'b0;
       prepare <= 1'b0;
       divide <= 1'b0;
       scale <= 1'b0;
@@ -42,7 +44,8 @@ module ldpc_fe_table (
       end else if (step == 4'd7) begin
         multiply <= 1'b0;
       end
-      prepare <= multiply && step == 4'd7;
+      resolve <= multiply && step == 4'd7;
+      prepare <= resolve;
       if (prepare) begin
         divide <= 1'b1;
       end else if (step == 4'd12) begin
@@ -69,7 +72,10 @@ module ldpc_fe_table (
   logic [17:0] s2;
   logic [29:0] s2_length;
 
-  assign preamble_length = 13'd1 << pre_log2;
+  // pre_log2 is copied at the burst start, several cycles ahead of start
+  always_ff @(posedge clk) begin
+    preamble_length <= 13'd1 << pre_log2;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -84,27 +90,42 @@ module ldpc_fe_table (
     end
   end
 
-  // S1^2 two bits a step and G S1 one bit a step, from the low end, so that each
-  // adder is only as wide as the multiplicand; each partial product is chosen a
-  // cycle ahead of its sum
+  // S1^2 two bits a step and G S1 one bit a step, from the low end. The high part
+  // is kept as sum and carry, so a step has no carry chain; the low bits leave
+  // through a small adder with a carry of its own, and resolve adds the high part
   logic [15:0] square_digits;
-  logic [14:0] square_high;
+  logic [14:0] square_sum;
+  logic [14:0] square_carry;
+  logic        square_cin;
   logic [15:0] square_low;
   logic [16:0] square_partial;
   logic [7:0]  gain_bits;
-  logic [14:0] gain_high;
+  logic [14:0] gain_sum;
+  logic [14:0] gain_carry;
+  logic        gain_cin;
   logic [7:0]  gain_low;
   logic [14:0] gain_partial;
-  logic [16:0] square_sum;
-  logic [15:0] gain_sum;
 
-  assign square_sum = {2'd0, square_high} + square_partial;
-  assign gain_sum = {1'd0, gain_high} + {1'd0, gain_partial};
+  logic [16:0] square_xor;
+  logic [15:0] square_majority;
+  logic [2:0]  square_out;
+  logic [15:0] gain_xor;
+  logic [14:0] gain_majority;
 
+  assign square_xor = {2'd0, square_sum} ^ {2'd0, square_carry} ^ square_partial;
+  assign square_majority = ({1'b0, square_sum} & {1'b0, square_carry})
+                         | ({1'b0, square_sum} & square_partial[15:0])
+                         | ({1'b0, square_carry} & square_partial[15:0]);
+  assign square_out = {1'b0, square_xor[1:0]} + {1'b0, square_majority[0], 1'b0} + {2'd0, square_cin};
+  assign gain_xor = {1'b0, gain_sum} ^ {1'b0, gain_carry} ^ {1'b0, gain_partial};
+  assign gain_majority = (gain_sum & gain_carry) | (gain_sum & gain_partial) | (gain_carry & gain_partial);
+
+  // choose each partial product a cycle ahead of its sum
   always_ff @(posedge clk) begin
     if (start) begin
-      square_digits <= {1'b0, sum_m, 1'b0} + {3'd0, preamble_length};
       gain_bits <= gain;
+    end else if (prime) begin
+      square_digits <= {1'b0, s1};
     end else if (load || multiply) begin
       case (square_digits[1:0])
         2'd0: square_partial <= '0;
@@ -120,13 +141,24 @@ module ldpc_fe_table (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      square_high <= '0;
-      gain_high <= '0;
+      square_sum <= '0;
+      square_carry <= '0;
+      square_cin <= 1'b0;
+      gain_sum <= '0;
+      gain_carry <= '0;
+      gain_cin <= 1'b0;
     end else if (multiply) begin
-      square_high <= square_sum[16:2];
-      square_low <= {square_sum[1:0], square_low[15:2]};
-      gain_high <= gain_sum[15:1];
-      gain_low <= {gain_sum[0], gain_low[7:1]};
+      square_sum <= square_xor[16:2];
+      square_carry <= square_majority[15:1];
+      square_cin <= square_out[2];
+      square_low <= {square_out[1:0], square_low[15:2]};
+      gain_sum <= gain_xor[15:1];
+      gain_carry <= gain_majority[14:0];
+      gain_cin <= gain_xor[0] & gain_cin;
+      gain_low <= {gain_xor[0] ^ gain_cin, gain_low[7:1]};
+    end else if (resolve) begin
+      square_sum <= square_sum + square_carry + {14'd0, square_cin};
+      gain_sum <= gain_sum + gain_carry + {14'd0, gain_cin};
     end
   end
 
@@ -147,8 +179,8 @@ module ldpc_fe_table (
   always_ff @(posedge clk) begin
     if (prepare) begin
       logic [34:0] dividend;
-      dividend = {12'd0, gain_high, gain_low} << pre_log2;
-      divisor <= s2_length - {square_high[13:0], square_low};
+      dividend = {12'd0, gain_sum, gain_low} << pre_log2;
+      divisor <= s2_length - {square_sum[13:0], square_low};
       remainder <= {8'd0, dividend[34:13]};
       dividend_low <= dividend[12:0];
     end else if (divide) begin
