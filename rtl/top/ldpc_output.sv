@@ -69,6 +69,7 @@ module ldpc_output (
 
   // beat behind the output register, so that dec_ready only steers registers
   logic        skid_valid;
+  logic        skid_select;
   logic [63:0] skid_data;
   logic        skid_last;
   logic [63:0] beat_data;
@@ -279,22 +280,26 @@ module ldpc_output (
     if (!rst_n) begin
       dec_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
     end else begin
       if (advance) begin
         dec_valid <= skid_valid || emit;
       end
       skid_valid <= dec_valid && !dec_ready && (skid_valid || emit);
+      skid_select <= dec_valid && !dec_ready && (skid_valid || emit);
     end
   end
 
+  // A copy of skid_valid steers the wide data, so that emit does not wait behind its
+  // load. An empty skid register takes every beat, an emitted one among them.
   always_ff @(posedge clk) begin
-    if (emit) begin
+    if (!skid_select) begin
       skid_data <= beat_data;
       skid_last <= one_left;
     end
     if (advance) begin
-      dec_data <= skid_valid ? skid_data : beat_data;
-      dec_last <= skid_valid ? skid_last : one_left;
+      dec_data <= skid_select ? skid_data : beat_data;
+      dec_last <= skid_select ? skid_last : one_left;
     end
   end
 
