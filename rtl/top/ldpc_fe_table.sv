@@ -72,9 +72,15 @@ module ldpc_fe_table (
   logic [17:0] s2;
   logic [29:0] s2_length;
 
-  // pre_log2 is copied at the burst start, several cycles ahead of start
+  // pre_log2 is copied at the burst start, several cycles ahead of start, so the
+  // length and two copies for the wide shifts can follow it a cycle late
+  logic [3:0] length_log2;
+  logic [3:0] dividend_log2;
+
   always_ff @(posedge clk) begin
     preamble_length <= 13'd1 << pre_log2;
+    length_log2 <= pre_log2;
+    dividend_log2 <= pre_log2;
   end
 
   always_ff @(posedge clk) begin
@@ -86,7 +92,7 @@ module ldpc_fe_table (
       s2 <= {sum_t, 3'b000} + {5'd0, preamble_length};
     end
     if (load) begin
-      s2_length <= {12'd0, s2} << pre_log2;
+      s2_length <= {12'd0, s2} << length_log2;
     end
   end
 
@@ -179,7 +185,7 @@ module ldpc_fe_table (
   always_ff @(posedge clk) begin
     if (prepare) begin
       logic [34:0] dividend;
-      dividend = {12'd0, gain_sum, gain_low} << pre_log2;
+      dividend = {12'd0, gain_sum, gain_low} << dividend_log2;
       divisor <= s2_length - {square_sum[13:0], square_low};
       remainder <= {8'd0, dividend[34:13]};
       dividend_low <= dividend[12:0];
