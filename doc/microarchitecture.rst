@@ -440,15 +440,20 @@ A valid/ready stream of assembled beats, 1,104 a codeword (positions 16j to 16j 
 Controller to output
 ~~~~~~~~~~~~~~~~~~~~
 
+The controller and the output unit sit in opposite strips, so every signal between them is driven by a register and captured by a plain register on arrival. Each therefore takes two cycles from one unit's logic to the other's. The controller sends a codeword only when the output unit is idle, and sends the next one only after ``out_ready``.
+
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - Width
      - Description
-   * - ``out_valid``, ``out_ready``
-     - 1, 1
-     - a decoded codeword is complete in a hard-decision buffer; the output unit takes it when idle
+   * - ``out_valid``
+     - 1
+     - pulse: a decoded codeword is complete in a hard-decision buffer, and the output unit takes it
+   * - ``out_ready``
+     - 1
+     - pulse: the last beat of the codeword taken has left (or it had no beats), and the unit is idle again
    * - ``out_buf``
      - 1
      - its buffer
@@ -465,7 +470,7 @@ Controller to output
      - 1, 1
      - pulse when the last beat of a codeword leaves, with its PASSED bit, for the counters
 
-The output unit drives ``hd_rd_*`` of all four slices and takes ``hd_rd_data`` of each.
+The controller counts itself busy from a codeword's end until ``out_ready`` returns, so ``ctrl_busy`` covers every cycle in which ``out_busy`` is on its way. The output unit drives ``hd_rd_*`` of all four slices and takes ``hd_rd_data`` of each.
 
 Core access to controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,6 +499,6 @@ Schedule accesses from ``ldpc_core_access``. The controller arbitrates them agai
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``.
+``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``, the last registered on arrival. The counters take ``out_delivered`` and ``out_passed`` a cycle after the output unit drives them.
 
 ``ldpc_core_access`` talks to ``ldpc_regs`` by a request held stable until a response toggle comes back, so neither side needs to know the phase of ``axi_clk``. It drives the slices' ``cfg_*`` ports and takes ``cfg_rdata`` of slice 0.
