@@ -32,7 +32,7 @@ define run_stage
 	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(4) \
 	    $(PNR_RUN) flow/common/$(2).tcl > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
-	@grep -E '^(saved|scan|clock tree|macro placement|supply|constraints|ports|placed|utilization|wns|tns|setup_|hold_|overflow|drc)' \
+	@grep -E '^(saved|scan|clock tree|macro placement|supply|constraints|ports|limits|placed|utilization|wns|tns|setup_|hold_|overflow|drc)' \
 	    build/$(call level_of,$(1))/$(1)/logs/$(3).log || true
 endef
 

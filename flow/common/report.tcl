@@ -61,6 +61,10 @@ proc report_stage {stage} {
     }
     report_design_area > $reports/$stage.area.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits.rpt
+    set handle [open $reports/$stage.limits.rpt]
+    set violations [regexp -all {\(VIOLATED\)} [read $handle]]
+    close $handle
+    puts "limits: $violations pins over their slew, capacitance or fanout limit"
 }
 
 # Overflow figures from a congestion report

@@ -105,6 +105,9 @@ proc repair_hold {margin} {
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_cells
+
+    # Mend the slew of hold buffers put on long wires, with room for the routes
+    repair_design -slew_margin 10
 }
 
 # Save a stage as database and DEF
