@@ -18,7 +18,8 @@ module ldpc_fe_table (
   logic       prime;
   logic       load;
   logic       multiply;
-  logic       resolve;
+  logic       resolve_low;
+  logic       resolve_high;
   logic       prepare;
   logic       divide;
   logic       scale;
@@ -30,7 +31,8 @@ module ldpc_fe_table (
       prime <= 1'b0;
       load <= 1'b0;
       multiply <= 1'b0;
-      resolve <= 1'b0;
+      resolve_low <= 1'b0;
+      resolve_high <= 1'b0;
       prepare <= 1'b0;
       divide <= 1'b0;
       scale <= 1'b0;
@@ -44,8 +46,9 @@ module ldpc_fe_table (
       end else if (step == 4'd7) begin
         multiply <= 1'b0;
       end
-      resolve <= multiply && step == 4'd7;
-      prepare <= resolve;
+      resolve_low <= multiply && step == 4'd7;
+      resolve_high <= resolve_low;
+      prepare <= resolve_high;
       if (prepare) begin
         divide <= 1'b1;
       end else if (step == 4'd12) begin
@@ -98,7 +101,8 @@ module ldpc_fe_table (
 
   // S1^2 two bits a step and G S1 one bit a step, from the low end. The high part
   // is kept as sum and carry, so a step has no carry chain; the low bits leave
-  // through a small adder with a carry of its own, and resolve adds the high part
+  // through a small adder with a carry of its own. Two short additions then resolve
+  // the high part, low half first
   logic [15:0] square_digits;
   logic [14:0] square_sum;
   logic [14:0] square_carry;
@@ -162,37 +166,40 @@ module ldpc_fe_table (
       gain_carry <= gain_majority[14:0];
       gain_cin <= gain_xor[0] & gain_cin;
       gain_low <= {gain_xor[0] ^ gain_cin, gain_low[7:1]};
-    end else if (resolve) begin
-      square_sum <= square_sum + square_carry + {14'd0, square_cin};
-      gain_sum <= gain_sum + gain_carry + {14'd0, gain_cin};
+    end else if (resolve_low) begin
+      {square_cin, square_sum[7:0]} <= {1'b0, square_sum[7:0]} + {1'b0, square_carry[7:0]} + {8'd0, square_cin};
+      {gain_cin, gain_sum[7:0]} <= {1'b0, gain_sum[7:0]} + {1'b0, gain_carry[7:0]} + {8'd0, gain_cin};
+    end else if (resolve_high) begin
+      square_sum[14:8] <= square_sum[14:8] + square_carry[14:8] + {6'd0, square_cin};
+      gain_sum[14:8] <= gain_sum[14:8] + gain_carry[14:8] + {6'd0, gain_cin};
     end
   end
 
   // D = S2 L - S1^2 and the dividend G S1 L; scale = G S1 L / D by long division, with
-  // quotient bit 12 first, and a set bit 12 saturates the scale
+  // quotient bit 12 first, and a set bit 12 saturates the scale. The division does not
+  // restore: a negative remainder adds D in the next step instead of a compare in this
+  // one. The quotient bits are those of restoring division, and the remainder is unused.
   logic [29:0] divisor;
-  logic [29:0] remainder;
+  logic [30:0] remainder;
   logic [12:0] dividend_low;
   logic [12:0] quotient;
   logic [30:0] trial;
-  logic        fits;
-  logic [29:0] difference;
+  logic [30:0] partial_remainder;
 
-  assign trial = {remainder, dividend_low[12]};
-  assign fits = trial >= {1'b0, divisor};
-  assign difference = trial[29:0] - divisor;
+  assign trial = {remainder[29:0], dividend_low[12]};
+  assign partial_remainder = remainder[30] ? trial + {1'b0, divisor} : trial - {1'b0, divisor};
 
   always_ff @(posedge clk) begin
     if (prepare) begin
       logic [34:0] dividend;
       dividend = {12'd0, gain_sum, gain_low} << dividend_log2;
       divisor <= s2_length - {square_sum[13:0], square_low};
-      remainder <= {8'd0, dividend[34:13]};
+      remainder <= {9'd0, dividend[34:13]};
       dividend_low <= dividend[12:0];
     end else if (divide) begin
-      remainder <= fits ? difference : trial[29:0];
+      remainder <= partial_remainder;
       dividend_low <= {dividend_low[11:0], 1'b0};
-      quotient <= {quotient[11:0], fits};
+      quotient <= {quotient[11:0], !partial_remainder[30]};
     end
   end
 
