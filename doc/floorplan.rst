@@ -282,7 +282,7 @@ Clock tree
 
 The tree is built after stitching, with clock wires estimated on M5, SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``, a ``BUFx16f`` at the root) and a bound of 30 ps on skew. The SRAMs' clock pins are taken off the clock net while the tree is built, since the tree builder would otherwise give them a tree of their own that arrives well ahead of the registers. Afterwards each SRAM gets a buffer of its own, fed from the same net as the register leaf buffer nearest to it, so that it is clocked with the registers and its 25 fF clock pin loads no register leaf. The constraints are then read again with the tree built, so that the port delays count from the mean clock arrival, and timing is repaired: setup at SS, then hold at SS and FF in one session with both corners loaded and a margin of 5 ps.
 
-Hold repair uses the hold buffers ``HB1xp67`` to ``HB4xp67``, which synthesis and the other repairs leave alone. The minimum input delay of 0 gives every input register a hold repair, about 1,700 in each partition. A second hold repair on the global routes adds about as many again in the slices.
+Hold repair uses the hold buffers ``HB1xp67`` to ``HB4xp67``, which synthesis and the other repairs leave alone, and is followed by a repair of slew and load with 10 % of each slew limit in hand, since a hold buffer on a long wire can exceed the 320 ps limit. The minimum input delay of 0 gives every input register a hold repair, about 1,700 in each partition. A second hold repair on the global routes adds about as many again in the slices.
 
 .. list-table:: Clock trees at SS
    :header-rows: 1
@@ -330,18 +330,18 @@ The GDS is merged with KLayout from the final DEF, the kit's layer map and the k
      - SLVT share
      - Router markers
    * - slice, ns
-     - +42.1
-     - +18.2 / +7.3
-     - 34,110
-     - 59.9 %
-     - 9.0 %
+     - +53.5
+     - +18.5 / +3.4
+     - 34,190
+     - 60.0 %
+     - 9.8 %
      - 0
    * - slice, we
-     - +15.1
-     - +14.8 / +7.3
-     - 34,947
-     - 60.7 %
-     - 9.4 %
+     - +44.3
+     - +15.3 / +5.0
+     - 34,898
+     - 60.8 %
+     - 10.4 %
      - 0
    * - crossbar
      - +50.4

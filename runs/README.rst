@@ -256,3 +256,23 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 3,129 (54.7 %)
      - 08
+   * - 11
+     - slice, ns
+     - final, GDS, views, sign-off
+     - +53.5
+     - 0
+     - +18.5 / +3.4
+     - 0
+     - 0
+     - 6,066 (60.0 %)
+     - 09
+   * - 11
+     - slice, we
+     - final, GDS, views, sign-off
+     - +44.3
+     - 0
+     - +15.3 / +5.0
+     - 0
+     - 0
+     - 6,168 (60.8 %)
+     - 09
