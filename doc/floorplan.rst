@@ -273,7 +273,7 @@ After placement the scan flip-flops are stitched into chains by location. The fl
      - 860
      - none
 
-The test enable of every clock gate moves from its tie cell to the net of the ``scan_en`` tree that feeds the nearest flip-flop, and the tie cells and their buffers are removed. The partitions hold no synchroniser, so no flip-flop is left out of the chains; ``scan_exclude`` in ``flow/<level>/backend.tcl`` names any that must be. The order of every chain is written to ``reports/scan_chains.rpt`` (chain, position from ``scan_in``, instance), which a scan shift simulation can read.
+The test enable of every clock gate moves from its tie cell to the net of the ``scan_en`` tree that feeds the nearest flip-flop, and the tie cells and their buffers are removed. The partitions hold no synchroniser, so no flip-flop is left out of the chains; ``scan_exclude`` in ``flow/<level>/backend.tcl`` names any that must be. The order of every chain is written to ``reports/scan_chains.rpt`` (chain, position from ``scan_in``, instance), which a scan shift simulation can read. ``make check-scan-<layout>`` traces each chain in the final database from ``scan_in[k]`` through buffers and flip-flops to ``scan_out[k]`` and stops if it forks, ends elsewhere, differs from the report or leaves a scan flip-flop out. On the placed database, before stitching, it fails on every chain.
 
 The flow reads the functional constraints with ``scan_en`` free, so that hold repair sees the shift paths, but it does not time ``scan_en`` for setup at the functional period: sign-off holds it at 0 in that mode, and shift mode has 10 ns. Timed, it had made the ``scan_en`` tree the slice's worst path and filled it with SLVT cells.
 
@@ -398,6 +398,8 @@ Synthesize the level first (``make synth-ldpc_slice``), then run its stages. Eac
      - the final DEF and GDS where the sign-off configuration reads them (``build/<layout>/final/``)
    * - ``picture-<layout>``
      - the picture of the routed clock tree
+   * - ``check-scan-<layout>``
+     - the scan chains of the final database traced against their report
    * - ``abstract-<layout>``
      - LEF abstract and one Liberty view a corner (SS, TT, FF) of a routed partition
    * - ``place-all``

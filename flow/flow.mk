@@ -124,6 +124,11 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/common/gds.py
 	@mv $$@.part $$@
 	@cat $$($(1)_DIR)/logs/gds.log
 
+# Scan chains of the final layout traced against their report
+check-scan-$(1): $$($(1)_DIR)/final.odb flow/common/check_scan.tcl
+	$$(call run_stage,$(1),check_scan,check_scan)
+	@grep "^scan check" $$($(1)_DIR)/logs/check_scan.log
+
 # Picture of the routed layout
 picture-$(1): $$($(1)_DIR)/final.odb scripts/layout_picture.tcl
 	$$(call picture,$(1),final,$(1)_routed,PICTURE_ROUTED=1)
@@ -134,7 +139,7 @@ build/$(1)/final/$(call level_of,$(1)).gds: $$($(1)_DIR)/final.gds
 	cp $$($(1)_DIR)/final.def $$(@D)/$(call level_of,$(1)).def
 	cp $$< $$@
 
-.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1) picture-$(1)
+.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1) picture-$(1) check-scan-$(1)
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
