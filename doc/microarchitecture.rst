@@ -440,7 +440,7 @@ A valid/ready stream of assembled beats, 1,104 a codeword (positions 16j to 16j 
 Controller to output
 ~~~~~~~~~~~~~~~~~~~~
 
-The controller and the output unit sit in opposite strips, so every signal between them is driven by a register and captured by a plain register on arrival. Each therefore takes two cycles from one unit's logic to the other's. The controller sends a codeword only when the output unit is idle, and sends the next one only after ``out_ready``.
+The controller and the output unit sit in opposite strips, so every signal between them is driven by a register and captured by a plain register on arrival. A signal that one unit drives in cycle k therefore reaches the other unit's logic in cycle k + 1. The controller sends a codeword only when the output unit is idle, and sends the next one only after ``out_ready``.
 
 .. list-table::
    :header-rows: 1
