@@ -20,9 +20,7 @@ module ldpc_sram_256x32 (
   // Check one access a cycle
   // The check starts at the 32nd clock, after the users' reset has cleared the
   // random state that a two-state simulation starts from; the wrapper has no reset.
-  logic [5:0] settle;
-
-  initial settle = 6'd0;
+  logic [5:0] settle = 6'd0;
 
   always_ff @(posedge clk) begin
     if (!settle[5]) begin

@@ -342,9 +342,7 @@ module ldpc_controller (
 
   // Judge the checks only once the controller has seen its reset, because a
   // two-state simulation starts from random register values
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

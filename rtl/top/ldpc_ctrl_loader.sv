@@ -139,9 +139,7 @@ module ldpc_ctrl_loader (
 
   // Judge the checks only once this unit has seen its reset, because a
   // two-state simulation starts from random register values
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
