@@ -34,7 +34,6 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_tree $results/reports/cts_clock.rpt
 
 # Setup at the slow corner, then hold at the slow and fast ones
 repair_timing -setup -skip_last_gasp
