@@ -60,6 +60,15 @@ $(BUILD)/ldpc_dec/views/ldpc_slice_SS.lib: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 $(BUILD)/ldpc_dec/synth/inputs.sha: $(VIEW_ldpc_slice)
 
+# The slice's two layouts keep the module's ports, so the top's sign-off takes the
+# slice's RTL under each layout's name as their model
+SLICE_LAYOUT_MODELS := $(BUILD)/ldpc_dec/views/ldpc_slice_ns.sv $(BUILD)/ldpc_dec/views/ldpc_slice_we.sv
+$(BUILD)/ldpc_dec/views/ldpc_slice_%.sv: rtl/slice/ldpc_slice.sv
+	@mkdir -p $(@D)
+	@sed 's/^module ldpc_slice\b/module ldpc_slice_$*/' $< > $@.part
+	@grep -q '^module ldpc_slice_$* ' $@.part || { echo "no module ldpc_slice in $<"; rm $@.part; exit 1; }
+	@mv $@.part $@
+
 SYNTH_FILES_ldpc_xbar := $(RTL_ldpc_xbar)
 SYNTH_FILES_ldpc_slice := $(RTL_ldpc_slice)
 SYNTH_FILES_ldpc_dec := $(RTL_ldpc_dec) \
@@ -122,7 +131,7 @@ lint:
 
 # Sign-off of the RTL and the testbench
 .PHONY: bench
-bench:
+bench: $(SLICE_LAYOUT_MODELS)
 	signoff run signoff/ldpc_dec.toml --only lock,design,bench
 
 # Equivalence of the slice's placed netlist with its RTL
@@ -164,7 +173,7 @@ early-ldpc_slice_we: synth-ldpc_slice
 early-ldpc_xbar: synth-ldpc_xbar
 	signoff run signoff/ldpc_xbar.toml --early $(call early_input,ldpc_xbar,ldpc_xbar)
 
-early-ldpc_dec: synth-ldpc_dec
+early-ldpc_dec: synth-ldpc_dec $(SLICE_LAYOUT_MODELS)
 	signoff run signoff/ldpc_dec.toml --early $(call early_input,ldpc_dec,ldpc_dec)
 
 # Floorplan check of the layout that CI places
@@ -200,7 +209,7 @@ ci:
 # and the partitions first, because the top's check of its levels reads their runs
 PARTITION_RUNS := "signoff/ldpc_xbar.toml" "signoff/ldpc_slice.toml -D variant=ns" "signoff/ldpc_slice.toml -D variant=we"
 .PHONY: signoff
-signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec)
+signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec) $(SLICE_LAYOUT_MODELS)
 	@failed=0; for run in $(PARTITION_RUNS) "signoff/ldpc_dec.toml"; do \
 	    echo "signoff: $$run"; signoff run $$run || failed=1; \
 	done; [ $$failed -eq 0 ]

@@ -41,12 +41,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
-# Hardened partitions; their views come from the layout flow
+# Hardened partitions, with the views and GDS that the partitions' layout flow writes.
+# The slice is hardened in two layouts with the ports of its module; the netlist from
+# synthesis still names the module, and the floorplan swaps each copy to its layout.
 [[macro]]
 name = "ldpc_slice"
+lef = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice.lef"
+
+[[macro]]
+name = "ldpc_slice_ns"
+lef = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns.lef"
+gds = "build/ldpc_slice/ldpc_slice_ns/final.gds"
+model = ["build/ldpc_dec/views/ldpc_slice_ns.sv"]
+
+[macro.lib]
+SS = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib"
+TT = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_TT.lib"
+FF = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_FF.lib"
+
+[[macro]]
+name = "ldpc_slice_we"
+lef = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we.lef"
+gds = "build/ldpc_slice/ldpc_slice_we/final.gds"
+model = ["build/ldpc_dec/views/ldpc_slice_we.sv"]
+
+[macro.lib]
+SS = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_SS.lib"
+TT = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_TT.lib"
+FF = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_FF.lib"
 
 [[macro]]
 name = "ldpc_xbar"
+lef = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar.lef"
+gds = "build/ldpc_xbar/ldpc_xbar/final.gds"
+
+[macro.lib]
+SS = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib"
+TT = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_TT.lib"
+FF = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_FF.lib"
 
 [[allow]]
 what = "unread_input"
