@@ -122,7 +122,9 @@ cases:
 	python3 -m model.cases
 
 # Lint of each level with Verilator
-LINT := verilator --lint-only -Wall --timing
+# The checks' start flags are variables with a declaration initializer that a clocked
+# block then sets, which the language allows and this warning only discourages.
+LINT := verilator --lint-only -Wall -Wno-PROCASSINIT --timing
 .PHONY: lint
 lint:
 	$(LINT) --top-module ldpc_xbar $(RTL_ldpc_xbar)
