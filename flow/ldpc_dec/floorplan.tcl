@@ -16,11 +16,11 @@ lassign [master_size ldpc_xbar] crossbar_side
 lassign [master_size ldpc_slice_ns] long short
 if {abs($short - [lindex [master_size ldpc_slice_we] 0]) > 0.01} { error "ns and we layouts differ in size" }
 
-# Outline: the cluster stands on the core's south and north edges, with the crossbar on
-# the track grid, and the width follows from the aspect ratio
+# Outline: the cluster stands on the core's north edge and the south channel's top,
+# with the crossbar on the track grid, and the width follows from the aspect ratio
 set cluster [expr {2 * $short + 2 * $channel + $crossbar_side}]
 set grid $partition_grid
-set crossbar_y [expr {$grid * ceil(($core_margin + $short + $channel) / $grid - 1e-6)}]
+set crossbar_y [expr {$grid * ceil(($core_margin + $south_channel + $short + $channel) / $grid - 1e-6)}]
 set cluster_top [expr {$crossbar_y + $crossbar_side + $channel + $short}]
 set core_height [expr {$row_height * ceil(($cluster_top - $core_margin) / $row_height - 1e-6)}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -151,9 +151,9 @@ foreach {x0 y0 x1 y1} [list \
     cut_rows $x0 $y0 $x1 $y1
 }
 
-# External pins on the south edge: receiver under the west strip, clocks, resets and scan
-# under the cluster where it leaves the corner below the west slice open, framer and
-# control port under the east strip
+# External pins on the south edge: receiver under the west strip, clocks, resets and most
+# of scan under the open corner below the west slice, the south slice's scan inputs in
+# the gap east of it, framer and control port under the east strip
 proc ports_of {patterns} {
     set names {}
     foreach port [[ord::get_db_block] getBTerms] {
@@ -171,9 +171,12 @@ proc ports_of {patterns} {
 set cluster_left [expr {$crossbar_x - $channel - $short}]
 set cluster_right [expr {$crossbar_x + $crossbar_side + $channel + $short}]
 set south_left [um [[[set slice(2)] getBBox] xMin]]
+set south_right [um [[[set slice(2)] getBBox] xMax]]
 set regions [list \
     $receiver_pins [list [expr {$core_margin + 2}] [expr {$cluster_left - 2}]] \
-    $core_pins [list [expr {$cluster_left + 2}] [expr {$south_left - 2}]] \
+    $north_scan_pins [list [expr {$cluster_left + 2}] [expr {$cluster_left + 10}]] \
+    $core_pins [list [expr {$cluster_left + 12}] [expr {$south_left - 2}]] \
+    $south_scan_pins [list [expr {$south_right + 2}] [expr {$cluster_right - 2}]] \
     $framer_pins [list [expr {$cluster_right + 2}] [expr {$core_right - 2}]]]
 foreach {patterns span} $regions {
     set names [ports_of $patterns]
