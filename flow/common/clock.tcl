@@ -64,10 +64,10 @@ proc hang_on_register_tree {pins cell} {
 proc report_clock_tree {file} {
     set handle [open $file w]
     foreach name $::corners {
-        set scene [expr {[llength $::corners] > 1 ? [list -scenes $name] : {}}]
-        with_output_to_variable skew { report_clock_skew -setup -digits 1 {*}$scene }
-        with_output_to_variable hold_skew { report_clock_skew -hold -digits 1 {*}$scene }
-        with_output_to_variable latency { report_clock_latency -digits 1 {*}$scene }
+        set corner [expr {[llength $::corners] > 1 ? [list -corner $name] : {}}]
+        with_output_to_variable skew { report_clock_skew -setup -digits 1 {*}$corner }
+        with_output_to_variable hold_skew { report_clock_skew -hold -digits 1 {*}$corner }
+        with_output_to_variable latency { report_clock_latency -digits 1 {*}$corner }
         puts $handle "== $name\n$skew\n$hold_skew\n$latency"
         puts "clock tree at $name:"
         puts $latency

@@ -44,10 +44,10 @@ proc report_stage {stage} {
     puts $summary [format "tns_ps %.1f" $tns]
     puts $summary [format "worst_slack_ps %.1f" $wns]
     foreach name $::corners {
-        set scene [expr {[llength $::corners] > 1 ? [list -scene $name] : {}}]
-        puts $summary [format "setup_%s_ps %.1f" $name [worst_slack -max {*}$scene]]
-        puts $summary [format "hold_%s_ps %.1f" $name [worst_slack -min {*}$scene]]
-        puts $summary [format "hold_tns_%s_ps %.1f" $name [total_negative_slack -min {*}$scene]]
+        set corner [expr {[llength $::corners] > 1 ? [list -corner $name] : {}}]
+        puts $summary [format "setup_%s_ps %.1f" $name [worst_slack -max {*}$corner]]
+        puts $summary [format "hold_%s_ps %.1f" $name [worst_slack -min {*}$corner]]
+        puts $summary [format "hold_tns_%s_ps %.1f" $name [total_negative_slack -min {*}$corner]]
     }
     close $summary
     puts [string trim [read [set file [open $reports/$stage.summary]]]][close $file]
@@ -56,7 +56,7 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.rpt
     if {[llength $::corners] > 1} {
         foreach name $::corners {
-            report_checks -path_delay min -scenes $name -group_path_count 5 -digits 1 > $reports/$stage.hold_$name.rpt
+            report_checks -path_delay min -corner $name -group_path_count 5 -digits 1 > $reports/$stage.hold_$name.rpt
         }
     }
     report_design_area > $reports/$stage.area.rpt
