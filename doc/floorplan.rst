@@ -46,13 +46,13 @@ Utilization is the standard-cell area (no taps, fill or decap) over the core are
      - 75.600 x 75.600
      - 76.680 x 76.680
    * - top
-     - 12,008
-     - 4,371
-     - 2,449
+     - 12,422
+     - 4,531
+     - 2,538
      -
      - 361 (schedule SRAM)
-     - 465.048 x 331.560
-     - 467.208 x 333.720
+     - 482.058 x 343.710
+     - 484.218 x 345.870
 
 The slice's core is 20,280 um2: 10,135 um2 of SRAM and 10,145 um2 that the cells fill to 51 %. The outline was fixed from a first netlist of 5,276 um2 with scan twins, and both layouts have this core area within 1 um2. The first estimate of 154 x 102 um assumed 2,900 um2 of cells, so the slice grew by 14 % on each side, and the cluster with it. The crossbar's core of 5,715 um2 holds its 2,735 um2 at 48 %. The core margin is 0.54 um on every side.
 
@@ -141,13 +141,15 @@ The top's netlist instantiates the module ``ldpc_slice`` four times, while the s
 
 The channels between neighbouring slices are also 10 um wide and carry the command, load, configuration and read-back buses from the strips. Each slice's ports other than its span face one of these channels. The channels between the crossbar and the spans have no rows, so that no cell stands in the span buses' way.
 
-The cluster stands on the core's south and north edges, and the die is 1.4 times as wide as it is high: 467.208 x 333.72 um, with a strip of 66.8 um on each side. The outline follows from the abstracts' sizes, so you need not change it when a partition's size changes. The pinwheel leaves a corner of 127 x 28.5 um open at each end of the cluster. The south-west one, below the west slice, takes the clock, reset and scan pins.
+The cluster stands on the core's north edge and 12 um above its south edge, and the die is 1.4 times as wide as it is high: 484.218 x 345.87 um, with a strip of 75.4 um on each side. The outline follows from the abstracts' sizes and the south channel, so you need not change it when a partition's size changes. The pinwheel leaves a corner of 127 x 28.5 um open at each end of the cluster, such as the one below the west slice and the gap between the south slice and the east strip.
 
-The front end, the controller with the schedule SRAM and the core-side register access (``ldpc_core_access``) use the west strip, next to the receiver's pins. The output and the AXI4-Lite registers (``ldpc_regs``) use the east strip, next to the framer's pins. The core-side access stays with the controller because its schedule requests and responses are single-cycle paths through logic on both sides. Global placement holds each unit in its strip by a region. The registers are found by their names, and a gate joins a strip when its neighbours on small nets lie in that strip alone. Gates between the strips stay free, so that a path crosses the die once. The regions are lifted before repair, because the legaliser keeps every cell outside a group out of the regions, and repair buffers would otherwise be moved far. The reset trees are free. The schedule SRAM stands at the west edge of the west strip, halfway up, with its pins facing the controller.
+No signal layer of the top runs east to west over a partition, because the partitions are blocked up to M6 and M7 runs north to south. A net between the two strips therefore runs through the channel ring or along the south or north edge of the core. The channel of 12 um between the south slice and the core's south edge takes these nets and the wires that rise from the pins. About 130 nets cross it under the south slice, most of them the control port's, and they need about 3 um of the M2, M4 and M6 tracks at 75 % of their capacity. The rest of the channel holds their repeaters (about 350 cells under the south slice) and the vias of the pins' wires. Without the channel these nets shared the 1.08 um core margin, and the global router found up to three times the tracks that the edge holds.
+
+The front end, the controller with the schedule SRAM, the core-side register access (``ldpc_core_access``) and the AXI4-Lite registers (``ldpc_regs``) use the west strip, next to the receiver's pins. The output uses the east strip, next to the framer's pins. The core-side access stays with the controller because its schedule requests and responses are single-cycle paths through logic on both sides, and the registers stay with the core-side access for the same reason. The control port's pins stay under the east strip. The port leaves 940 ps of its 1.88 ns period to the die, and its paths of up to 365 um across the die meet with 188 ps to spare. Every signal between the controller and the output is registered at both ends. Global placement holds each unit in its strip by a region. The registers are found by their names, and a gate joins a strip when its neighbours on small nets lie in that strip alone. Gates between the strips stay free, so that a path crosses the die once. The regions are lifted before repair, because the legaliser keeps every cell outside a group out of the regions, and repair buffers would otherwise be moved far. The reset trees are free. The schedule SRAM stands at the west edge of the west strip, halfway up, with its pins facing the controller.
 
 The top routes signals on M1 to M7, and the partitions are blocked up to M6.
 
-Every external pin is on the south edge, in this order from west to east. Inside one group the buses go in alphabetical order, each from bit 0 up.
+Every external pin is on the south edge, in this order from west to east. Inside one group the buses go in alphabetical order, each from bit 0 up. No pin lies under the south slice. The scan inputs are split by the slice that they feed: ``scan_in[7:0]`` start the chains of the north slice, which they reach up the west strip, and ``scan_in[15:8]`` those of the south slice, whose ports face the gap east of it.
 
 .. list-table:: Pins on the south edge
    :header-rows: 1
@@ -158,9 +160,15 @@ Every external pin is on the south edge, in this order from west to east. Inside
    * - receiver
      - ``rx_valid``, ``rx_ready``, ``rx_sob``, ``rx_eob``, ``rx_data``
      - under the west strip
+   * - north scan inputs
+     - ``scan_in[7:0]``
+     - the west end of the corner below the west slice
    * - clocks, resets and scan
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - under the cluster
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_out``
+     - the rest of that corner
+   * - south scan inputs
+     - ``scan_in[15:8]``
+     - the gap between the south slice and the east strip
    * - framer
      - ``dec_valid``, ``dec_ready``, ``dec_last``, ``dec_status``, ``dec_data``
      - under the east strip
@@ -241,16 +249,16 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - 0 %
      - about 30 s
    * - top, own cells
-     - 18,492
-     - 4.7 %
-     - -298.4
-     - -13,344
-     - 8.2 %
+     - 18,154
+     - 4.0 %
+     - -54.5
+     - -270
+     - 4.9 %
      - about 60 s
 
 Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from ``u_check.g_lane[3].carry_u2`` to the ``inv_chk`` output register, that of the tall slice from ``addend_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``. The slack moves by about 20 ps from one netlist or setting to the next.
 
-The top misses the target. Most of its 70 failing endpoints are single-cycle paths between the two strips, which lie about 350 um apart by the shortest route, around the cluster or through the channel ring. They are the request and response between ``ldpc_regs`` and ``ldpc_core_access`` in both directions (-298 ps), ``out_valid`` from the controller to the output (-163 ps), the configuration from ``ldpc_regs`` to the front end (-132 ps) and the scan outputs of the east slice, whose pins lie under the south-west corner (-20 ps). ``dec_ready`` misses by 227 ps through the output's logic over only 31 um, and one path inside the front end's LLR table by 48 ps. The command, load, read-back and configuration buses from the strips to the four slices all meet timing, with at least 83 ps to spare over up to 460 um.
+The top misses the target by 7.5 ps, and only on scan ports. Its 14 failing endpoints are the scan outputs of the east slice (-54.5 ps over 366 um), the scan inputs of the north slice (-16.8 ps over 250 um), one scan output of the crossbar (-0.6 ps) and one register inside the front end's LLR table (-2.0 ps over 9 um). The east slice's view gives its scan outputs 248 ps after the clock and the constraints leave 470.6 ps outside the port, so the 366 um from the slice's west edge to the corner below the west slice must take at most 192 ps, where the worst takes 247 ps. That slice's scan ports lie 275 um from the south edge, so no pin position outside the south slice saves that margin. Every functional path between the strips meets: the control port with 188 ps to spare, ``dec_ready`` with 219 ps, and the command, load and configuration buses to the four slices with at least 87 ps over up to 330 um. Three bits of the crossbar's span into the north slice (``fwd_chk``) exceed the slice's slew limit by up to 36 ps, because the crossbar's output drives the slice's input of 17 fF and the span channels hold no rows for a buffer.
 
 Scan chains
 -----------
