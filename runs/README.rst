@@ -226,6 +226,46 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 
      - 3,065 (4.7 %)
      - ldpc_dec_place
+   * - top 9
+     - top
+     - placement
+     - -87.1
+     - -698
+     - +3.0 / not run
+     - 3,411 gcells
+     - 
+     - 4.0 %
+     - ldpc_dec_place
+   * - top 10
+     - top
+     - placement
+     - -88.0
+     - -717
+     - +13.7 / not run
+     - 3,647 gcells
+     - 
+     - 4.0 %
+     - ldpc_dec_place
+   * - top 11
+     - top
+     - placement
+     - -59.1
+     - -417
+     - +8.2 / not run
+     - 3,139 gcells
+     - 
+     - 4.0 %
+     - ldpc_dec_place
+   * - top 12
+     - top
+     - placement
+     - -54.5
+     - -270
+     - +20.3 / not run
+     - 3,531 gcells
+     - 
+     - 3,061 (4.0 %)
+     - ldpc_dec_place
    * - 10
      - slice, ns
      - final, GDS, views

@@ -1,7 +1,7 @@
 Top: pinwheel floorplan and placement
 ====================================
 
-The top was placed for the first time with the real netlist: the slices and the crossbar as hardened blocks, read through the SS views and LEF abstracts of their routed layouts (partition run 9, rewritten before run 7), and the top's own 11,983 cells (12,008 from run 7) with their 4,371 flip-flops swapped for scan flops. Timing is at SS with the constraints' 5 % derates and 30 ps of setup uncertainty, with ideal clocks. Each run took about a minute from the floorplan to the picture on 4 threads, in under 1 GB.
+The top was placed for the first time with the real netlist: the slices and the crossbar as hardened blocks, read through the SS views and LEF abstracts of their routed layouts (partition run 9, rewritten before run 7), and the top's own 11,983 cells (12,008 from run 7) with their 4,371 flip-flops swapped for scan flops. Runs 9 to 12 read the netlist of the RTL in which every signal between the controller and the output is registered at both ends (12,275 cells in run 9, 12,380 in run 10 and 12,422 with 4,531 flip-flops in runs 11 and 12, as the RTL changes landed), and runs 11 and 12 read newly written slice views. Timing is at SS with the constraints' 5 % derates and 30 ps of setup uncertainty, with ideal clocks. Each run took about a minute from the floorplan to the picture on 4 threads, in under 1 GB.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -51,6 +51,26 @@ The top was placed for the first time with the real netlist: the slices and the 
      - -298.4
      - -13,344
      - 11,936, 13 tracks
+   * - 9
+     - ``ldpc_regs`` in the west strip, a 12 um channel between the cluster and the core's south edge, registered netlist
+     - -87.1
+     - -698
+     - 3,411, 13 tracks
+   * - 10
+     - new netlist (LLR table, output steering)
+     - -88.0
+     - -717
+     - 3,647, 13 tracks
+   * - 11
+     - new slice views, scan inputs of the south slice in the gap east of it
+     - -59.1
+     - -417
+     - 3,139, 14 tracks
+   * - 12
+     - scan inputs of the north slice at the west end of the corner below the west slice
+     - -54.5
+     - -270
+     - 3,531, 13 tracks
 
 Outline and channels
 --------------------
@@ -124,28 +144,106 @@ Lengths are the Manhattan distance from the launching cell to the capturing one.
 
 The overflow lies mostly along the south slice (up to 308 % of the capacity near 368.2, 3.4 um), where west-to-east nets such as the clocks, resets and the register handshake run along the die's edge or across the slice.
 
+South channel and the registers in the west strip
+---------------------------------------------------
+
+Run 8 left two faults. The worst paths were the request and response between ``ldpc_regs`` in the east strip and ``ldpc_core_access`` in the west strip, 370 um apart. And the global router overfilled the die's south edge: the cluster stood on the core's south edge, and no signal layer of the top runs east to west over a partition (the partitions are blocked up to M6 and M7 runs north to south), so the nets between the strips ran along the 1.08 um core margin under the south slice.
+
+In run 9 ``ldpc_regs`` joins the core access in the west strip and the control port's pins stay under the east strip, so its paths cross the die instead, with 940 ps of the 1.88 ns period inside. The cluster stands 12 um above the core's south edge, and the outline follows with 1.4 to 1:
+
+.. code-block:: text
+
+   outline 484.218 x 345.870 um (1.4000 to 1), cluster 331.40 um square
+   strip west: 10360 cells of u_frontend u_controller u_core_access u_regs, from 1.1 to 76.5 um
+   strip east: 1996 cells of u_output, from 407.9 to 483.1 um
+
+In the global routes of run 12, 133 nets cross the channel under the south slice (mostly the control port's) on about 3 um of the M2, M4 and M6 tracks, and 354 repeaters stand in the channel's rows there. Every path between the strips met from run 9 on, and the paths that failed were scan ports, with one inside the front end's LLR table.
+
+In run 10 the south slice's scan inputs crossed 306 um from the corner below the west slice to its ports, which face the gap east of it. Run 11 put ``scan_in[15:8]`` in that gap, and those paths met. Run 12 put ``scan_in[7:0]`` at the west end of the corner, so that they reach the north slice up the west strip: 250 um instead of 318 um, and -16.8 ps instead of -59.1 ps. Run 11 also read new slice views, which moved the east slice's scan outputs from -88.0 ps to -53.1 ps, so runs 10 and 11 compare only in their pins.
+
+Both overflow figures below come from global routing of the placed DEF, once with 25 % of every layer kept back (the flow's estimate) and once at the full capacity.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 12
+   * - die (um)
+     - 467.208 x 333.72
+     - 484.218 x 345.87
+   * - setup WNS / TNS at SS (ps)
+     - -298.4 / -13,344
+     - -54.5 / -270
+   * - failing endpoints
+     - 70
+     - 14
+   * - worst path between the strips (ps)
+     - -298.4
+     - met
+   * - hold WNS at SS, ideal clocks (ps)
+     - -6.3
+     - +20.3
+   * - overflow with 25 % kept back
+     - 11,936 gcells, 13 tracks
+     - 3,531 gcells, 13 tracks
+   * - overflow at full capacity
+     - 10,175 gcells, 3 tracks
+     - 777 gcells, 3 tracks
+   * - most crowded spot
+     - 311 % at 368.2, 2.3 um (south edge)
+     - 217 % at 204.1, 141.4 um (crossbar's south-west corner)
+   * - utilization of the top's cells
+     - 4.7 % (3,065 of 65,557 um2)
+     - 4.0 % (3,061 of 77,053 um2)
+
+The failing endpoints of run 12, the worst of each kind, with the Manhattan distance between the pins:
+
+.. code-block:: text
+
+   -54.5 ps  g_slice[1].u_slice/scan_out[7] -> scan_out[7]           366.5 um   7 ends
+   -16.8 ps  scan_in[7] -> g_slice[0].u_slice/scan_in[7]             249.6 um   5 ends
+    -2.0 ps  u_frontend.u_table.s2_length[0] -> divisor[23]            8.6 um   1 end
+    -0.6 ps  u_xbar/scan_out[1] -> scan_out[9]                        208.6 um   1 end
+
+The paths that cross the die and meet:
+
+.. code-block:: text
+
+   +188.4 ps  s_axil_awvalid -> u_regs.state[1]                      364.8 um
+   +359.7 ps  u_regs.s_axil_arready -> s_axil_arready                362.5 um
+   +218.9 ps  dec_ready -> u_output.skid_select                       68.0 um
+   +146.8 ps  u_reset.core_root -> dec_valid                         349.9 um
+    +87.1 ps  u_controller.u_loader.ld_data[0] -> g_slice[1].u_slice/ld_data[0]   327.4 um
+
+The east slice's scan outputs leave the slice 248 ps after the clock, and the constraints keep 470.6 ps outside the port, so the 366 um to the pins must take at most 192 ps. The route runs down the east slice's span channel, along the north one and down the west one, which have no rows, then down the channel between the west and south slices. It takes 194 to 247 ps, depending on how many buffers repair put on it. The slice's scan ports lie 275 um from the south edge, so no pin outside the south slice is nearer. A trial with these pins in the gap east of the south slice gave -54.2 ps, and a repair at full effort on run 12's global placement gave the same -54.5 ps, so neither was kept. The remaining overflow lies where the two span channels meet at the crossbar's south-west corner.
+
+Three span bits from the crossbar into the north slice (``fwd_chk[129]``, ``[141]`` and ``[177]``) exceed the slice's slew limit by up to 36 ps since run 11: the crossbar's output drives the slice's new input load of 17 fF, and the span channels hold no rows for a buffer.
+
 Early sign-off
 --------------
 
-``signoff run signoff/ldpc_dec.toml --early build/ldpc_dec/ldpc_dec/place.def`` stops in its first steps, because the sign-off configuration knows no ``ldpc_slice_ns`` or ``ldpc_slice_we``:
+The sign-off configuration now lists both slice layouts and the crossbar as hardened blocks, each with its LEF abstract, its Liberty view at SS, TT and FF and the GDS of the partition's final stage. With a view at every corner the partitions take the constraints' 5 % derates, and the rule for a block with a typical view only, which failed run 8's trial copy, no longer applies. The layouts have the slice's ports, so make writes the slice's RTL under each layout's name for their model (``build/ldpc_dec/views/``), which the early check reads where a layout has no LEF yet. On run 12's placed DEF:
 
 .. code-block:: text
 
-   ERROR placement    0 of 1 items passed, 4 s
-           error run: openroad exited with 1: [WARNING ODB-0092] error: unknown library cell referenced (ldpc_slice_ns) for instance (g_slice\[0\].u_slice)
-   SIGNOFF FAIL ldpc_dec (not signed off): 1 passed; failed: placement, sdc, constrained, exceptions
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 18 s
+   PASS  exceptions   3 of 3 items passed, 120 s
+   PASS  constrained  19 of 19 items passed, 121 s
+   PASS  sdc          21 of 21 items passed, 121 s
+   SIGNOFF PARTIAL ldpc_dec (not signed off): 5 passed; not run: design, bench, ...
 
-A copy of the configuration under ``build/``, with the two layouts' and the crossbar's LEF and SS view added as macros, passed lock, the tap rule, exceptions and constrained, and failed only the derate check of the partitions, which have a single view there:
+In a fresh clone, ``make early-ldpc_dec`` synthesizes the top with the partitions as stubs and checks its netlist. The clone has no lock folder beside it and a netlist has no taps, so lock and placement have nothing to judge, and the partitions' paths are not judged without their Liberty:
 
 .. code-block:: text
 
-   PASS  placement    2 of 2 items passed, 16 s
-   PASS  exceptions   3 of 3 items passed, 111 s
-   PASS  constrained  19 of 19 items passed, 111 s
-   FAIL  sdc          19 of 21 items passed, 111 s
-           fail derate/func: g_slice[0].u_slice, g_slice[2].u_slice, g_slice[1].u_slice and 2 more: derated 5%, with a typical view only (at least 10% each way)
+   PASS  exceptions   3 of 3 items passed, 60 s
+   PASS  constrained  12 of 12 items passed, 61 s
+   PASS  sdc          21 of 21 items passed, 61 s
+   SIGNOFF PARTIAL ldpc_dec (not signed off): 3 passed; not applicable: lock, placement; not run: ...
 
 Not done
 --------
 
-The top misses the target of -47 ps by 251 ps. The paths between the strips need a register stage in the RTL or multicycle constraints on the data that the handshake holds stable, and ``dec_ready`` feeds too deep a cone for its 425 ps budget. Both early sign-offs gave the same verdicts on run 6's and run 8's layouts; the lines above are from run 6. No routing, clock tree or hold repair was run, and the picture shows the placement density only.
+The top misses the target of -47 ps by 7.5 ps, on three of the east slice's scan outputs. A smaller budget outside the scan ports in the functional mode, an earlier scan output from the slice or a register at the top would close them by construction. The remaining overflow of 777 gcells at full capacity was not routed in detail, and the ``fwd_chk`` slews are open. No clock tree, hold repair or routing was run at the top, and the picture shows the placement density only. The whole sign-off was not run. Its levels check pairs a hardened block with a run whose top has the block's name, while the slice's run and GDS are named ``ldpc_slice``, so the two layouts are likely to find none.
