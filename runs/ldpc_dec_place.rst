@@ -218,7 +218,7 @@ The paths that cross the die and meet:
 
 The east slice's scan outputs leave the slice 248 ps after the clock, and the constraints keep 470.6 ps outside the port, so the 366 um to the pins must take at most 192 ps. The route runs down the east slice's span channel, along the north one and down the west one, which have no rows, then down the channel between the west and south slices. It takes 194 to 247 ps, depending on how many buffers repair put on it. The slice's scan ports lie 275 um from the south edge, so no pin outside the south slice is nearer. A trial with these pins in the gap east of the south slice gave -54.2 ps, and a repair at full effort on run 12's global placement gave the same -54.5 ps, so neither was kept. The remaining overflow lies where the two span channels meet at the crossbar's south-west corner.
 
-Three span bits from the crossbar into the north slice (``fwd_chk[129]``, ``[141]`` and ``[177]``) exceed the slice's slew limit by up to 36 ps since run 11: the crossbar's output drives the slice's new input load of 17 fF, and the span channels hold no rows for a buffer.
+Three span bits from the crossbar into the north slice (``fwd_chk[129]``, ``[141]`` and ``[177]``) exceed the slice's slew limit by up to 36 ps since run 11: the crossbar's output drives the slice's new input load of 17 fF, and the span channels hold no rows for a buffer. Many span inputs of the partitions' views load their net with 6 to 17 fF, so repair buffers about 1,000 of the 3,328 span nets in run 8 and run 12 alike, with the buffers beside the channels. A trial that kept every span net unbuffered left 21 pins over their slew limit and more overflow (972 gcells at full capacity, up to 229 %), so the buffers are not the cause of the crowding at the crossbar's corner.
 
 Early sign-off
 --------------
