@@ -18,18 +18,10 @@ module ldpc_sram_128x64 (
   );
 
   // Check one access a cycle
-  // The check starts at the 32nd clock, after the users' reset has cleared the
-  // random state that a two-state simulation starts from; the wrapper has no reset.
-  logic [5:0] settle = 6'd0;
-
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (!settle[5]) begin
-      settle <= settle + 6'd1;
-    end
-    if (settle[5]) begin
-      assert ((read & write) !== 1'b1)
-        else $error("%m: read and write in one cycle");
-    end
+    assert ($realtime < 50ns || ((read & write) !== 1'b1))
+      else $error("%m: read and write in one cycle");
   end
 
 endmodule

@@ -193,22 +193,15 @@ module ldpc_slice_state (
     assign new_sign_u0[lane] = new_row[15];
   end
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check the controller's spacing of layer starts and the closes
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (reset_n && reset_seen) begin
-      assert (!(layer_start_c0 && active && step != 5'd31))
+    if (reset_n) begin
+      assert ($realtime < 50ns || (!(layer_start_c0 && active && step != 5'd31)))
         else $error("check state: layer start %0d cycles after the previous one", step + 1);
-      assert (!(close_c7 && pending[layer_c7[0]]))
+      assert ($realtime < 50ns || (!(close_c7 && pending[layer_c7[0]])))
         else $error("check state: layer %0d closes before the previous closed state is written", layer_c7);
     end
   end

@@ -294,28 +294,24 @@ module ldpc_ctrl_issue (
   assign iter_slot = cw_slot;
   assign iter_hd_buf = cw_hd_buf;
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check the scoreboard, the decision phase and the gap counters
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(issue && marked[head_col]))
+    if (rst_n) begin
+      assert ($realtime < 50ns || (!(issue && marked[head_col])))
         else $error("%m: read issued for column %0d with a write-back pending", head_col);
-      assert (!(clear_valid && !marked[clear_col]))
+      assert ($realtime < 50ns || (!(clear_valid && !marked[clear_col])))
         else $error("%m: scoreboard clear of column %0d that is not marked", clear_col);
-      assert (!(decision_now && phase))
+      assert ($realtime < 50ns || (!(decision_now && phase)))
         else $error("%m: early-termination decision outside a decision cycle");
-      assert (!(!phase && !issue && in_layer && (gap_run == 7'h7f || span == 8'hff)))
+      assert ($realtime < 50ns || (!(!phase && !issue && in_layer && (gap_run == 7'h7f || span == 8'hff))))
         else $error("%m: gap count overflow inside a layer");
-      assert (!(issue && head_layer_end && span_next == 8'hff))
+      assert ($realtime < 50ns || (!(issue && head_layer_end && span_next == 8'hff)))
         else $error("%m: layer span overflow");
     end
   end

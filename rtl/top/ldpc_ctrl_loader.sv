@@ -137,22 +137,15 @@ module ldpc_ctrl_loader (
 
   assign loader_busy = receive_beat != 4'd0 || receive_col != 7'd0 || allocated != 2'd0 || load_done;
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check that the front end's last beat closes column 68
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(accept && fe_last) || (receive_col == 7'd68 && receive_beat == 4'd15))
+    if (rst_n) begin
+      assert ($realtime < 50ns || (!(accept && fe_last) || (receive_col == 7'd68 && receive_beat == 4'd15)))
         else $error("%m: codeword end at column %0d beat %0d", receive_col, receive_beat);
-      assert (!(accept && receive_col == 7'd68 && receive_beat == 4'd15) || fe_last)
+      assert ($realtime < 50ns || (!(accept && receive_col == 7'd68 && receive_beat == 4'd15) || fe_last))
         else $error("%m: codeword end without fe_last");
     end
   end

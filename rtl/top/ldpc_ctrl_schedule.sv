@@ -354,22 +354,15 @@ module ldpc_ctrl_schedule (
     end
   end
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check the queue and the word store
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(pop && !head_valid))
+    if (rst_n) begin
+      assert ($realtime < 50ns || (!(pop && !head_valid)))
         else $error("%m: schedule entry taken from an empty queue");
-      assert (!(fetch_landing && word_count == 2'd2 && !(parse_step && word_done)))
+      assert ($realtime < 50ns || (!(fetch_landing && word_count == 2'd2 && !(parse_step && word_done))))
         else $error("%m: schedule word store overflow");
     end
   end

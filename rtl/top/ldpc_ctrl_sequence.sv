@@ -251,20 +251,12 @@ module ldpc_ctrl_sequence (
 
   assign sequence_busy = slot_full != 2'd0 || head_valid || !output_idle;
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check the output entries
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(cw_end && spare_valid && !send))
+    if (rst_n) begin
+      assert ($realtime < 50ns || (!(cw_end && spare_valid && !send)))
         else $error("%m: third decoded codeword waiting for the output unit");
     end
   end

@@ -247,26 +247,21 @@ module ldpc_ctrl_writeback (
 
   assign iter_done = done_count == 4'd1;
 
-  // Judge the checks only once this unit has seen its reset, because a
-  // two-state simulation starts from random register values
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   // Check the replay store and the order of the write-back streams
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
-      assert (!(push && fifo_count == 6'(DEPTH)))
+    if (rst_n) begin
+      assert ($realtime < 50ns || (!(push && fifo_count == 6'(DEPTH))))
         else $error("%m: write-back store overflow");
-      assert (!(emit0 && fifo_count == 6'd0))
+      assert ($realtime < 50ns || (!(emit0 && fifo_count == 6'd0)))
         else $error("%m: write-back store empty at a replay");
-      assert (!(trigger && busy))
+      assert ($realtime < 50ns || (!(trigger && busy)))
         else $error("%m: write-back streams of two layers overlap");
-      assert (!(trigger && !phase))
+      assert ($realtime < 50ns || (!(trigger && !phase)))
         else $error("%m: layer write-back started in the wrong phase");
     end
   end
