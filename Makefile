@@ -122,9 +122,7 @@ cases:
 	python3 -m model.cases
 
 # Lint of each level with Verilator
-# The checks' start flags are variables with a declaration initializer that a clocked
-# block then sets, which the language allows and this warning only discourages.
-LINT := verilator --lint-only -Wall -Wno-PROCASSINIT --timing
+LINT := verilator --lint-only -Wall --timing
 .PHONY: lint
 lint:
 	$(LINT) --top-module ldpc_xbar $(RTL_ldpc_xbar)
