@@ -90,3 +90,36 @@ The plan of the decoder was reviewed before design work against the requirements
        * the assertions of R2
 
 The rules are those of the microarchitecture document, section Controller issue rules. Other runs of the testbench (``test=code_params``, ``test=backpressure``) cover function that no finding touches. The throughput with early termination enabled is estimated from the schedule report and not measured, because ``test=workload`` runs with it disabled.
+
+Review of the changes made during design
+----------------------------------------
+
+The changes that design work made to the reviewed plan (the message clamp and reset LLR gain, the decision wait of rule 5, the rule-1 gap from counted layer sizes, the layer-size bounds, the edge-sign packing, the unread row flag and the top's two strips) were reviewed the same way, by working cases through the documents, the model and the RTL. The review also covered a failure that the model showed before the clamp was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - With check messages clamped at 31, the range of the 6-bit posterior, a posterior saturated at 31 loses what lies above 31 at every layer that reads it. At LLR gains whose channel LLRs use more than a quarter of the range, the model's decode collapsed after its first iteration at every Eb/N0 from 3.5 to 10 dB, ending with about 14,000 wrong bits of 14,464.
+     - serious
+     - Messages are clamped at 10 when a layer closes, and the reset LLR gain is 12 (specification, section Quantization).
+     - * ``python3 -m model.convergence`` (the table of the specification)
+       * every testbench run, bit-exact against the model
+   * - R15
+     - A message can never exceed 10, so the posterior of a column with d check rows moves by at most 10d. A wrong channel LLR above that is never corrected: at 10 dB and gain 16 a single wrong sample at level -3 in column 68 (one check row, LLR -24) or at level -5 in a parity column (two rows, LLR -31) fails all 12 iterations. At gain 16, 34 to 38 of 40 codewords passed from 3.5 to 8 dB, every failure a single wrong bit.
+     - serious
+     - Partly fixed: the reset LLR gain is 12, at which 38 to 40 of 40 codewords pass at every point from 3.5 to 12 dB. The floor itself stays open. Removing it needs a 7-bit posterior (four SRAMs a bank, 61 SRAMs in the decoder instead of 53) or a matrix whose smallest column degree times 10 exceeds the largest channel LLR.
+     - * ``python3 -m model.convergence 12 10 40`` and ``16 10 40``
+       * open: no single-error test in the testbench
+   * - R16
+     - Software clears RUN to load a new matrix, and a burst starts while it writes the entries. BUSY rises, so the remaining writes answer SLVERR, and once the codeword is loaded BUSY stays 1 for as long as RUN is 0. Setting RUN again decodes on a mix of old and new entries, and a mix that names a column twice in a layer stops the decode on the scoreboard for good.
+     - serious
+     - Open. The proposed fix refuses schedule writes only while RUN is 1 or a codeword is in decode, since the front end, the loader and the output never read the schedule, and checks the schedule in the layer-size pass (12 layer ends, 2 to 32 entries a layer, no column twice in a layer), holding codeword starts and reporting a fault in STATUS when it fails.
+     - * ``test=registers`` covers the refusal as it stands
+       * open: no test of a write during reception

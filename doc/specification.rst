@@ -353,7 +353,7 @@ The design is full scan. Every flip-flop is replaced by its scan twin after the 
      - Flip-flops (first estimate)
    * - slice
      - 8 (``scan_in[7:0]``)
-     - about 4,700, about 590 a chain
+     - about 9,100, about 1,140 a chain
    * - crossbar
      - 4 (``scan_in[3:0]``)
      - 3,328 port flip-flops, about 830 a chain
@@ -361,7 +361,7 @@ The design is full scan. Every flip-flop is replaced by its scan twin after the 
      - 16 (``scan_in[15:0]``)
      - the partitions' chains and the top's own
 
-Each top chain runs through one chain of two slices, chains 8 to 11 also through a crossbar chain, and ends in a chain of the top's own flip-flops. The microarchitecture document, section Top (``ldpc_dec``), gives the order. Chains 8 to 11 are the longest, about 2,000 flip-flops plus the top's share, so a full shift takes about 20 us at 100 MHz.
+Each top chain runs through one chain of two slices, chains 8 to 11 also through a crossbar chain, and ends in a chain of the top's own flip-flops. The microarchitecture document, section Top (``ldpc_dec``), gives the order. Chains 8 to 11 are the longest, about 2 x 1,140 + 860 = 3,140 flip-flops plus the top's share of about 280, so a full shift takes about 34 us at 100 MHz.
 
 ECO provision
 -------------
@@ -409,7 +409,35 @@ Size estimates
 
 The block places about 4 x 19,000 + 22,000 + 13,000 = 111,000 cells and 53 SRAMs. Utilization is standard-cell area (without fill, tap or decap cells) over the core area that the macros leave free. The slice's first outline is 10,135 + 2,900 / 0.52 = about 15,700 um2 at 1.5:1, and the crossbar's 2,600 / 0.48 = about 5,400 um2 as a square. The cell areas count about 4,700 scan flip-flops in a slice and the 3,328 port flip-flops of the crossbar at 0.36 um2 each. The four slices and the crossbar form a cluster about 304 um square, which sets the height of the 1.4:1 top. The floorplan document derives the placement and both slice packings.
 
-These outlines are estimates. They are fixed at RTL freeze from the cell counts of the first full synthesis, and if those are far from the estimates, the planned size is corrected, not the function. The planned size in each level's limits is twice its estimate (38,000, 44,000 and 26,000 cells).
+These outlines were estimates, to be corrected from the cell counts of the first full synthesis, never by changing the function. The planned size in each level's limits is twice its estimate (38,000, 44,000 and 26,000 cells).
+
+The first full synthesis (run record First synthesis by level) gave 24,686 cells and 9,070 flip-flops for the slice, 30 % over its estimate, because the double-buffered old and closed check state alone holds 4,096 flip-flops; 18,616 cells for the crossbar; and 12,145 for the top's own logic. The corrected sizes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Cell area with scan
+     - Outline
+   * - slice (x4)
+     - about 25,000
+     - about 9,100
+     - 5,186 um2
+     - 175.5 x 117.4 um (ns) and 117.4 x 175.5 um (we)
+   * - crossbar
+     - about 18,600
+     - 3,440
+     - 2,735 um2
+     - 76.7 x 76.7 um
+   * - top, own logic
+     - about 12,400
+     - about 4,500
+     - 2,449 um2
+     - 484.2 x 345.9 um for the whole block
+
+The block synthesizes to about 130,000 cells and 53 SRAMs, and the cluster of slices and crossbar is 331.4 um square. The floorplan document derives the outlines from these figures.
 
 Limits
 ------
