@@ -189,7 +189,7 @@ Addresses are byte addresses. The low two address bits are ignored. An address o
    * - 0x0008
      - ``FRONT_END``
      - RW
-     - 0x0000_1009
+     - 0x0000_0C09
      - Bits 3:0 PRE_LOG2 (4 to 12; a smaller value is taken as 4 and a larger one as 12). Bits 15:8 LLR_GAIN.
    * - 0x000C
      - ``CODE``

@@ -42,7 +42,7 @@ Quantization
      - The reference paper reaches an output BER below 1e-12 with a 6-bit decoder (section 4.2, BER Performance Test). The range is symmetric so that sign-magnitude and two's complement convert without error (section 2.2, Quantization).
    * - check message
      - sign and 5-bit magnitude, 0 to 10
-     - The magnitude is clamped at 10 when the search closes. A posterior saturated at 31 then keeps an extrinsic value of at least 21, twice any message, so saturation never makes it a row's minimum. With the clamp at 31 the model's decode collapsed after the first iteration at every SNR from 3.5 to 10 dB once the channel LLRs used more than a quarter of their range; with 10 it converged from 3.5 to 12 dB at the reset LLR_GAIN of 16 (see the table below).
+     - The magnitude is clamped at 10 when the search closes, which keeps what a 6-bit posterior saturated at 31 loses at each layer small. With the clamp at 31 the model's decode collapsed after the first iteration at every SNR from 3.5 to 10 dB once the channel LLRs used more than a quarter of their range. With 10 and the reset LLR_GAIN of 12, 38 to 40 of 40 codewords decode from 3.5 to 12 dB (see the table below).
    * - extrinsic message Q
      - 7 bits, -41 to +41
      - The difference of two 6-bit values is exact, so Q is never saturated. Only the new posterior is saturated.
@@ -62,7 +62,7 @@ Quantization
      - 3 bits
      - 0 to 7, the slice register ``OFFSET``.
 
-The clamp and the reset LLR_GAIN were chosen with the model on the test matrix, four codewords at each Eb/N0 (offset 1, early termination, cap 12), as ``python3 -m model.convergence GAIN CLAMP`` prints them. Mean iterations of the codewords that passed:
+The clamp and the reset LLR_GAIN were chosen with the model on the test matrix, 40 codewords at each Eb/N0 (offset 1, early termination, cap 12), as ``python3 -m model.convergence GAIN 10 40 EBN0`` prints them. Codewords decoded without error, and the mean iterations of those:
 
 .. list-table::
    :header-rows: 1
@@ -70,29 +70,35 @@ The clamp and the reset LLR_GAIN were chosen with the model on the test matrix, 
    * - Eb/N0 (dB)
      - 3.5
      - 4
+     - 4.5
      - 5
      - 6
+     - 7
      - 8
      - 10
      - 12
-   * - clamp 10, LLR_GAIN 16
-     - 4 of 4, 7.5
-     - 4 of 4, 5.2
-     - 4 of 4, 3.5
-     - 4 of 4, 3.0
-     - 4 of 4, 2.0
-     - 4 of 4, 2.0
-     - 4 of 4, 2.0
-   * - clamp 10, LLR_GAIN 24
-     -
-     - 1 of 4, 5.0
-     -
-     -
-     - 4 of 4, 2.0
-     -
-     -
+   * - LLR_GAIN 12 (reset)
+     - 38, 8.4
+     - 40, 5.1
+     - 40, 4.0
+     - 39, 3.4
+     - 40, 2.9
+     - 40, 2.2
+     - 40, 2.0
+     - 40, 2.0
+     - 40, 2.0
+   * - LLR_GAIN 16
+     - 34, 7.4
+     - 35, 4.9
+     - 35, 4.0
+     - 38, 3.4
+     - 38, 2.8
+     - 40, 2.3
+     - 38, 2.1
+     - 40, 2.0
+     - 40, 2.0
 
-With the clamp at 31 no LLR_GAIN from 4 to 64 decoded every SNR, and at LLR_GAIN 64 every codeword with a channel error failed. The gain must keep the channel LLRs of the inner levels well below the clamp, which 12 to 16 does.
+With the clamp at 31 no LLR_GAIN from 4 to 64 decoded every Eb/N0, and at LLR_GAIN 64 every codeword with a channel error failed. The failures that remain at gain 16 are single wrong bits in columns with one or two check rows, whose channel LLR exceeds what 10 times their degree can correct. That error floor is open (design review, R15).
 
 Data flow
 ---------

@@ -6,8 +6,8 @@ from .matrix import BLOCK, INFO_POSITIONS
 
 LLR_MAX = 31
 
-# Largest check-message magnitude. A saturated posterior then keeps an extrinsic
-# value of at least 21, twice any message, so it never becomes a row's minimum.
+# Largest check-message magnitude. It keeps small what a posterior saturated at
+# 31 loses at each layer; with 31 the decode collapsed (specification, Quantization).
 MESSAGE_MAX = 10
 SEARCH_START = 63
 ROWS = np.arange(BLOCK)

@@ -48,8 +48,8 @@ module ldpc_slice_search (
     end
 
     // Close with the layer offset
-    // Magnitudes saturate at 10, so that a posterior saturated at 31 keeps an
-    // extrinsic value of at least 21 and never becomes a row's minimum.
+    // Magnitudes saturate at 10, which keeps small what a posterior saturated at
+    // 31 loses at each layer; a clamp at 31 made the decode collapse.
     logic [6:0] low;
     logic [6:0] high;
     logic [4:0] low_closed;

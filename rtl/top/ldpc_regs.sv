@@ -291,7 +291,7 @@ module ldpc_regs (
       et_en <= 1'b1;
       max_iter <= 4'd12;
       pre_log2 <= 4'd9;
-      llr_gain <= 8'h10;
+      llr_gain <= 8'h0C;
       puncture <= 10'h010;
       shorten <= 9'h002;
     end else if (state == DECODE && is_write) begin

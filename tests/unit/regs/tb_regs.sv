@@ -303,14 +303,14 @@ module tb_regs;
     write_waiting = 1'b1;
     expect_read(16'h0000, 32'h4C44_5043);
     expect_read(16'h0004, 32'h0000_00C2);
-    expect_read(16'h0008, 32'h0000_1009);
+    expect_read(16'h0008, 32'h0000_0C09);
     expect_read(16'h000C, 32'h0002_0010);
     expect_read(16'h0010, 32'h0000_0000);
     expect_read(16'h0014, 32'h0000_0000);
     expect_read(16'h0018, 32'h0000_0000);
     expect_read(16'h0100, 32'h0000_0001);
     expect_read(16'h0104, 32'h0000_0000);
-    check(!cfg_run && cfg_et_en && cfg_max_iter == 12 && cfg_pre_log2 == 9 && cfg_llr_gain == 8'h10
+    check(!cfg_run && cfg_et_en && cfg_max_iter == 12 && cfg_pre_log2 == 9 && cfg_llr_gain == 8'h0C
           && cfg_puncture == 16 && cfg_shorten == 2, "fields at reset");
 
     $display("byte strobes and limits");
@@ -322,7 +322,7 @@ module tb_regs;
     expect_write(16'h0004, 32'h0000_0000, 4'h1);
     check(!cfg_run && !cfg_et_en && cfg_max_iter == 1, "MAX_ITER 0 taken as 1");
     expect_write(16'h0008, 32'h0000_AB02, 4'h1);
-    expect_read(16'h0008, 32'h0000_1002);
+    expect_read(16'h0008, 32'h0000_0C02);
     check(cfg_pre_log2 == 4, "PRE_LOG2 below 4");
     expect_write(16'h0008, 32'h0000_AB0F, 4'h2);
     expect_read(16'h0008, 32'h0000_AB02);
