@@ -55,10 +55,16 @@ module ldpc_slice_load (
   logic [191:0] staged [2][2];
 
   // Beat j holds lanes 8j to 8j+7 of both halves; LLR i goes to lane 8j+i/2, half i mod 2
+  // The beat is decoded into constant lane offsets. A part-select indexed by the beat
+  // reaches the sign-off netlist as a negative shift, which two-state simulation misreads.
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      for (int i = 0; i < 16; i++) begin
-        staged[fill_entry][i % 2][6 * (8 * beat + i / 2) +: 6] <= beat_data[6 * i +: 6];
+      for (int j = 0; j < 4; j++) begin
+        if (beat == 2'(j)) begin
+          for (int i = 0; i < 16; i++) begin
+            staged[fill_entry][i % 2][6 * (8 * j + i / 2) +: 6] <= beat_data[6 * i +: 6];
+          end
+        end
       end
     end
   end
