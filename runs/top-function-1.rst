@@ -1,7 +1,7 @@
 Top: testbench, coverage and mutants
 ====================================
 
-The function checks of the sign-off ran on the top with the testbench of its twelve runs, in Verilator, on the RTL of commit ce04e3b with the testbench's fix of the ``FRONT_END`` reset value not yet committed (``signoff run signoff/ldpc_dec.toml --only bench,coverage,mutants -j 4``).
+The function checks of the sign-off ran on the top with the testbench of its twelve runs, in Verilator, on the working tree of commit c7fda1e, with the testbench's fix of the ``FRONT_END`` reset value not yet committed (``signoff run signoff/ldpc_dec.toml --only bench,coverage,mutants -j 4``).
 
 .. code-block:: text
 
