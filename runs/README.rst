@@ -305,7 +305,7 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 0
      - 6,066 (60.0 %)
-     - 09
+     - 09, 10
    * - 11
      - slice, we
      - final, GDS, views, sign-off

@@ -1,4 +1,18 @@
 name,figure,value
+ldpc_slice-ns,bench_cycles_per_codeword,2306
+ldpc_slice-ns,bench_cycles_per_iteration,567
+ldpc_slice-ns,cell_area_um2,6066.29
+ldpc_slice-ns,core_area_um2,20250.2
+ldpc_slice-ns,die_area_um2,20598.8
+ldpc_slice-ns,excepted_endpoints,0
+ldpc_slice-ns,exceptions,2
+ldpc_slice-ns,hold_slack_ns,0.002777
+ldpc_slice-ns,period_ns,0.9412
+ldpc_slice-ns,power_mw,100.483
+ldpc_slice-ns,setup_slack_ns,0.055567
+ldpc_slice-ns,synth_cells,24686
+ldpc_slice-ns,timed_endpoints,41606
+ldpc_slice-ns,wire_length_um,415280
 ldpc_xbar,bench_cycles_per_codeword,2306
 ldpc_xbar,bench_cycles_per_iteration,567
 ldpc_xbar,cell_area_um2,3128.69
