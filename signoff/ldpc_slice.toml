@@ -59,3 +59,8 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 what = "unread_input"
 names = ["cmd_rd_row_flag"]
 reason = "reserved for a second offset; this revision carries it to the port and reads it nowhere"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration broadcast carries the whole 32-bit control-port word to every slice; the slice's one register (OFFSET) takes bits 2:0"
