@@ -129,7 +129,8 @@ check-scan-$(1): $$($(1)_DIR)/final.odb flow/common/check_scan.tcl
 	$$(call run_stage,$(1),check_scan,check_scan)
 	@grep "^scan check" $$($(1)_DIR)/logs/check_scan.log
 
-# Picture of the routed layout
+# Picture of the routed layout, smaller than the placed one
+picture-$(1): PICTURE_SIZE = 440
 picture-$(1): $$($(1)_DIR)/final.odb scripts/layout_picture.tcl
 	$$(call picture,$(1),final,$(1)_routed,PICTURE_ROUTED=1)
 
