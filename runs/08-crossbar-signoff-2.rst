@@ -14,7 +14,7 @@ The second whole sign-off of the crossbar ran on the layout of run 10 (the same 
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL ldpc_xbar (not signed off): 25 passed; failed: gatesim
 
-The gate-level runs stop at 0 ns, in every start state, on the one-access check of a slice SRAM wrapper that the top's testbench holds as RTL. The wrapper's check waits for a settle counter that starts from its initial value, and a gate-level run draws a random start state for it. The crossbar's netlist is proved equal to its RTL by both equivalence checks, so the failure stands on the pending list as a testbench item.
+The gate-level runs stopped at 0 ns, in every start state, on the one-access check of a slice SRAM wrapper that the top's testbench holds as RTL. The wrapper's check waited for a settle counter that starts from its initial value, and a gate-level run draws a random start state for it. The crossbar's netlist is proved equal to its RTL by both equivalence checks, so the failure was listed as pending on the testbench.
 
 .. list-table:: Sign-off figures, first and second run
    :header-rows: 1
@@ -48,3 +48,12 @@ The gate-level runs stop at 0 ns, in every start state, on the one-access check 
      - 0, 0
 
 The flow's own final report read +50.4 ps of setup and +5.6 ps of hold at FF against sign-off's +54.5 and +4.5 ps.
+
+After the RTL's checks were made to wait for each unit's reset, gate simulation alone (``--only gatesim``, on the same layout and netlist) passed all 24 runs:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 398 s
+   SIGNOFF PARTIAL ldpc_xbar (not signed off): 1 passed; not run: ...
+
+A whole sign-off after that change has not been run, so the last whole verdict of the crossbar stays FAIL on gate simulation alone.
