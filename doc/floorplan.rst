@@ -356,7 +356,7 @@ The GDS is merged with KLayout from the final DEF, the kit's layer map and the k
      - +27.6 / +5.6
      - 22,486
      - 54.7 %
-     - 0.2 %
+     - 0.4 %
      - 0
 
 Utilization grows by six to eight points from placement, mostly through hold buffers, clock buffers and the ``scan_en`` tree, so the routed partitions stand above their floorplan targets of 52 % and 48 %.
