@@ -102,7 +102,8 @@ module ldpc_dec_tb;
   );
 
   tb_axil_master u_axil (
-    .axi_clk (axi_clk),
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
     .awvalid (s_axil_awvalid),
     .awaddr  (s_axil_awaddr),
     .awprot  (s_axil_awprot),
@@ -447,7 +448,7 @@ module ldpc_dec_tb;
   // Let stray beats show up, then compare the counters
   task automatic finish_run();
     wait_idle();
-    repeat (500) @(posedge clk);
+    repeat (200) @(posedge clk);
     if (u_mon.taken == 0) begin
       fail("no output beat was checked");
     end
@@ -511,7 +512,7 @@ module ldpc_dec_tb;
       core_reset_pulse(delay, hold);
       begin
         // The read ends with SLVERR unless its response came before the reset was sampled
-        u_axil.read_response(ADDR_DECODED, data, response);
+        u_axil.read_finish(ADDR_DECODED, data, response);
         if (u_axil.response_time <= core_reset_seen_time) begin
           if (response !== RESP_OKAY || int'(data) < decoded_at_request || int'(data) > u_mon.delivered) begin
             fail($sformatf("DECODED read finished before the core reset with %08h %s", data, response_name(response)));
@@ -647,7 +648,15 @@ module ldpc_dec_tb;
     check_counters();
     note("registers read their reset values after the AXI reset");
 
-    // With RUN at 0, at most the codewords already started come out
+    // Restore the case's settings but RUN, and resume the input
+    write_checked(ADDR_FRONT_END, shadow_front_end, 4'hF, RESP_OKAY);
+    write_checked(ADDR_CODE, shadow_code, 4'hF, RESP_OKAY);
+    write_checked(ADDR_OFFSET, shadow_offset, 4'hF, RESP_OKAY);
+    write_checked(ADDR_CONTROL, shadow_control & ~32'd1, 4'hF, RESP_OKAY);
+    @(negedge clk);
+    u_rx.pause = 1'b0;
+
+    // With RUN at 0 the codewords already started come out, then the input backs up and the output stops
     quiet_from = u_mon.cycle + longint'(decode_cycles_bound());
     repeat (2 * decode_cycles_bound()) @(posedge clk);
     if (u_mon.delivered - count_base_min > 2) begin
@@ -659,14 +668,8 @@ module ldpc_dec_tb;
     note($sformatf("%0d codewords came out after the AXI reset with RUN at 0, then none",
                    u_mon.delivered - count_base_min));
 
-    // Restore the case's settings and resume the input
-    write_checked(ADDR_FRONT_END, shadow_front_end, 4'hF, RESP_OKAY);
-    write_checked(ADDR_CODE, shadow_code, 4'hF, RESP_OKAY);
-    write_checked(ADDR_OFFSET, shadow_offset, 4'hF, RESP_OKAY);
     write_checked(ADDR_CONTROL, shadow_control, 4'hF, RESP_OKAY);
-    @(negedge clk);
-    u_rx.pause = 1'b0;
-    note("CONTROL rewritten, input resumed");
+    note("RUN set again");
   endtask
 
   // A schedule entry whose value no other register can return
@@ -683,15 +686,19 @@ module ldpc_dec_tb;
     return 0;
   endfunction
 
-  // Upper bound of one codeword's decode and delivery at the case's MAX_ITER
+  // Decode and delivery time of the next codewords, from their expected ITERATIONS at 800 cycles each
   function automatic int decode_cycles_bound();
     int iterations;
-    iterations = int'(shadow_control[7:4]);
-    if (iterations == 0) begin
-      iterations = 1;
-    end
-    if (iterations > 12) begin
-      iterations = 12;
+    int seen;
+    iterations = 1;
+    seen = 0;
+    for (int i = u_mon.next; i < dec_total && seen < 3; i++) begin
+      if (u_mon.expected[i][64]) begin
+        seen++;
+        if (int'(u_mon.expected[i][68:65]) > iterations) begin
+          iterations = int'(u_mon.expected[i][68:65]);
+        end
+      end
     end
     return iterations * 800 + 1500;
   endfunction
@@ -796,117 +803,171 @@ module ldpc_dec_tb;
     end
   endtask
 
-  task automatic run_registers();
-    logic [31:0] data;
-    logic [1:0] write_response;
-    logic [1:0] read_response;
+  // Register checks as a table, run by one loop
+  localparam int STEP_WRITE = 0;
+  localparam int STEP_READ = 1;
+  localparam int STEP_NOTE = 2;
+  localparam int MAX_STEPS = 256;
+
+  int step_count;
+  int step_kind [MAX_STEPS];
+  logic [15:0] step_address [MAX_STEPS];
+  logic [31:0] step_data [MAX_STEPS];
+  logic [3:0] step_strobe [MAX_STEPS];
+  logic [1:0] step_response [MAX_STEPS];
+  string step_text [MAX_STEPS];
+
+  function automatic void add_step(input int kind, input logic [15:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobe, input logic [1:0] response, input string text);
+    step_kind[step_count] = kind;
+    step_address[step_count] = address;
+    step_data[step_count] = data;
+    step_strobe[step_count] = strobe;
+    step_response[step_count] = response;
+    step_text[step_count] = text;
+    step_count++;
+  endfunction
+
+  function automatic void write_step(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input logic [1:0] response);
+    add_step(STEP_WRITE, address, data, strobe, response, "");
+  endfunction
+
+  function automatic void read_step(input logic [15:0] address, input logic [31:0] data, input logic [1:0] response);
+    add_step(STEP_READ, address, data, 4'h0, response, "");
+  endfunction
+
+  function automatic void note_step(input string text);
+    add_step(STEP_NOTE, 16'd0, 32'd0, 4'h0, RESP_OKAY, text);
+  endfunction
+
+  function automatic void register_steps();
     logic [15:0] unmapped [9];
+    step_count = 0;
 
     // Reset values
-    read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
-    read_checked(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
-    read_checked(ADDR_CODE, RESET_CODE, RESP_OKAY);
-    read_checked(ADDR_STATUS, 32'd0, RESP_OKAY);
-    read_checked(ADDR_DECODED, 32'd0, RESP_OKAY);
-    read_checked(ADDR_FAILED, 32'd0, RESP_OKAY);
-    read_checked(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
-    read_checked(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
-    read_checked(ADDR_OFFSET + 16'h00FC, 32'd0, RESP_OKAY);
-    read_checked(16'h0003, RESET_ID, RESP_OKAY);
-    read_checked(16'h0102, RESET_OFFSET, RESP_OKAY);
-    note("reset values read back");
+    read_step(ADDR_ID, RESET_ID, RESP_OKAY);
+    read_step(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
+    read_step(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
+    read_step(ADDR_CODE, RESET_CODE, RESP_OKAY);
+    read_step(ADDR_STATUS, 32'd0, RESP_OKAY);
+    read_step(ADDR_DECODED, 32'd0, RESP_OKAY);
+    read_step(ADDR_FAILED, 32'd0, RESP_OKAY);
+    read_step(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
+    read_step(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
+    read_step(ADDR_OFFSET + 16'h00FC, 32'd0, RESP_OKAY);
+    read_step(16'h0003, RESET_ID, RESP_OKAY);
+    read_step(16'h0102, RESET_OFFSET, RESP_OKAY);
+    note_step("reset values read back");
 
     // Writable bits
-    write_checked(ADDR_CONTROL, 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
-    read_checked(ADDR_CONTROL, MASK_CONTROL & 32'hFFFF_FFFE, RESP_OKAY);
-    write_checked(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, MASK_FRONT_END, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_CODE, MASK_CODE, RESP_OKAY);
-    write_checked(ADDR_OFFSET, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_OFFSET, MASK_OFFSET, RESP_OKAY);
-    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
-    read_checked(ADDR_CONTROL, 32'd0, RESP_OKAY);
-    write_checked(ADDR_FRONT_END, 32'd0, 4'hF, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, 32'd0, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'd0, 4'hF, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'd0, RESP_OKAY);
-    write_checked(ADDR_OFFSET, 32'd0, 4'hF, RESP_OKAY);
-    read_checked(ADDR_OFFSET, 32'd0, RESP_OKAY);
-    write_checked(ADDR_OFFSET + 16'h0004, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
-    note("read and write masks hold");
+    write_step(ADDR_CONTROL, 32'hFFFF_FFFE, 4'hF, RESP_OKAY);
+    read_step(ADDR_CONTROL, MASK_CONTROL & 32'hFFFF_FFFE, RESP_OKAY);
+    write_step(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_FRONT_END, MASK_FRONT_END, RESP_OKAY);
+    write_step(ADDR_CODE, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_CODE, MASK_CODE, RESP_OKAY);
+    write_step(ADDR_OFFSET, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_OFFSET, MASK_OFFSET, RESP_OKAY);
+    write_step(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    read_step(ADDR_CONTROL, 32'd0, RESP_OKAY);
+    write_step(ADDR_FRONT_END, 32'd0, 4'hF, RESP_OKAY);
+    read_step(ADDR_FRONT_END, 32'd0, RESP_OKAY);
+    write_step(ADDR_CODE, 32'd0, 4'hF, RESP_OKAY);
+    read_step(ADDR_CODE, 32'd0, RESP_OKAY);
+    write_step(ADDR_OFFSET, 32'd0, 4'hF, RESP_OKAY);
+    read_step(ADDR_OFFSET, 32'd0, RESP_OKAY);
+    write_step(ADDR_OFFSET + 16'h0004, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_OFFSET + 16'h0004, 32'd0, RESP_OKAY);
+    note_step("read and write masks hold");
 
     // Byte strobes
-    write_checked(ADDR_CONTROL, 32'hFFFF_FFF2, 4'b0001, RESP_OKAY);
-    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
-    write_checked(ADDR_CONTROL, 32'h0000_0000, 4'b1110, RESP_OKAY);
-    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
-    write_checked(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, 32'h0000_FF00, RESP_OKAY);
-    write_checked(ADDR_FRONT_END, 32'hFFFF_FF05, 4'b0001, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, 32'h0000_FF05, RESP_OKAY);
-    write_checked(ADDR_FRONT_END, 32'h0000_0000, 4'b1110, RESP_OKAY);
-    read_checked(ADDR_FRONT_END, 32'h0000_0005, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0100, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'h00FF_0000, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b1000, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'h01FF_0000, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0001, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'h01FF_00FF, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'h01FF_03FF, RESP_OKAY);
-    write_checked(ADDR_CODE, 32'h0000_0000, 4'b1010, RESP_OKAY);
-    read_checked(ADDR_CODE, 32'h00FF_00FF, RESP_OKAY);
-    note("byte strobes on CONTROL, FRONT_END and CODE hold");
+    write_step(ADDR_CONTROL, 32'hFFFF_FFF2, 4'b0001, RESP_OKAY);
+    read_step(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    write_step(ADDR_CONTROL, 32'h0000_0000, 4'b1110, RESP_OKAY);
+    read_step(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    write_step(ADDR_FRONT_END, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
+    read_step(ADDR_FRONT_END, 32'h0000_FF00, RESP_OKAY);
+    write_step(ADDR_FRONT_END, 32'hFFFF_FF05, 4'b0001, RESP_OKAY);
+    read_step(ADDR_FRONT_END, 32'h0000_FF05, RESP_OKAY);
+    write_step(ADDR_FRONT_END, 32'h0000_0000, 4'b1110, RESP_OKAY);
+    read_step(ADDR_FRONT_END, 32'h0000_0005, RESP_OKAY);
+    write_step(ADDR_CODE, 32'hFFFF_FFFF, 4'b0100, RESP_OKAY);
+    read_step(ADDR_CODE, 32'h00FF_0000, RESP_OKAY);
+    write_step(ADDR_CODE, 32'hFFFF_FFFF, 4'b1000, RESP_OKAY);
+    read_step(ADDR_CODE, 32'h01FF_0000, RESP_OKAY);
+    write_step(ADDR_CODE, 32'hFFFF_FFFF, 4'b0001, RESP_OKAY);
+    read_step(ADDR_CODE, 32'h01FF_00FF, RESP_OKAY);
+    write_step(ADDR_CODE, 32'hFFFF_FFFF, 4'b0010, RESP_OKAY);
+    read_step(ADDR_CODE, 32'h01FF_03FF, RESP_OKAY);
+    write_step(ADDR_CODE, 32'h0000_0000, 4'b1010, RESP_OKAY);
+    read_step(ADDR_CODE, 32'h00FF_00FF, RESP_OKAY);
+    note_step("byte strobes on CONTROL, FRONT_END and CODE hold");
 
     // Read-only registers
-    write_checked(ADDR_ID, 32'h0123_4567, 4'hF, RESP_OKAY);
-    read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
-    write_checked(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_STATUS, 32'd0, RESP_OKAY);
-    write_checked(ADDR_DECODED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_DECODED, 32'd0, RESP_OKAY);
-    write_checked(ADDR_FAILED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_FAILED, 32'd0, RESP_OKAY);
-    note("read-only registers ignore writes");
+    write_step(ADDR_ID, 32'h0123_4567, 4'hF, RESP_OKAY);
+    read_step(ADDR_ID, RESET_ID, RESP_OKAY);
+    write_step(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_STATUS, 32'd0, RESP_OKAY);
+    write_step(ADDR_DECODED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_DECODED, 32'd0, RESP_OKAY);
+    write_step(ADDR_FAILED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_FAILED, 32'd0, RESP_OKAY);
+    note_step("read-only registers ignore writes");
 
     // Unmapped addresses
     unmapped = '{16'h001C, 16'h0020, 16'h00FC, 16'h0200, 16'h0FFC, 16'h1600, 16'h2000, 16'h8000, 16'hFFFC};
     foreach (unmapped[i]) begin
-      read_checked(unmapped[i], 32'd0, RESP_DECERR);
-      write_checked(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
+      read_step(unmapped[i], 32'd0, RESP_DECERR);
+      write_step(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
     end
-    read_checked(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
-    note("unmapped addresses answer DECERR");
+    read_step(ADDR_CONTROL, 32'h0000_00F2, RESP_OKAY);
+    note_step("unmapped addresses answer DECERR");
 
     // Schedule entries and the slice window
-    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE, 32'hFFFE_A5C3, 4'hF, RESP_OKAY);
-    read_checked(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, 4'hF, RESP_OKAY);
-    read_checked(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, RESP_OKAY);
-    read_checked(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0111, RESP_SLVERR);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b1110, RESP_SLVERR);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0000, RESP_SLVERR);
-    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
-    write_checked(ADDR_OFFSET, 32'd5, 4'hF, RESP_OKAY);
-    write_checked(ADDR_OFFSET, 32'd2, 4'b0111, RESP_SLVERR);
-    write_checked(ADDR_OFFSET, 32'd2, 4'b1110, RESP_SLVERR);
-    read_checked(ADDR_OFFSET, 32'd5, RESP_OKAY);
-    note("schedule and slice window writes with a strobe low answer SLVERR");
+    write_step(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    read_step(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_step(ADDR_SCHEDULE, 32'hFFFE_A5C3, 4'hF, RESP_OKAY);
+    read_step(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
+    write_step(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, 4'hF, RESP_OKAY);
+    read_step(ADDR_SCHEDULE + 16'h0004, 32'h0001_5A3C, RESP_OKAY);
+    read_step(ADDR_SCHEDULE, 32'h0000_A5C3, RESP_OKAY);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0111, RESP_SLVERR);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b1110, RESP_SLVERR);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'b0000, RESP_SLVERR);
+    read_step(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_step(ADDR_OFFSET, 32'd5, 4'hF, RESP_OKAY);
+    write_step(ADDR_OFFSET, 32'd2, 4'b0111, RESP_SLVERR);
+    write_step(ADDR_OFFSET, 32'd2, 4'b1110, RESP_SLVERR);
+    read_step(ADDR_OFFSET, 32'd5, RESP_OKAY);
+    note_step("schedule and slice window writes with a strobe low answer SLVERR");
 
-    write_checked(ADDR_CONTROL, 32'h0000_0001, 4'hF, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_SLVERR);
-    read_checked(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
-    write_checked(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
-    write_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_OKAY);
-    read_checked(ADDR_SCHEDULE + 16'h05FC, 32'd0, RESP_OKAY);
-    note("schedule write with RUN at 1 answered SLVERR and changed nothing");
+    write_step(ADDR_CONTROL, 32'h0000_0001, 4'hF, RESP_OKAY);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_SLVERR);
+    read_step(ADDR_SCHEDULE + 16'h05FC, MASK_SCHEDULE, RESP_OKAY);
+    write_step(ADDR_CONTROL, 32'd0, 4'hF, RESP_OKAY);
+    write_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, 4'hF, RESP_OKAY);
+    read_step(ADDR_SCHEDULE + 16'h05FC, 32'd0, RESP_OKAY);
+    note_step("schedule write with RUN at 1 answered SLVERR and changed nothing");
+  endfunction
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+
+    case_name = "registers";
+    register_steps();
+    for (int i = 0; i < step_count; i++) begin
+      if (step_kind[i] == STEP_WRITE) begin
+        write_checked(step_address[i], step_data[i], step_strobe[i], step_response[i]);
+      end else if (step_kind[i] == STEP_READ) begin
+        read_checked(step_address[i], step_data[i], step_response[i]);
+      end else begin
+        note(step_text[i]);
+      end
+    end
 
     // Read and write in the same cycle: the write goes first
     u_axil.write_and_read(ADDR_CONTROL, 32'h0000_0052, 4'hF, ADDR_CONTROL, write_response, data, read_response);

@@ -3,6 +3,7 @@ module tb_axil_master
   import tb_pkg::*;
 (
   input  logic        axi_clk,
+  input  logic        axi_rst_n,
   output logic        awvalid,
   output logic [15:0] awaddr,
   output logic [2:0]  awprot,
@@ -48,7 +49,37 @@ module tb_axil_master
     accesses = 0;
   end
 
-  // Every task is entered at an axi_clk edge; channels are driven DRIVE_DELAY after it
+  // Every response must answer an address taken since the last AXI reset
+  int reads_open;
+  int writes_open;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      reads_open = 0;
+      writes_open = 0;
+    end else begin
+      if (rvalid === 1'b1 && rready) begin
+        if (reads_open == 0) begin
+          fail($sformatf("read response %08h %s with no read outstanding", rdata, response_name(rresp)));
+        end
+        reads_open--;
+      end
+      if (bvalid === 1'b1 && bready) begin
+        if (writes_open == 0) begin
+          fail($sformatf("write response %s with no write outstanding", response_name(bresp)));
+        end
+        writes_open--;
+      end
+      if (arvalid && arready === 1'b1) begin
+        reads_open++;
+      end
+      if (awvalid && awready === 1'b1) begin
+        writes_open++;
+      end
+    end
+  end
+
+  // Protocol tasks are entered at an axi_clk edge and drive DRIVE_DELAY after it
 
   task automatic drive_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
     awvalid = 1'b1;
@@ -140,28 +171,10 @@ module tb_axil_master
     accesses++;
   endtask
 
-  task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
-    @(posedge axi_clk);
-    write_request(address, data, strobe);
-    write_response(address, response);
-  endtask
-
-  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
-    @(posedge axi_clk);
-    read_request(address);
-    read_response(address, data, response);
-  endtask
-
-  // Returns at the edge that takes the address; the caller collects or drops the response
-  task automatic read_start(input logic [15:0] address);
-    @(posedge axi_clk);
-    read_request(address);
-  endtask
-
   // Write and read presented in the same cycle; responses may come in either order
-  task automatic write_and_read(input logic [15:0] write_address, input logic [31:0] data, input logic [3:0] strobe,
-                                input logic [15:0] read_address, output logic [1:0] write_resp,
-                                output logic [31:0] read_data, output logic [1:0] read_resp);
+  task automatic write_and_read_both(input logic [15:0] write_address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input logic [15:0] read_address, output logic [1:0] write_resp,
+                                     output logic [31:0] read_data, output logic [1:0] read_resp);
     bit address_taken;
     bit data_taken;
     bit read_taken;
@@ -204,6 +217,101 @@ module tb_axil_master
       check_timeout(cycles, $sformatf("write to 0x%04h with read of 0x%04h", write_address, read_address));
     end
     accesses += 2;
+  endtask
+
+  // One server process runs every access, so callers hold no copy of the protocol
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_WRITE_AND_READ = 2;
+  localparam int OP_READ_START = 3;
+  localparam int OP_READ_FINISH = 4;
+
+  int op;
+  logic [15:0] op_address;
+  logic [15:0] op_read_address;
+  logic [31:0] op_data;
+  logic [3:0] op_strobe;
+  bit op_pending;
+  bit op_done;
+  logic [1:0] write_result;
+  logic [1:0] read_result;
+  logic [31:0] read_data;
+
+  initial begin
+    op_pending = 1'b0;
+    op_done = 1'b0;
+    forever begin
+      wait (op_pending);
+      op_pending = 1'b0;
+      // Back-to-back accesses start at the edge of the last response
+      if (op != OP_READ_FINISH && $realtime != response_time) begin
+        @(posedge axi_clk);
+      end
+      case (op)
+        OP_WRITE: begin
+          write_request(op_address, op_data, op_strobe);
+          write_response(op_address, write_result);
+        end
+        OP_READ: begin
+          read_request(op_address);
+          read_response(op_address, read_data, read_result);
+        end
+        OP_WRITE_AND_READ: begin
+          write_and_read_both(op_address, op_data, op_strobe, op_read_address, write_result, read_data, read_result);
+        end
+        OP_READ_START: begin
+          read_request(op_address);
+        end
+        default: begin
+          read_response(op_address, read_data, read_result);
+        end
+      endcase
+      op_done = 1'b1;
+    end
+  end
+
+  task automatic run(input int kind, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                     input logic [15:0] read_address);
+    op = kind;
+    op_address = address;
+    op_data = data;
+    op_strobe = strobe;
+    op_read_address = read_address;
+    op_done = 1'b0;
+    op_pending = 1'b1;
+    wait (op_done);
+  endtask
+
+  // An access starts at the next axi_clk edge
+  task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    run(OP_WRITE, address, data, strobe, 16'd0);
+    response = write_result;
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    run(OP_READ, address, 32'd0, 4'd0, 16'd0);
+    data = read_data;
+    response = read_result;
+  endtask
+
+  // Returns at the edge that takes the address; the caller collects or drops the response
+  task automatic read_start(input logic [15:0] address);
+    run(OP_READ_START, address, 32'd0, 4'd0, 16'd0);
+  endtask
+
+  task automatic read_finish(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    run(OP_READ_FINISH, address, 32'd0, 4'd0, 16'd0);
+    data = read_data;
+    response = read_result;
+  endtask
+
+  task automatic write_and_read(input logic [15:0] write_address, input logic [31:0] data, input logic [3:0] strobe,
+                                input logic [15:0] read_address, output logic [1:0] write_resp,
+                                output logic [31:0] read_data_out, output logic [1:0] read_resp);
+    run(OP_WRITE_AND_READ, write_address, data, strobe, read_address);
+    write_resp = write_result;
+    read_data_out = read_data;
+    read_resp = read_result;
   endtask
 
 endmodule

@@ -156,6 +156,10 @@ module tb_dec_monitor
       match = (beat[64] === want[64]) && (beat[68:65] === 4'(iterations_expected)) &&
               (beat[70] === want[70]) && (beat[72:71] === 2'b00);
     end
+    if (!match && iterations_expected != 0) begin
+      fail($sformatf("beat %0d (codeword %0d, beat %0d of it): expected ITERATIONS %0d, last %0b, TRUNCATED %0b, received %s",
+                     next, codeword, beat_in_codeword, iterations_expected, want[64], want[70], beat_text(beat)));
+    end
     if (!match) begin
       fail($sformatf("beat %0d (codeword %0d, beat %0d of it): expected %s, received %s",
                      next, codeword, beat_in_codeword, beat_text(want), beat_text(beat)));

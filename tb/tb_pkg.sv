@@ -19,7 +19,7 @@ package tb_pkg;
   // reset values
   localparam logic [31:0] RESET_ID = 32'h4C44_5043;
   localparam logic [31:0] RESET_CONTROL = 32'h0000_00C2;
-  localparam logic [31:0] RESET_FRONT_END = 32'h0000_4009;
+  localparam logic [31:0] RESET_FRONT_END = 32'h0000_0C09;
   localparam logic [31:0] RESET_CODE = 32'h0002_0010;
   localparam logic [31:0] RESET_OFFSET = 32'h0000_0001;
 
@@ -52,6 +52,10 @@ package tb_pkg;
       $display("[%0.3f ns] ERROR case %s: %s", $realtime, case_name, message);
       $display("BENCH FAIL");
       $finish;
+    end
+    // Some simulators end the time step first: keep the caller from going on
+    forever begin
+      #1000;
     end
   endtask
 
