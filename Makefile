@@ -132,7 +132,7 @@ lint:
 # Sign-off of the RTL and the testbench
 .PHONY: bench
 bench: $(SLICE_LAYOUT_MODELS)
-	signoff run signoff/ldpc_dec.toml --only lock,design,bench
+	signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants -j $(THREADS)
 
 # Equivalence of the slice's placed netlist with its RTL
 EQUIV_LAYOUT := ldpc_slice_ns
@@ -155,8 +155,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 	    $(addprefix -lib ,$(KIT_LIBS) $(SRAM_LIBS)) -- $(RTL_ldpc_slice)
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/passed
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
 
 # Early sign-off of every level, on its latest placed DEF, else on its netlist
 early_input = $(or $(wildcard $(BUILD)/$(2)/$(1)/place.def),$(wildcard $(BUILD)/$(2)/$(1)/global_place.def),$(BUILD)/$(2)/synth/$(2).v)
@@ -186,7 +186,7 @@ ci-floorplan:
 
 # Continuous integration: every part runs, and each is timed
 # Early sign-off runs its four levels side by side, about three threads each
-CI_PARTS := bench gpl-ldpc_slice_ns eqcheck early ci-floorplan
+CI_PARTS := bench gpl-ldpc_slice_ns equiv early ci-floorplan
 CI_JOBS_early := 4
 .PHONY: ci
 ci:
@@ -223,9 +223,9 @@ help:
 	@echo "model              the model's own checks and the schedule figures"
 	@echo "cases              rewrite the test cases in tests/cases"
 	@echo "lint               lint of every level with Verilator"
-	@echo "bench              sign-off of the top's design description and testbench"
+	@echo "bench              sign-off of the top's design description, testbench and mutants"
 	@echo "early              early sign-off of every level, on its placed DEF or its netlist"
-	@echo "eqcheck            equivalence of the placed slice (ns) with its RTL"
+	@echo "equiv              equivalence of the placed slice (ns) with its RTL"
 	@echo "ci                 every check of continuous integration, timed"
 	@echo "ci-floorplan       floorplan check of the slice (ns) after global placement"
 	@echo "signoff            every layout to GDS, then the whole sign-off of every level"
