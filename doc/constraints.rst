@@ -61,7 +61,7 @@ Margins
 
 The SRAM macros have one typical view only, so they take the larger derate that sign-off asks of such instances.
 
-Every input is driven by ``BUFx4_ASAP7_75t_R``, the clocks included, and every output carries 10 fF. Port delays are set after the clocks, the case analysis, the drivers and the loads, with ``at_mean_arrival`` from the sign-off helper, so that after the clock tree they count from the mean clock arrival at the registers.
+Every input is driven by ``BUFx4_ASAP7_75t_R``, the clocks included, and every output carries 10 fF. Port delays are set after the clocks, the case analysis, the drivers and the loads, with ``at_mean_arrival`` from the sign-off command's SDC procedures, so that after the clock tree they count from the mean clock arrival at the registers.
 
 Top port budgets
 ----------------

@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Hang each SRAM clock pin on a buffer of its own, a twin of the register leaf buffer
 # driven nearest to it, so that the pin's 25 fF slows no register leaf; pins is a
