@@ -22,7 +22,7 @@ Survivors
 
    * - Mutant
      - Place and change
-     - Why no run sees it
+     - Likely reason that no run sees it (from reading the code, not verified)
    * - 5
      - ``rtl/top/ldpc_fe_table.sv:174``, bit 6 of the high sum of the gain product stuck at 0
      - no preamble of the cases gives a product that large
