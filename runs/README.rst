@@ -315,4 +315,4 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 0
      - 6,168 (60.8 %)
-     - 09
+     - 09, 11

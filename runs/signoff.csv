@@ -13,6 +13,20 @@ ldpc_slice-ns,setup_slack_ns,0.055567
 ldpc_slice-ns,synth_cells,24686
 ldpc_slice-ns,timed_endpoints,41606
 ldpc_slice-ns,wire_length_um,415280
+ldpc_slice-we,bench_cycles_per_codeword,2306
+ldpc_slice-we,bench_cycles_per_iteration,567
+ldpc_slice-we,cell_area_um2,6168.23
+ldpc_slice-we,core_area_um2,20278.4
+ldpc_slice-we,die_area_um2,20598.1
+ldpc_slice-we,excepted_endpoints,0
+ldpc_slice-we,exceptions,2
+ldpc_slice-we,hold_slack_ns,0.004406
+ldpc_slice-we,period_ns,0.9412
+ldpc_slice-we,power_mw,101.738
+ldpc_slice-we,setup_slack_ns,0.043498
+ldpc_slice-we,synth_cells,24686
+ldpc_slice-we,timed_endpoints,41606
+ldpc_slice-we,wire_length_um,496256
 ldpc_xbar,bench_cycles_per_codeword,2306
 ldpc_xbar,bench_cycles_per_iteration,567
 ldpc_xbar,cell_area_um2,3128.69
