@@ -316,3 +316,30 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 6,168 (60.8 %)
      - 09, 11
+
+Other records
+-------------
+
+These records decided something outside the partitions' layout flow. Their figures are in the records themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Run
+     - Outcome
+   * - ``first-synthesis.rst``
+     - first synthesis of every level
+     - slice 30 % over its cell estimate; sizes and outlines corrected
+   * - ``slice-packings.rst``
+     - placement of both slice layouts at one core area
+     - both meet timing with no overflow; the outline stands for both
+   * - ``ldpc_dec_place.rst``
+     - placement of the top, runs top 1 to top 12
+     - -54.5 ps at placement, on scan ports only
+   * - ``top-function-1.rst``
+     - bench, coverage and mutants of the top
+     - twelve runs pass, coverage 99.3 % and 98.7 %; mutants could not be drawn
+   * - ``top-function-2.rst``
+     - mutants of the top after the load unit's rewrite
+     - 29 of 30 and 17 of 20 caught, four survivors
