@@ -1,10 +1,10 @@
 // Decoder top-level testbench
 module ldpc_dec_tb;
 
-  import tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tb_pkg::*;
 
   localparam int RX_DEPTH = 262144;
   localparam int DEC_DEPTH = 131072;
