@@ -316,6 +316,17 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 6,168 (60.8 %)
      - 09, 11
+   * - 12
+     - crossbar
+     - sign-off of run 10's layout, SIGNOFF PASS
+     - +54.5
+     - 0
+     - +26.1 / +4.5
+     - 0
+     - 0
+     - 3,129 (54.7 %)
+     - 12
+
 
 Other records
 -------------

@@ -36,7 +36,7 @@ ldpc_xbar,excepted_endpoints,0
 ldpc_xbar,exceptions,2
 ldpc_xbar,hold_slack_ns,0.004462
 ldpc_xbar,period_ns,0.9412
-ldpc_xbar,power_mw,12.2424
+ldpc_xbar,power_mw,12.5312
 ldpc_xbar,setup_slack_ns,0.054519
 ldpc_xbar,synth_cells,18616
 ldpc_xbar,timed_endpoints,17096
