@@ -50,8 +50,6 @@ module ldpc_slice_fifo (
 
     // Check level and access count
     // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-    // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-    // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
     always_ff @(posedge clk) begin
       if (reset_n) begin
         assert ($realtime < 50ns || (!(half_push && write_pointer - read_pointer == 7'd64)))

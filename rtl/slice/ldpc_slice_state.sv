@@ -196,7 +196,6 @@ module ldpc_slice_state (
 
   // Check the controller's spacing of layer starts and the closes
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ($realtime < 50ns || (!(layer_start_c0 && active && step != 5'd31)))

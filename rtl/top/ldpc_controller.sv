@@ -343,7 +343,6 @@ module ldpc_controller (
 
   // Check bank accesses and the lag from each layer's last read to its first write-back
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       cycle <= 32'd0;

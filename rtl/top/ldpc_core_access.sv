@@ -201,7 +201,6 @@ module ldpc_core_access (
   end
 
   // slice window and schedule requests
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (start) begin
       cfg_write <= acc_write;
@@ -213,6 +212,7 @@ module ldpc_core_access (
     end
   end
 
+  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   schedule_response: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $realtime < 50ns)
     !sch_rsp_valid || state == SCHEDULE_WAIT)
     else $error("schedule response without a request");

@@ -297,10 +297,6 @@ module ldpc_ctrl_issue (
 
   // Check the scoreboard, the decision phase and the gap counters
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($realtime < 50ns || (!(issue && marked[head_col])))

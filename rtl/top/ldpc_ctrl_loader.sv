@@ -140,7 +140,6 @@ module ldpc_ctrl_loader (
 
   // Check that the front end's last beat closes column 68
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($realtime < 50ns || (!(accept && fe_last) || (receive_col == 7'd68 && receive_beat == 4'd15)))

@@ -357,7 +357,6 @@ module ldpc_ctrl_schedule (
 
   // Check the queue and the word store
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($realtime < 50ns || (!(pop && !head_valid)))

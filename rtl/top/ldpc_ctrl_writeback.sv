@@ -250,9 +250,6 @@ module ldpc_ctrl_writeback (
 
   // Check the replay store and the order of the write-back streams
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ($realtime < 50ns || (!(push && fifo_count == 6'(DEPTH))))

@@ -332,7 +332,6 @@ module ldpc_regs (
 
   // address channels are taken a cycle after valid is seen, so valid and address must hold
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   aw_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || $realtime < 50ns)
     !$past(axi_rst_n && s_axil_awvalid && !s_axil_awready) || (s_axil_awvalid && s_axil_awaddr == $past(s_axil_awaddr)))
     else $error("awvalid or awaddr changed before awready");
