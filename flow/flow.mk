@@ -36,8 +36,11 @@ define run_stage
 	    build/$(call level_of,$(1))/$(1)/logs/$(3).log || true
 endef
 
-# Netlists from synthesis
+# Netlists from synthesis, followed by content: a synthesis run that writes the same
+# netlist again remakes no layout stage
 $(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= build/$(call level_of,$(layout))/synth/$(call level_of,$(layout)).v))
+%.v.sha: %.v FORCE
+	$(call stamp,$<,netlist)
 
 # Kit views for the GDS merge
 SRAM_MASTERS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
@@ -76,7 +79,7 @@ floorplan-$(1): $$($(1)_DIR)/floorplan.odb
 place-$(1): $$($(1)_DIR)/place.checked
 gpl-$(1): $$($(1)_DIR)/global_place.odb
 
-$$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)) constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) \
+$$($(1)_DIR)/floorplan.odb: $$(NETLIST_$(1)).sha constraints/$(call level_of,$(1)).func.sdc $(call FLOORPLAN_TCL,$(1)) \
     $$(BLOCK_VIEWS_$(1))
 	$$(call run_stage,$(1),floorplan,floorplan)
 
