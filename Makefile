@@ -184,6 +184,9 @@ ci-floorplan:
 # Layout stages
 -include flow/flow.mk
 
+# The project's own checks of what the sign-off does not measure
+-include scripts/checks.mk
+
 # Continuous integration: every part runs, and each is timed
 # Early sign-off runs its four levels side by side, about three threads each
 CI_PARTS := bench gpl-ldpc_slice_ns equiv early ci-floorplan
