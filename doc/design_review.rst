@@ -120,6 +120,6 @@ The changes that design work made to the reviewed plan (the message clamp and re
    * - R16
      - Software clears RUN to load a new matrix, and a burst starts while it writes the entries. BUSY rises, so the remaining writes answer SLVERR, and once the codeword is loaded BUSY stays 1 for as long as RUN is 0. Setting RUN again decodes on a mix of old and new entries, and a mix that names a column twice in a layer stops the decode on the scoreboard for good.
      - serious
-     - Open. The proposed fix refuses schedule writes only while RUN is 1 or a codeword is in decode, since the front end, the loader and the output never read the schedule, and checks the schedule in the layer-size pass (12 layer ends, 2 to 32 entries a layer, no column twice in a layer), holding codeword starts and reporting a fault in STATUS when it fails.
-     - * ``test=registers`` covers the refusal as it stands
-       * open: no test of a write during reception
+     - Fixed. Schedule writes are refused only while RUN is 1 or a codeword is in decode (``STATUS.DECODING``), since the front end, the loader and the output never read the schedule. The layer-size pass checks the schedule (12 layer ends, 2 to 32 entries a layer, columns 0 to 68, no column twice in a layer), holds codeword starts while it fails and reports ``STATUS.SCHEDULE_FAULT``.
+     - * ``test=registers``: writes refused while RUN or DECODING is 1, taken during reception, faulty schedules
+       * RTL assertion on load commits against the slot's write-backs (controller)

@@ -53,7 +53,7 @@ Software sets the block up over the AXI4-Lite port before any codeword can be de
 #. Write ``FRONT_END``, ``CODE`` and ``OFFSET`` (0x0100).
 #. Write ``CONTROL`` with RUN = 1 and the chosen ET_EN and MAX_ITER.
 
-To load another matrix, clear RUN, wait until ``STATUS.BUSY`` reads 0, and repeat steps 2 to 4. A schedule write while RUN or BUSY is 1 answers SLVERR and changes nothing. After an AXI reset alone, all registers, ``OFFSET`` among them, is back at its reset value and RUN is 0, so software must write steps 3 and 4 again. The decode of codewords already received resumes once RUN is 1. ``DECODED`` and ``FAILED`` count the delivered and failed codewords since the last AXI reset.
+To load another matrix, clear RUN, wait until ``STATUS.DECODING`` reads 0, and repeat steps 2 to 4. Bursts may keep arriving meanwhile; their codewords wait and are decoded with the new matrix. A schedule write while RUN or DECODING is 1 answers SLVERR and changes nothing. After the last entry, check that ``STATUS.SCHEDULE_FAULT`` reads 0 before you rely on the decoder. After an AXI reset alone, all registers, ``OFFSET`` among them, is back at its reset value and RUN is 0, so software must write steps 3 and 4 again. The decode of codewords already received resumes once RUN is 1. ``DECODED`` and ``FAILED`` count the delivered and failed codewords since the last AXI reset.
 
 Hand-off views
 --------------

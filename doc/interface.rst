@@ -200,7 +200,7 @@ Addresses are byte addresses. The low two address bits are ignored. An address o
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 BUSY: a codeword is being received, decoded or delivered. Bit 1 CORE_RESET: the core is in reset.
+     - Bit 0 BUSY: a codeword is being received, decoded or delivered. Bit 1 CORE_RESET: the core is in reset. Bit 2 DECODING: a codeword has started decoding and has not finished. Bit 3 SCHEDULE_FAULT: the last check of the schedule failed, and no codeword starts.
    * - 0x0014
      - ``DECODED``
      - RO
@@ -262,7 +262,11 @@ Other addresses in the slice window read as 0 and answer OKAY.
      - 0
      - Read as 0.
 
-The schedule lists the circulants in processing order, layer by layer. It holds exactly 12 layers, each of 2 to 32 entries, and a layer names each column at most once. It ends at the twelfth LAYER_END. A schedule write while RUN is 1 or BUSY is 1 answers SLVERR and changes nothing. Reads are always allowed.
+The schedule lists the circulants in processing order, layer by layer. It holds exactly 12 layers, each of 2 to 32 entries, and a layer names each column at most once. It ends at the twelfth LAYER_END. Reads are always allowed.
+
+To load a new schedule, clear RUN and wait until STATUS.DECODING reads 0. The codeword in decode finishes first, and codewords that arrive meanwhile are received and wait. A schedule write while RUN is 1 or DECODING is 1 answers SLVERR and changes nothing. Otherwise it is taken, whatever BUSY reads. Set RUN again once the last entry is written.
+
+The decoder checks the whole schedule after every schedule write that is taken and after each core reset: exactly 12 layer ends in the 384 entries, every layer of 2 to 32 entries, columns 0 to 68, and no column twice in a layer. The check takes about 150 cycles of ``clk``, during which no codeword starts and SCHEDULE_FAULT reads 0. If the check fails, SCHEDULE_FAULT reads 1 and no codeword starts until a later write gives a schedule that passes. After power-up the schedule memory holds no defined content, so SCHEDULE_FAULT usually reads 1 until the schedule is loaded.
 
 Resets and accesses
 ~~~~~~~~~~~~~~~~~~~
@@ -284,7 +288,9 @@ Resets and accesses
      - Takes effect from the next codeword (burst for ``FRONT_END``).
    * - Write to ``OFFSET`` during a codeword
      - Takes effect from the next codeword.
-   * - Schedule write while RUN or BUSY is 1
+   * - Schedule write while RUN or DECODING is 1
      - SLVERR, no change.
+   * - Schedule write while RUN and DECODING are 0 and codewords are received, wait or are delivered
+     - The write is taken. Waiting codewords are decoded with the new schedule once RUN is set.
    * - Read and write waiting together
      - The write is performed first.

@@ -14,9 +14,9 @@ module ldpc_controller (
   input  logic        fe_truncated,
   input  logic [8:0]  fe_shorten,
 
-  input  logic        fe_busy,
-  input  logic        out_busy,
   output logic        ctrl_busy,
+  output logic        decoding,
+  output logic        schedule_fault,
 
   input  logic        sch_req_valid,
   output logic        sch_req_ready,
@@ -132,19 +132,9 @@ module ldpc_controller (
   logic        layer_closed_last_iter;
   logic        iter_done;
 
-  logic        out_busy_q;
-
-  // output unit's busy, registered on arrival from the far strip
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_busy_q <= 1'b0;
-    end else begin
-      out_busy_q <= out_busy;
-    end
-  end
-
   assign ctrl_busy = loader_busy || sequence_busy;
-  assign write_refused = cfg_run || ctrl_busy || fe_busy || out_busy_q;
+  // Schedule writes wait for a stop at a codeword boundary, not for the input or output
+  assign write_refused = cfg_run || decoding;
 
   ldpc_ctrl_schedule u_schedule (
     .clk            (clk),
@@ -159,6 +149,7 @@ module ldpc_controller (
     .sch_rsp_rdata  (sch_rsp_rdata),
     .sch_rsp_error  (sch_rsp_error),
     .sizes_valid    (sizes_valid),
+    .schedule_fault (schedule_fault),
     .head_valid     (head_valid),
     .head_col       (head_col),
     .head_shift     (head_shift),
@@ -319,13 +310,15 @@ module ldpc_controller (
     .out_status             (out_status),
     .out_shorten            (out_shorten),
     .out_free               (out_free),
-    .sequence_busy          (sequence_busy)
+    .sequence_busy          (sequence_busy),
+    .decoding               (decoding)
   );
 
   // Bank use in slice cycles: a read or commit in c0, a write-back in u6
   logic [1:0]  read_use;
   logic [1:0]  commit_use;
   logic [1:0]  write_use [7];
+  logic [1:0]  write_slot [7];
   logic [31:0] cycle;
   logic [31:0] last_read [4];
   logic [1:0]  last_read_in;
@@ -335,13 +328,16 @@ module ldpc_controller (
     read_use <= {cmd_rd_valid && cmd_rd_half, cmd_rd_valid && !cmd_rd_half};
     commit_use <= {cmd_ld_valid && cmd_ld_half, cmd_ld_valid && !cmd_ld_half};
     write_use[0] <= {cmd_wb_valid && cmd_wb_half, cmd_wb_valid && !cmd_wb_half};
+    write_slot[0] <= {cmd_wb_valid && cmd_wb_slot, cmd_wb_valid && !cmd_wb_slot};
     for (int stage = 1; stage < 7; stage++) begin
       write_use[stage] <= write_use[stage-1];
+      write_slot[stage] <= write_slot[stage-1];
     end
   end
 
 
-  // Check bank accesses and the lag from each layer's last read to its first write-back
+  // Check bank accesses, load commits against write-backs of the slot's previous codeword,
+  // and the lag from each layer's last read to its first write-back
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
   always_ff @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -354,6 +350,13 @@ module ldpc_controller (
         assert ($realtime < 50ns || (32'(read_use[bank]) + 32'(commit_use[bank]) + 32'(write_use[6][bank]) <= 32'd1))
           else $error("%m: bank %0d given two accesses in one cycle", bank);
       end
+      // A write-back commanded up to five cycles before a commit reaches the bank after it
+      assert ($realtime < 50ns || !(cmd_ld_valid && ((cmd_wb_valid && cmd_wb_slot == cmd_ld_slot)
+              || write_slot[0][cmd_ld_slot] || write_slot[1][cmd_ld_slot] || write_slot[2][cmd_ld_slot]
+              || write_slot[3][cmd_ld_slot] || write_slot[4][cmd_ld_slot] || write_slot[5][cmd_ld_slot])))
+        else $error("%m: load commit into slot %0d with its last write-backs under way", cmd_ld_slot);
+      assert ($realtime < 50ns || !(cmd_wb_valid && !slot_full[cmd_wb_slot]))
+        else $error("%m: write-back into slot %0d, which is being loaded", cmd_wb_slot);
       if (cmd_rd_valid && cmd_rd_layer_end) begin
         last_read[last_read_in] <= cycle + 32'd1;
         last_read_in <= last_read_in + 2'd1;

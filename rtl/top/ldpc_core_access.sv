@@ -17,6 +17,8 @@ module ldpc_core_access (
 
   input  logic        fe_busy,
   input  logic        ctrl_busy,
+  input  logic        decoding,
+  input  logic        schedule_fault,
   input  logic        out_busy,
   input  logic        out_delivered,
   input  logic        out_passed,
@@ -54,6 +56,8 @@ module ldpc_core_access (
   logic answered;
   logic abandoned;
   logic busy;
+  logic decoding_q;
+  logic schedule_fault_q;
   logic [31:0] decoded;
   logic [31:0] failed;
 
@@ -83,8 +87,12 @@ module ldpc_core_access (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      decoding_q <= 1'b0;
+      schedule_fault_q <= 1'b0;
     end else begin
       busy <= fe_busy || ctrl_busy || out_busy_q;
+      decoding_q <= decoding;
+      schedule_fault_q <= schedule_fault;
     end
   end
 
@@ -119,7 +127,7 @@ module ldpc_core_access (
 
   always_comb begin
     case (acc_index[1:0])
-      2'd0: status_rdata = {30'd0, 1'b0, busy};
+      2'd0: status_rdata = {28'd0, schedule_fault_q, decoding_q, 1'b0, busy};
       2'd1: status_rdata = decoded;
       default: status_rdata = failed;
     endcase

@@ -15,6 +15,7 @@ module ldpc_ctrl_schedule (
   output logic        sch_rsp_error,
 
   output logic        sizes_valid,
+  output logic        schedule_fault,
   output logic        head_valid,
   output logic [6:0]  head_col,
   output logic [7:0]  head_shift,
@@ -218,10 +219,63 @@ module ldpc_ctrl_schedule (
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       scanning <= 1'b1;
-      sizes_valid <= 1'b0;
     end else if (parse_step && scanning && last_iter) begin
       scanning <= 1'b0;
-      sizes_valid <= 1'b1;
+    end
+  end
+
+  // Schedule check on the same pass, one cycle behind the parse
+  logic        check_step;
+  logic        check_last;
+  logic        check_end;
+  logic        check_short;
+  logic        check_long;
+  logic        check_unfinished;
+  logic [6:0]  check_col;
+  logic [68:0] check_seen;
+  logic        check_failed;
+  logic        check_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      check_step <= 1'b0;
+      check_last <= 1'b0;
+    end else begin
+      check_step <= parse_step && scanning;
+      check_last <= parse_step && scanning && last_iter;
+    end
+    check_col <= raw[6:0];
+    check_end <= annotated.layer_end;
+    check_short <= annotated.layer_end && parse_pos == 5'd0;
+    check_long <= !annotated.layer_end && parse_pos == 5'd31;
+    check_unfinished <= last_iter && !(raw[15] && parse_layer == 4'd11);
+  end
+
+  // A column above 68, a layer of one or of more than 32 entries, a column twice in a
+  // layer, or fewer than 12 layer ends in the 384 entries
+  assign check_now = check_step
+                  && (check_col > 7'd68 || check_short || check_long || check_unfinished
+                      || check_seen[check_col]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      check_seen <= '0;
+      check_failed <= 1'b0;
+      sizes_valid <= 1'b0;
+      schedule_fault <= 1'b0;
+    end else begin
+      if (check_step && check_end) begin
+        check_seen <= '0;
+      end else if (check_step && check_col <= 7'd68) begin
+        check_seen[check_col] <= 1'b1;
+      end
+      if (check_now) begin
+        check_failed <= 1'b1;
+      end
+      if (check_last) begin
+        sizes_valid <= !(check_failed || check_now);
+        schedule_fault <= check_failed || check_now;
+      end
     end
   end
 

@@ -38,7 +38,8 @@ module ldpc_ctrl_sequence (
   output logic [7:0]  out_status,
   output logic [8:0]  out_shorten,
   input  logic        out_free,
-  output logic        sequence_busy
+  output logic        sequence_busy,
+  output logic        decoding
 );
 
   // Slots and hard-decision buffers
@@ -250,6 +251,9 @@ module ldpc_ctrl_sequence (
   end
 
   assign sequence_busy = slot_full != 2'd0 || head_valid || !output_idle;
+
+  // A slot is in decode from its codeword's start to the decision after its last write-back
+  assign decoding = (slot_full & ~slot_waiting) != 2'd0;
 
 
   // Check the output entries

@@ -109,6 +109,8 @@ module ldpc_dec (
 
   logic        fe_busy;
   logic        ctrl_busy;
+  logic        decoding;
+  logic        schedule_fault;
   logic        out_busy;
   logic        out_delivered;
   logic        out_passed;
@@ -171,6 +173,8 @@ module ldpc_dec (
     .core_in_reset  (access_in_reset),
     .fe_busy        (fe_busy),
     .ctrl_busy      (ctrl_busy),
+    .decoding       (decoding),
+    .schedule_fault (schedule_fault),
     .out_busy       (out_busy),
     .out_delivered  (out_delivered),
     .out_passed     (out_passed),
@@ -275,9 +279,9 @@ module ldpc_dec (
     .fe_last            (fe_last),
     .fe_truncated       (fe_truncated),
     .fe_shorten         (fe_shorten),
-    .fe_busy            (fe_busy),
-    .out_busy           (out_busy),
     .ctrl_busy          (ctrl_busy),
+    .decoding           (decoding),
+    .schedule_fault     (schedule_fault),
     .sch_req_valid      (sch_req_valid),
     .sch_req_ready      (sch_req_ready),
     .sch_req_write      (sch_req_write),
