@@ -1,0 +1,83 @@
+# Layouts, their databases and netlists
+import datetime
+import os
+import re
+import shlex
+import subprocess
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build")
+OUT = os.path.join(BUILD, "checks")
+PARTITIONS = ["ldpc_slice_ns", "ldpc_slice_we", "ldpc_xbar"]
+LAYOUTS = PARTITIONS + ["ldpc_dec"]
+SRAM_MODELS = sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))
+                     if name.endswith(".v"))
+
+
+def level_of(layout):
+    return "ldpc_slice" if layout.startswith("ldpc_slice_") else layout
+
+
+def layout_dir(layout):
+    return os.path.join(BUILD, level_of(layout), layout)
+
+
+def stamp(path):
+    return datetime.datetime.utcfromtimestamp(os.path.getmtime(path)).strftime("%Y-%m-%d %H:%M:%S UTC")
+
+
+def database(layout, stage=None):
+    """The routed database of a layout, else its placed one; the stage read is returned too."""
+    stages = [stage] if stage else ["final", "place"]
+    for name in stages:
+        path = os.path.join(layout_dir(layout), "%s.odb" % name)
+        if os.path.exists(path):
+            return path, name
+    return None, None
+
+
+def describe(layout, path, stage):
+    state = "routed" if stage == "final" else "placed, NOT routed" if stage == "place" else stage
+    return "%s: %s (%s, written %s)" % (layout, os.path.relpath(path, ROOT), state, stamp(path))
+
+
+def pnr_command():
+    command = os.environ.get("PNR_RUN")
+    if not command:
+        raise SystemExit("PNR_RUN is not set: run this through make, which takes it from the tools' make include")
+    return shlex.split(command)
+
+
+def run_pnr(script, environment, log):
+    """Run a Tcl script in the layout tool; the log keeps its output."""
+    env = dict(os.environ)
+    env.update(environment)
+    with open(log, "w") as handle:
+        result = subprocess.run(pnr_command() + [script], env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                cwd=ROOT)
+    return result.returncode
+
+
+def write_netlist(layout, db, out_dir, module_name=None):
+    """Write the netlist of a database, renaming its module where the top knows it by its layout."""
+    os.makedirs(out_dir, exist_ok=True)
+    path = os.path.join(out_dir, "%s.v" % layout)
+    log = os.path.join(out_dir, "%s.netlist.log" % layout)
+    code = run_pnr(os.path.join(ROOT, "scripts", "write_netlist.tcl"),
+                   {"NETLIST_DB": db, "NETLIST_OUT": path}, log)
+    if code or not os.path.exists(path):
+        raise RuntimeError("could not write the netlist of %s (see %s)" % (db, log))
+    if module_name:
+        with open(path) as handle:
+            text = handle.read()
+        text, count = re.subn(r"^module\s+\w+\s*\(", "module %s (" % module_name, text, count=1, flags=re.M)
+        with open(path, "w") as handle:
+            handle.write(text)
+    return path
+
+
+def git_commit():
+    result = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    dirty = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    return result.stdout.strip() + (" with local changes" if dirty else "")

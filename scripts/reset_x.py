@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# Unknown control outputs after reset
+import argparse
+import glob
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layouts  # noqa: E402
+
+BENCH = os.path.join(layouts.ROOT, "tests", "unit", "check_reset_x.sv")
+WATCHED = 600
+
+
+def rtl_files():
+    files = []
+    for pattern in ("models/*.v", "rtl/common/*.sv", "rtl/slice/*.sv", "rtl/xbar/*.sv", "rtl/top/*.sv"):
+        files += sorted(glob.glob(os.path.join(layouts.ROOT, pattern)))
+    return files
+
+
+def gate_files(out):
+    """Synthesized netlists of the three levels with the kit's cell models."""
+    netlists = [os.path.join(layouts.BUILD, level, "synth", "%s.v" % level)
+                for level in ("ldpc_dec", "ldpc_slice", "ldpc_xbar")]
+    for path in netlists:
+        if not os.path.exists(path):
+            raise RuntimeError("no synthesized netlist %s" % path)
+        print("  netlist %s (written %s)" % (os.path.relpath(path, layouts.ROOT), layouts.stamp(path)))
+    models = os.path.join(out, "cells.v")
+    command = [sys.executable, os.path.join(layouts.ROOT, "scripts", "cell_models.py"), "--out", models]
+    for path in netlists:
+        command += ["--netlist", path]
+    for path in layouts.SRAM_MODELS:
+        command += ["--module", os.path.basename(path)[:-2]]
+    if subprocess.run(command).returncode:
+        raise RuntimeError("the cell models do not cover the netlists")
+    return [models] + layouts.SRAM_MODELS + netlists
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Both resets, then the control outputs must stay known.")
+    parser.add_argument("--view", choices=["rtl", "gates"], required=True)
+    parser.add_argument("--skip-reset", choices=["core", "axi"], help="leave one reset high, to see the check fail")
+    parser.add_argument("--out", help="work folder (default build/checks/reset_x/VIEW)")
+    arguments = parser.parse_args()
+
+    out = os.path.abspath(arguments.out or os.path.join(layouts.OUT, "reset_x", arguments.view))
+    os.makedirs(out, exist_ok=True)
+    print("reset X check: %s of ldpc_dec, commit %s" % ("RTL" if arguments.view == "rtl" else "synthesized netlists",
+                                                       layouts.git_commit()))
+    try:
+        files = rtl_files() if arguments.view == "rtl" else gate_files(out)
+    except RuntimeError as error:
+        print("reset X check: FAIL, %s" % error)
+        return 1
+    files.append(BENCH)
+    listing = os.path.join(out, "files.f")
+    with open(listing, "w") as handle:
+        handle.write("\n".join(files) + "\n")
+
+    simulator = shlex.split(os.environ.get("SIM_RUN", ""))
+    if not simulator:
+        print("reset X check: FAIL, SIM_RUN is not set (run through make)")
+        return 1
+    plusargs = ["+skip_%s_reset" % arguments.skip_reset] if arguments.skip_reset else []
+    log = os.path.join(out, "sim.log")
+    print("  simulating %d files in the four-state simulator; log %s" % (len(files), os.path.relpath(log, layouts.ROOT)))
+    with open(log, "w") as handle:
+        result = subprocess.run(simulator + ["-f", listing, "--top", "check_reset_x"] + plusargs,
+                                stdout=handle, stderr=subprocess.STDOUT, cwd=out)
+    with open(log) as handle:
+        text = handle.read()
+    for line in text.splitlines():
+        if re.match(r"(resets|cycle|outputs|result)", line):
+            print("  " + line)
+    match = re.search(r"^result: (\d+) cycles checked, (\d+) unknown values", text, re.M)
+    if result.returncode or not match:
+        print("\n".join("    " + line for line in text.strip().splitlines()[-10:]))
+        print("reset X check %s: FAIL, the simulation ended with code %d%s"
+              % (arguments.view, result.returncode, "" if match else " and no result"))
+        return 1
+    cycles, unknown = int(match.group(1)), int(match.group(2))
+    if unknown or cycles != WATCHED:
+        print("reset X check %s: FAIL, %d unknown values in %d cycles" % (arguments.view, unknown, cycles))
+        return 1
+    print("reset X check %s: PASS, no control output unknown in %d cycles after reset" % (arguments.view, cycles))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
