@@ -132,7 +132,7 @@ lint:
 # Sign-off of the RTL and the testbench
 .PHONY: bench
 bench: $(SLICE_LAYOUT_MODELS)
-	signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/ldpc_dec.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Equivalence of the slice's placed netlist with its RTL
 EQUIV_LAYOUT := ldpc_slice_ns
@@ -226,7 +226,7 @@ help:
 	@echo "model              the model's own checks and the schedule figures"
 	@echo "cases              rewrite the test cases in tests/cases"
 	@echo "lint               lint of every level with Verilator"
-	@echo "bench              sign-off of the top's design description, testbench and mutants"
+	@echo "bench              sign-off of the top's design description, testbench, coverage and mutants"
 	@echo "early              early sign-off of every level, on its placed DEF or its netlist"
 	@echo "equiv              equivalence of the placed slice (ns) with its RTL"
 	@echo "ci                 every check of continuous integration, timed"
