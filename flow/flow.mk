@@ -16,7 +16,8 @@ FLOORPLAN_TCL = $(SETUP_TCL) $(addprefix flow/common/,floorplan.tcl checks.tcl t
     $(addprefix flow/$(call level_of,$(1))/,floorplan.tcl pdn.tcl)
 GLOBAL_PLACE_TCL = $(SETUP_TCL) flow/common/global_place.tcl
 PLACE_TCL = $(SETUP_TCL) $(addprefix flow/common/,place.tcl report.tcl) $(wildcard flow/$(call level_of,$(1))/place.tcl)
-STAGE_TCL = $(SETUP_TCL) flow/$(call level_of,$(1))/backend.tcl $(addprefix flow/common/,$(2).tcl checks.tcl report.tcl clock.tcl)
+STAGE_TCL = $(SETUP_TCL) flow/$(call level_of,$(1))/backend.tcl $(addprefix flow/common/,$(2).tcl checks.tcl report.tcl clock.tcl) \
+    $(STAGE_SCRIPT_$(1)_$(2))
 
 # Corners of the stages after the tree: setup at the first, hold at both
 REPAIR_CORNERS ?= SS FF
@@ -30,7 +31,7 @@ define run_stage
 	    RESULTS=build/$(call level_of,$(1))/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	    THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(call level_of,$(1)).func.sdc \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(4) \
-	    $(PNR_RUN) flow/common/$(2).tcl > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
+	    $(PNR_RUN) $(or $(STAGE_SCRIPT_$(1)_$(2)),flow/common/$(2).tcl) > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
 	@grep -E '^(saved|scan|clock tree|macro placement|supply|constraints|ports|limits|placed|utilization|wns|tns|setup_|hold_|overflow|drc)' \
 	    build/$(call level_of,$(1))/$(1)/logs/$(3).log || true
@@ -60,6 +61,17 @@ BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_
 BLOCK_VIEWS_ldpc_dec := build/ldpc_dec/ldpc_dec/views.sha
 build/ldpc_dec/ldpc_dec/views.sha: FORCE
 	$(call stamp,$(BLOCK_LEFS_ldpc_dec) $(BLOCK_LIBS_ldpc_dec),partition views)
+
+# The top's own stage scripts: its scan chains run through the partitions, its clock
+# trees take in their pins, and its GDS takes in their layouts
+STAGE_SCRIPT_ldpc_dec_scan := flow/ldpc_dec/scan.tcl
+STAGE_SCRIPT_ldpc_dec_cts := flow/ldpc_dec/cts.tcl
+STAGE_SCRIPT_ldpc_dec_route := flow/ldpc_dec/route.tcl
+STAGE_SCRIPT_ldpc_dec_check_scan := flow/ldpc_dec/check_scan.tcl
+GDS_SCRIPT_ldpc_dec := flow/ldpc_dec/gds.py
+GDS_INPUTS_ldpc_dec := $(foreach p,$(PARTITIONS),build/$(call level_of,$(p))/$(p)/final.gds)
+GDS_ARGS_ldpc_dec = --partition $(foreach p,$(PARTITIONS),$(p)=build/$(call level_of,$(p))/$(p)/final.gds) \
+    --block-lef $(BLOCK_LEFS_ldpc_dec)
 
 # Picture of a layout: $(1) layout, $(2) stage, $(3) picture name, $(4) extra variables
 define picture
@@ -119,8 +131,8 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/route.odb $(call STAGE_TCL,$(1),final)
 
 # GDS of the final layout, and the copies that the sign-off configuration names
 gds-$(1): $$($(1)_DIR)/final.gds
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/common/gds.py
-	$(PYTHON) flow/common/gds.py --def $$($(1)_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb $(or $(GDS_SCRIPT_$(1)),flow/common/gds.py) $(GDS_INPUTS_$(1))
+	$(PYTHON) $(or $(GDS_SCRIPT_$(1)),flow/common/gds.py) $(GDS_ARGS_$(1)) --def $$($(1)_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(MERGE_LEFS) --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds) \
 	    --abstract $(SRAM_MASTERS) --out $$@.part > $$($(1)_DIR)/logs/gds.log 2>&1 \
 	    || { tail -5 $$($(1)_DIR)/logs/gds.log; exit 1; }
