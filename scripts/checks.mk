@@ -40,3 +40,59 @@ reset-x-gates:
 reset-x-bad:
 	$(call expect_fail,reset-x-bad,$(CHECKS_ENV) $(PYTHON) scripts/reset_x.py --view rtl --skip-reset axi \
 	    --out $(CHECKS)/bad/reset_x,axi_rst_n never asserted)
+
+# Flat timing of the whole hierarchy, setup at SS and hold at SS and FF in both modes,
+# each corner and mode in a session of its own
+STA ?= sta
+STA_RUN ?= $(STA) -no_init -exit
+FLAT_JOBS ?= 2
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --jobs $(FLAT_JOBS)
+
+flat-timing-bad:
+	$(call expect_fail,flat-timing-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
+	    --corners SS --modes func --no-views --out $(CHECKS)/bad/flat_timing \
+	    --spef "g_slice[1].u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1])
+
+# Utilization, SLVT share and channels, from the final DEFs (placed where not routed)
+.PHONY: layout-utilization layout-slvt layout-channels layout-targets-bad
+layout-utilization:
+	$(PYTHON) scripts/layout_targets.py --only utilization
+
+layout-slvt:
+	$(PYTHON) scripts/layout_targets.py --only slvt
+
+layout-channels:
+	$(PYTHON) scripts/layout_targets.py --only channels
+
+layout-targets-bad:
+	$(PYTHON) tests/unit/check_bad_defs.py
+	$(call expect_fail,layout-utilization-bad,$(PYTHON) scripts/layout_targets.py --only utilization \
+	    --layout ldpc_slice_ns --def ldpc_slice_ns=$(CHECKS)/bad/ldpc_slice_ns_small_die.def,the wide slice in a die 20 um lower)
+	$(call expect_fail,layout-slvt-bad,$(PYTHON) scripts/layout_targets.py --only slvt \
+	    --layout ldpc_xbar --def ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_all_slvt.def,the crossbar with every cell in SLVT)
+	$(call expect_fail,layout-channels-bad,$(PYTHON) scripts/layout_targets.py --only channels \
+	    --def ldpc_dec=$(CHECKS)/bad/ldpc_dec_wide_channel.def,the top with the east slice 4 um further east)
+
+# Clock insertion delay and skew of each routed level at SS and FF
+.PHONY: clock-skew clock-skew-bad
+clock-skew:
+	$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py
+
+clock-skew-bad:
+	@mkdir -p $(CHECKS)/bad
+	BAD_SOURCE=build/ldpc_xbar/ldpc_xbar/final.odb BAD_OUT=$(CHECKS)/bad/ldpc_xbar_slow_leaf.odb \
+	    $(PNR_RUN) tests/unit/check_slow_clock_leaf.tcl > $(CHECKS)/bad/slow_leaf.log 2>&1
+	@grep "^bad input" $(CHECKS)/bad/slow_leaf.log
+	$(call expect_fail,clock-skew-bad,$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py --layout ldpc_xbar \
+	    --db ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_slow_leaf.odb --out $(CHECKS)/bad/clock_skew,one clock leaf of the crossbar on a slow buffer)
+
+# Every own check, and every check on its bad input
+.PHONY: own-checks own-checks-bad
+own-checks:
+	@failed=0; for check in scan-shift reset-x flat-timing layout-utilization layout-slvt layout-channels clock-skew; do \
+	    echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
+
+own-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad layout-targets-bad clock-skew-bad

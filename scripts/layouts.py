@@ -8,6 +8,8 @@ import subprocess
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build")
 OUT = os.path.join(BUILD, "checks")
+PLATFORM = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms", "asap7")
 PARTITIONS = ["ldpc_slice_ns", "ldpc_slice_we", "ldpc_xbar"]
 LAYOUTS = PARTITIONS + ["ldpc_dec"]
 SRAM_MODELS = sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))
@@ -50,7 +52,7 @@ def pnr_command():
 
 def run_pnr(script, environment, log):
     """Run a Tcl script in the layout tool; the log keeps its output."""
-    env = dict(os.environ)
+    env = dict(os.environ, PLATFORM_DIR=PLATFORM)
     env.update(environment)
     with open(log, "w") as handle:
         result = subprocess.run(pnr_command() + [script], env=env, stdout=handle, stderr=subprocess.STDOUT,
