@@ -39,7 +39,7 @@ def database(layout, stage=None):
 
 
 def describe(layout, path, stage):
-    state = "routed" if stage == "final" else "placed, NOT routed" if stage == "place" else stage
+    state = "routed" if stage == "final" else "%s stage, NOT routed" % stage
     return "%s: %s (%s, written %s)" % (layout, os.path.relpath(path, ROOT), state, stamp(path))
 
 

@@ -18,6 +18,13 @@ SHIFT_BUFFERS = re.compile(r"^(BUF|HB)")
 SHIFT_INVERTERS = re.compile(r"^INV")
 
 
+def swap_flops(report, chain, first, second):
+    """Exchange two flops of a chain in the order read from a report."""
+    members = report[chain]
+    members[first], members[second] = members[second], members[first]
+    print("  swapped positions %d and %d of chain %d in the order read from the report" % (first, second, chain))
+
+
 def read_report(layout):
     """Chains of a layout as its scan stage listed them, from scan_in to scan_out."""
     path = os.path.join(layouts.layout_dir(layout), "reports", "scan_chains.rpt")
@@ -149,6 +156,39 @@ def top_chains(top, partition_ports, reports, top_report):
     top_flops = [name for name, (master, pins) in top.instances.items() if master.startswith("SDF")]
     missing = [name for name in top_flops if name not in on_chain]
     return chains, faults, missing, top_order
+
+
+def follow_report(traced, report, faults):
+    """Chains in the order of the top's own report, each flop with the inversions that the trace found."""
+    chains = []
+    for index in sorted(report):
+        flops = []
+        for entry in report[index]:
+            instance, _, name = entry.rpartition("/")
+            flops.append((instance or None, name))
+        port = "scan_in[%d]" % index
+        found = next((chain for chain in traced if chain["input"] == port), None)
+        parities = {}
+        if found is None:
+            faults.append("chain %d of the top's report has no traced path from %s" % (index, port))
+        else:
+            parities = dict(found["flops"])
+            traced_order = [flop for flop, parity in found["flops"]]
+            if traced_order != flops:
+                first = next((position for position, (a, b) in enumerate(zip(traced_order, flops)) if a != b),
+                             min(len(traced_order), len(flops)))
+                faults.append("chain %d: the netlist and the top's report differ from position %d" % (index, first))
+            if found["output"] != "scan_out[%d]" % index:
+                faults.append("chain %d ends at %s, not scan_out[%d]" % (index, found["output"], index))
+        parity = 0
+        entries = []
+        for flop in flops:
+            parity ^= 1
+            entries.append((flop, parities.get(flop, parity)))
+        chains.append({"input": port, "output": "scan_out[%d]" % index, "flops": entries,
+                       "parity": found["parity"] if found else parity,
+                       "route": ["the top's report (%d)" % len(entries)]})
+    return chains
 
 
 def partition_chains(report):
@@ -311,11 +351,9 @@ def main():
         if level == "ldpc_dec":
             print("  " + layouts.describe(partition, part_db, part_stage))
 
-    if arguments.swap:
-        chain, first, second = (int(value) for value in arguments.swap.split(":"))
-        target = reports[layout if level != "ldpc_dec" else layouts.PARTITIONS[0]][chain]
-        target[first], target[second] = target[second], target[first]
-        print("  swapped positions %d and %d of chain %d in the order read from the report" % (first, second, chain))
+    swap = [int(value) for value in arguments.swap.split(":")] if arguments.swap else None
+    if swap and level != "ldpc_dec":
+        swap_flops(reports[layout], *swap)
 
     # Netlists and cell models
     netlists = [layouts.write_netlist(layout, db, out)]
@@ -345,8 +383,16 @@ def main():
         top_report_path = os.path.join(layouts.layout_dir(layout), "reports", "scan_chains.rpt")
         if os.path.exists(top_report_path):
             top_report = read_report(layout)[1]
+            print("  %s: %s, %d chains (written %s)" % (layout, os.path.relpath(top_report_path, layouts.ROOT),
+                                                         len(top_report), layouts.stamp(top_report_path)))
+            if os.path.getmtime(top_report_path) > os.path.getmtime(db):
+                faults.append("the top's chain report is newer than %s" % os.path.basename(db))
+        if swap:
+            swap_flops(top_report or reports[layouts.PARTITIONS[0]], *swap)
         chains, trace_faults, missing, top_order = top_chains(module, partition_ports, reports, top_report)
         faults += trace_faults
+        if top_report:
+            chains = follow_report(chains, top_report, faults)
         if missing:
             faults.append("%d scan flops of the top are on no chain%s" % (
                 len(missing), " (the top's chains are not stitched in this database)" if stage != "final" else ""))
