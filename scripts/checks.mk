@@ -4,6 +4,8 @@ PYTHON ?= python3
 CHECKS := build/checks
 CHECKS_ENV = PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" THREADS="$(THREADS)"
 CHECK_LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
+# The top's database: final once routed, else place; TOP_STAGE=cts reads another stage
+TOP_STAGE ?=
 
 # Run a check on a bad input: $(1) name, $(2) command, $(3) what is bad
 define expect_fail
@@ -16,7 +18,7 @@ endef
 define scan_shift_rule
 .PHONY: scan-shift-$(1)
 scan-shift-$(1):
-	$$(CHECKS_ENV) $$(PYTHON) scripts/scan_shift.py --layout $(1)
+	$$(CHECKS_ENV) $$(PYTHON) scripts/scan_shift.py --layout $(1) $(if $(filter ldpc_dec,$(1)),$$(if $$(TOP_STAGE),--stage $$(TOP_STAGE)))
 endef
 $(foreach layout,$(CHECK_LAYOUTS),$(eval $(call scan_shift_rule,$(layout))))
 
@@ -48,7 +50,7 @@ STA_RUN ?= $(STA) -no_init -exit
 FLAT_JOBS ?= 2
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
-	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --jobs $(FLAT_JOBS)
+	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --jobs $(FLAT_JOBS) $(if $(TOP_STAGE),--stage $(TOP_STAGE))
 
 flat-timing-bad:
 	$(call expect_fail,flat-timing-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
@@ -77,8 +79,10 @@ layout-targets-bad:
 
 # Clock insertion delay and skew of each routed level at SS and FF
 .PHONY: clock-skew clock-skew-bad
+SKEW_JOBS ?= 2
+clock-skew clock-skew-bad: THREADS = 2
 clock-skew:
-	$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py
+	$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py --jobs $(SKEW_JOBS)
 
 clock-skew-bad:
 	@mkdir -p $(CHECKS)/bad

@@ -81,6 +81,7 @@ def main():
         print("flat timing: FAIL, the top has no database")
         return 1
     routed = stage == "final"
+    tree = stage not in ("floorplan", "global_place", "place", "scan")
     print("  " + layouts.describe("ldpc_dec", db, stage))
     part_dbs = {}
     for partition in layouts.PARTITIONS:
@@ -124,14 +125,15 @@ def main():
         if code or not os.path.exists(top_spef):
             print("flat timing: FAIL, the top's parasitics could not be estimated (see %s/estimate.log)" % out)
             return 1
-        print("  top parasitics: ESTIMATED from placement (the top is not routed), clocks ideal at the top "
-              "and propagated inside each partition")
+        print("  top parasitics: ESTIMATED from placement (the top is not routed); %s" % (
+            "clocks propagated through the top's tree" if tree else
+            "no tree at the top, so clocks are ideal at the top and propagated inside each partition"))
 
     # Sessions: one corner and one mode each, flat and through the views
     sessions = []
     for mode in arguments.modes.split(","):
         for corner in arguments.corners.split(","):
-            base = {"FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_ROUTED": "1" if routed else "0",
+            base = {"FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_TREE": "1" if tree else "0",
                     "FLAT_SDC": os.path.join(layouts.ROOT, "constraints", "ldpc_dec.%s.sdc" % mode),
                     "FLAT_TOP_SPEF": top_spef, "FLAT_PARTITIONS": " ".join("{%s}" % item for item in partitions),
                     "PLATFORM_DIR": layouts.PLATFORM}
@@ -198,9 +200,9 @@ def main():
         print()
         for fault in faults:
             print("  fault: " + fault)
-        print("flat timing: FAIL%s" % ("" if routed else " (placed top, estimated top parasitics)"))
+        print("flat timing: FAIL%s" % ("" if routed else " (%s top, estimated top parasitics)" % stage))
         return 1
-    print("flat timing: PASS%s" % ("" if routed else " (placed top, estimated top parasitics)"))
+    print("flat timing: PASS%s" % ("" if routed else " (%s top, estimated top parasitics)" % stage))
     return 0
 
 
