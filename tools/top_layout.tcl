@@ -1,0 +1,20 @@
+# Router settings of the top's layout stages
+
+# Leave out the router's own cures of nets that neighbours throw. No sign-off limit
+# asks for them, and among the hardened partitions they buffered 21,000 of the top's
+# nets after global routing.
+set_signoff_parts -noise_cures 0
+puts "router: crosstalk cures off"
+
+# Global routing that stops where an edge needs more wires than it has tracks. The
+# router only warns of a few such edges and leaves them to detailed routing.
+proc route_globally {args} {
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {$failed} { error $message }
+    if {[regexp {(\d+) gcell edges? ha(?:s|ve) more wires than free tracks} $text -> edges]} {
+        error "overflow: $edges gcell edges over the real capacity"
+    }
+    puts "overflow: none over the real capacity"
+}
