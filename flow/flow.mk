@@ -17,7 +17,7 @@ FLOORPLAN_TCL = $(SETUP_TCL) $(addprefix flow/common/,floorplan.tcl checks.tcl t
 GLOBAL_PLACE_TCL = $(SETUP_TCL) flow/common/global_place.tcl
 PLACE_TCL = $(SETUP_TCL) $(addprefix flow/common/,place.tcl report.tcl) $(wildcard flow/$(call level_of,$(1))/place.tcl)
 STAGE_TCL = $(SETUP_TCL) flow/$(call level_of,$(1))/backend.tcl $(addprefix flow/common/,$(2).tcl checks.tcl report.tcl clock.tcl) \
-    $(STAGE_SCRIPT_$(1)_$(2))
+    $(STAGE_SCRIPT_$(1)_$(2)) $(patsubst PNR_SETTINGS=%,%,$(STAGE_ENV_$(1)))
 
 # Corners of the stages after the tree: setup at the first, hold at both
 REPAIR_CORNERS ?= SS FF
@@ -30,7 +30,7 @@ define run_stage
 	cd $(CURDIR) && env LEVEL=$(call level_of,$(1)) LAYOUT=$(1) \
 	    RESULTS=build/$(call level_of,$(1))/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	    THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(call level_of,$(1)).func.sdc \
-	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(4) \
+	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(STAGE_ENV_$(1)) $(4) \
 	    $(PNR_RUN) $(or $(STAGE_SCRIPT_$(1)_$(2)),flow/common/$(2).tcl) > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
 	@grep -E '^(saved|scan|clock tree|macro placement|supply|constraints|ports|limits|placed|utilization|wns|tns|setup_|hold_|overflow|drc)' \
@@ -66,8 +66,11 @@ build/ldpc_dec/ldpc_dec/views.sha: FORCE
 # trees take in their pins, and its GDS takes in their layouts
 STAGE_SCRIPT_ldpc_dec_scan := flow/ldpc_dec/scan.tcl
 STAGE_SCRIPT_ldpc_dec_cts := flow/ldpc_dec/cts.tcl
+STAGE_SCRIPT_ldpc_dec_groute := flow/ldpc_dec/groute.tcl
 STAGE_SCRIPT_ldpc_dec_route := flow/ldpc_dec/route.tcl
 STAGE_SCRIPT_ldpc_dec_check_scan := flow/ldpc_dec/check_scan.tcl
+STAGE_SCRIPT_ldpc_dec_final_report := flow/ldpc_dec/final_report.tcl
+STAGE_ENV_ldpc_dec := PNR_SETTINGS=tools/top_layout.tcl
 GDS_SCRIPT_ldpc_dec := flow/ldpc_dec/gds.py
 GDS_INPUTS_ldpc_dec := $(foreach p,$(PARTITIONS),build/$(call level_of,$(p))/$(p)/final.gds)
 GDS_ARGS_ldpc_dec = --partition $(foreach p,$(PARTITIONS),$(p)=build/$(call level_of,$(p))/$(p)/final.gds) \
@@ -179,3 +182,11 @@ place-all: $(foreach layout,$(LAYOUTS),place-$(layout))
 # Where the early sign-off and the equivalence check find the placed layouts
 $(foreach layout,$(LAYOUTS),$(eval EARLY_$(layout) := build/$(call level_of,$(layout))/$(layout)/place.def))
 EQUIV_DEF := build/ldpc_slice/ldpc_slice_ns/global_place.def
+
+# Final reports of the top in both modes at every corner
+TOP_MODES := func shift
+final-reports-ldpc_dec: $(foreach m,$(TOP_MODES),build/ldpc_dec/ldpc_dec/reports/final_$(m).summary)
+build/ldpc_dec/ldpc_dec/reports/final_%.summary: build/ldpc_dec/ldpc_dec/final.odb constraints/ldpc_dec.%.sdc \
+    $(call STAGE_TCL,ldpc_dec,final_report)
+	$(call run_stage,ldpc_dec,final_report,final_report_$*,CORNERS="SS TT FF" MODE=$*)
+.PHONY: final-reports-ldpc_dec

@@ -15,13 +15,15 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set partition_masters {ldpc_slice_ns ldpc_slice_we ldpc_xbar}
 set hold_margin 5
 
 # Buffer for input ports left bare by the repairs
 set port_buffer BUFx4_ASAP7_75t_R
 
-# Global routing: capacity kept back on each layer
+# Global routing: capacity kept back on each layer, and rounds against overflow
 set routing_adjustment 0.25
+set routing_iterations 100
 
 # Fill: plain fillers of each flavour, and no decaps, which can clash with M1 wires
 set fill_cells {}

@@ -18,7 +18,7 @@ proc read_report {file} {
 }
 set expected [read_report $results/reports/scan_chains.rpt]
 
-# Loads of a net behind buffers: top flops, partition scan inputs and scan outputs
+# Loads of a net behind buffers and inverters: top flops, partition scan inputs and scan outputs
 proc scan_loads {net} {
     set found {}
     set queue [list $net]
@@ -32,7 +32,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|HB)} [$master getName]]} {
+            if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
             } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> number]} {
                 lappend found [list partition $inst $number]

@@ -4,6 +4,9 @@ source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/clock.tcl
 read_db $results/scan.odb
+
+# Router settings of the top, kept in the database for the later stages
+source $::env(PNR_SETTINGS)
 read_constraints
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]

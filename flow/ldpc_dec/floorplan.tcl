@@ -187,3 +187,24 @@ foreach {patterns span} $regions {
     puts [format "%d pins of %s on the south edge from %.1f to %.1f" [llength $names] $patterns $low $high]
 }
 place_pins -ver_layers {M3 M5} -hor_layers M4 -min_distance 2 -min_distance_in_tracks
+
+# Keep repairs off the span nets between partitions. They cross the channels
+# straight, where no row can take a buffer, so a buffer would stand beside the channel
+# and the net run out and back; timed with ideal clocks, global placement and repair
+# took a thousand such detours, which crowded the channel corners beyond routing.
+set spans 0
+foreach net [$block getNets] {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ni $partition_masters} {
+            incr others
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [[$iterm getMTerm] getName]
+        }
+    }
+    if {$driver eq "" || $others || [llength [$net getBTerms]] || [string match scan_out* $driver]} continue
+    $net setDoNotTouch 1
+    incr spans
+}
+puts "span nets: $spans between partitions kept from repair"

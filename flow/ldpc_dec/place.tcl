@@ -10,3 +10,21 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 puts "strips lifted for repair and legal placement"
+
+# Router settings of the top
+source $::env(PNR_SETTINGS)
+
+# Free the span nets whose slew breaks a limit unbuffered, for the repair below
+estimate_parasitics -placement
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set freed 0
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slews] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr freed
+    }
+}
+puts "span nets: $freed freed for repair of their slew"

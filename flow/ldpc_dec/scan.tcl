@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 read_db $results/place.odb
+
+# Router settings of the top, kept in the database for the later stages
+source $::env(PNR_SETTINGS)
 read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,13 +24,14 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
 if {$chains == 0} { error "scan: the design has no scan_in port" }
 
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+proc is_repeater {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 
 proc port_centre {name} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Loads of a net behind buffers, and the driver of a net in front of them
+# Loads of a net behind buffers and inverters
 proc loads_behind_buffers {net} {
     set found {}
     set queue [list $net]
@@ -38,7 +42,7 @@ proc loads_behind_buffers {net} {
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[is_buffer [$iterm getInst]]} {
+            if {[is_repeater [$iterm getInst]]} {
                 lappend queue [[[$iterm getInst] findITerm Y] getNet]
             } else {
                 lappend found $iterm
@@ -47,17 +51,6 @@ proc loads_behind_buffers {net} {
     }
     return $found
 }
-proc driver_before_buffers {net} {
-    while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "" || ![is_buffer [$driver getInst]]} { return $driver }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
 # Each partition's chains as its own layout's report gives them
 proc partition_chain {inst chain} {
     set master [[$inst getMaster] getName]

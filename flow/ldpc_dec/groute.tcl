@@ -1,0 +1,36 @@
+# Top global routing stage
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/report.tcl
+read_db $results/cts.odb
+source $::env(PNR_SETTINGS)
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+
+# Route without overflow. The congestion report counts the gcells that dip into the
+# reserve; the channel corners next to the crossbar need more rounds than the default.
+route_globally -congestion_iterations $routing_iterations -congestion_report_file $results/reports/groute_congestion.rpt
+report_overflow $results/reports/groute_congestion.rpt
+
+# Repair on the routes' parasitics, then route the changes
+estimate_parasitics -global_routing
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -skip_last_gasp
+}
+repair_hold $hold_margin
+
+# Buffer the input ports whose buffers the repairs took away
+buffer_bare_ports $port_buffer
+detailed_placement
+check_placement
+route_globally -congestion_iterations $routing_iterations -congestion_report_file $results/reports/groute_congestion.rpt
+report_overflow $results/reports/groute_congestion.rpt
+check_supplies
+save_stage groute
+
+estimate_parasitics -global_routing
+report_stage groute
