@@ -71,7 +71,7 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     dict lappend unannotated $group $name
 }
 dict for {group names} $unannotated {
-    puts "unannotated $group [llength $names] [lrange $names 0 5]"
+    puts "unannotated $group [llength $names] [lrange [lsearch -all -inline $names */*] 0 5]"
 }
 
 # Group of a pin: the partition copy that holds it, else the top
