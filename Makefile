@@ -121,6 +121,11 @@ model:
 cases:
 	python3 -m model.cases
 
+# Codewords decoded right and later wrong, 30 iterations at four points, four processes
+.PHONY: model-flips
+model-flips:
+	python3 -m model.flips 40 3.0,3.25,3.5,4.0 30
+
 # Lint of each level with Verilator
 LINT := verilator --lint-only -Wall --timing
 .PHONY: lint
@@ -225,6 +230,7 @@ help:
 	@echo "synth              synthesis of every level"
 	@echo "model              the model's own checks and the schedule figures"
 	@echo "cases              rewrite the test cases in tests/cases"
+	@echo "model-flips        count decoded words that turn wrong in later iterations (about a minute)"
 	@echo "lint               lint of every level with Verilator"
 	@echo "bench              sign-off of the top's design description, testbench, coverage and mutants"
 	@echo "early              early sign-off of every level, on its placed DEF or its netlist"

@@ -14,29 +14,30 @@ SHORTEN = 128
 PREAMBLE = 512
 
 
+def noisy_word(rng, rows, gain, ebn0_db):
+    """A random codeword and its channel LLRs at the reset CODE, with its own preamble."""
+    info = channel.random_bits(rng, INFO_POSITIONS)
+    info[INFO_POSITIONS - SHORTEN:] = 0
+    bits = channel.encode(rows, info)
+    sent = bits[sent_positions(PUNCTURE, SHORTEN)]
+    codes = channel.slice_samples(channel.transmit(rng, sent, ebn0_db))
+    preamble = channel.slice_samples(channel.transmit(rng, channel.random_bits(rng, PREAMBLE), ebn0_db))
+    table, _ = llr_table([level(c) for c in preamble], gain)
+    llr = assemble(np.array([table[level(c)] for c in codes]), PUNCTURE, SHORTEN)
+    return bits, llr
+
+
 def run(gain, ebn0_db, words, message_max=decoder.MESSAGE_MAX, seed=7):
     """Decodes `words` codewords; returns (passed, mean iterations of those passed)."""
     rows = test_matrix()
     schedule = generate(rows)
     rng = channel.make_rng(seed)
-    saved = decoder.MESSAGE_MAX
-    decoder.MESSAGE_MAX = message_max
     passed = []
-    try:
-        for _ in range(words):
-            info = channel.random_bits(rng, INFO_POSITIONS)
-            info[INFO_POSITIONS - SHORTEN:] = 0
-            bits = channel.encode(rows, info)
-            sent = bits[sent_positions(PUNCTURE, SHORTEN)]
-            codes = channel.slice_samples(channel.transmit(rng, sent, ebn0_db))
-            preamble = channel.slice_samples(channel.transmit(rng, channel.random_bits(rng, PREAMBLE), ebn0_db))
-            table, _ = llr_table([level(c) for c in preamble], gain)
-            llr = assemble(np.array([table[level(c)] for c in codes]), PUNCTURE, SHORTEN)
-            result = decoder.Decoder(schedule, offset=1, max_iter=12).decode(llr, shorten=SHORTEN)
-            if result.passed and not (result.bits != bits[:INFO_POSITIONS - SHORTEN]).any():
-                passed.append(result.iterations)
-    finally:
-        decoder.MESSAGE_MAX = saved
+    for _ in range(words):
+        bits, llr = noisy_word(rng, rows, gain, ebn0_db)
+        result = decoder.Decoder(schedule, offset=1, max_iter=12, message_max=message_max).decode(llr, shorten=SHORTEN)
+        if result.passed and not (result.bits != bits[:INFO_POSITIONS - SHORTEN]).any():
+            passed.append(result.iterations)
     mean = sum(passed) / len(passed) if passed else 0.0
     return len(passed), mean
 

@@ -41,45 +41,72 @@ class CheckState:
 
 
 class Result:
-    def __init__(self, bits, iterations, passed, truncated, shorten):
+    def __init__(self, bits, iterations, passed, truncated, shorten, word):
         self.bits = bits
         self.iterations = iterations
         self.passed = passed
         self.truncated = truncated
         self.shorten = shorten
+        self.word = word
 
     @property
     def status(self):
         return self.iterations | int(self.passed) << 4 | int(self.truncated) << 5
 
 
+class Progress:
+    """Decoder state after an iteration."""
+
+    def __init__(self, iterations, passed, posterior, states, edge_signs):
+        self.iterations = iterations
+        self.passed = passed
+        self.posterior = posterior
+        self.states = states
+        self.edge_signs = edge_signs
+
+
 class Decoder:
-    def __init__(self, schedule, offset=1, max_iter=12, early_termination=True):
+    def __init__(self, schedule, offset=1, max_iter=12, early_termination=True, message_max=None):
         self.layers = [[(c, s) for c, s, _ in layer] for layer in schedule.layers]
         self.offset = offset & 7
         self.max_iter = max_iterations(max_iter)
         self.early_termination = early_termination
+        self.message_max = MESSAGE_MAX if message_max is None else message_max
 
-    def decode(self, llr, truncated=False, shorten=0):
+    def run(self, llr):
+        """Iterates without a cap, yielding the state after each iteration."""
         posterior = np.array(llr, dtype=np.int64)
         states = [CheckState() for _ in self.layers]
         edge_signs = {}
         iterations = 0
         while True:
             iterations += 1
-            passed = self.iteration(posterior, states, edge_signs, iterations == 1)
-            if passed and self.early_termination:
-                break
-            if iterations == self.max_iter:
-                break
-        bits = sign(posterior)[:INFO_POSITIONS - shorten].astype(np.uint8)
-        return Result(bits, iterations, passed, truncated, shorten)
+            passed = self.iteration(posterior, states, edge_signs, iterations)
+            yield Progress(iterations, passed, posterior, states, edge_signs)
 
-    def iteration(self, posterior, states, edge_signs, first):
+    def decode(self, llr, truncated=False, shorten=0):
+        for progress in self.run(llr):
+            if progress.passed and self.early_termination:
+                break
+            if progress.iterations == self.max_iter:
+                break
+        word = sign(progress.posterior).astype(np.uint8)
+        bits = word[:INFO_POSITIONS - shorten]
+        return Result(bits, progress.iterations, progress.passed, truncated, shorten, word)
+
+    def close(self, state, min1, min2, index, sign_product, layer, iteration):
+        """Stores a layer's closed state, offset applied and clamped."""
+        state.min1 = np.minimum(np.maximum(min1 - self.offset, 0), self.message_max)
+        state.min2 = np.minimum(np.maximum(min2 - self.offset, 0), self.message_max)
+        state.index = index
+        state.sign = sign_product
+
+    def iteration(self, posterior, states, edge_signs, count):
+        first = count == 1
         parity_fail = False
         changed = False
         edge = 0
-        for layer, state in zip(self.layers, states):
+        for layer_number, (layer, state) in enumerate(zip(self.layers, states)):
             min1 = np.full(BLOCK, SEARCH_START)
             min2 = np.full(BLOCK, SEARCH_START)
             index = np.zeros(BLOCK, dtype=np.int64)
@@ -116,10 +143,7 @@ class Decoder:
                 edge += 1
 
             # step 4: layer close
-            state.min1 = np.minimum(np.maximum(min1 - self.offset, 0), MESSAGE_MAX)
-            state.min2 = np.minimum(np.maximum(min2 - self.offset, 0), MESSAGE_MAX)
-            state.index = index
-            state.sign = sign_product
+            self.close(state, min1, min2, index, sign_product, layer_number, count)
             parity_fail |= bool(parity.any())
 
             # step 5: write-back
