@@ -96,7 +96,7 @@ clock-skew-bad:
 .PHONY: own-checks own-checks-bad
 own-checks:
 	@failed=0; for check in scan-shift reset-x flat-timing layout-utilization layout-slvt layout-channels clock-skew; do \
-	    echo "own check: $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	    echo "own check: $$check"; $(MAKE) -k --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 own-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad layout-targets-bad clock-skew-bad
