@@ -18,3 +18,11 @@ proc route_globally {args} {
     }
     puts "overflow: none over the real capacity"
 }
+
+# Repair hold and setup on the extracted routes, routing each round of repairs and
+# undoing rounds that make things worse
+proc repair_routed {hold_margin top_layer} {
+    repair_routed_timing -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
