@@ -68,13 +68,20 @@ STAGE_SCRIPT_ldpc_dec_scan := flow/ldpc_dec/scan.tcl
 STAGE_SCRIPT_ldpc_dec_cts := flow/ldpc_dec/cts.tcl
 STAGE_SCRIPT_ldpc_dec_groute := flow/ldpc_dec/groute.tcl
 STAGE_SCRIPT_ldpc_dec_route := flow/ldpc_dec/route.tcl
+STAGE_SCRIPT_ldpc_dec_final := flow/ldpc_dec/final.tcl
+STAGE_SCRIPT_ldpc_dec_eco := flow/ldpc_dec/eco.tcl
 STAGE_SCRIPT_ldpc_dec_check_scan := flow/ldpc_dec/check_scan.tcl
 STAGE_SCRIPT_ldpc_dec_final_report := flow/ldpc_dec/final_report.tcl
 STAGE_ENV_ldpc_dec := PNR_SETTINGS=tools/top_layout.tcl
 GDS_SCRIPT_ldpc_dec := flow/ldpc_dec/gds.py
-GDS_INPUTS_ldpc_dec := $(foreach p,$(PARTITIONS),build/$(call level_of,$(p))/$(p)/final.gds)
-GDS_ARGS_ldpc_dec = --partition $(foreach p,$(PARTITIONS),$(p)=build/$(call level_of,$(p))/$(p)/final.gds) \
-    --block-lef $(BLOCK_LEFS_ldpc_dec)
+PARTITION_GDS := $(foreach p,$(PARTITIONS),build/$(call level_of,$(p))/$(p)/final.gds)
+GDS_INPUTS_ldpc_dec := build/ldpc_dec/ldpc_dec/partition_gds.sha
+GDS_ARGS_ldpc_dec = --partition $(join $(addsuffix =,$(PARTITIONS)),$(PARTITION_GDS)) --block-lef $(BLOCK_LEFS_ldpc_dec)
+
+# The top's GDS follows the partitions' layouts by content alone, so that making it
+# never remakes a partition
+build/ldpc_dec/ldpc_dec/partition_gds.sha: FORCE
+	$(call stamp,$(PARTITION_GDS),partition layouts)
 
 # Picture of a layout: $(1) layout, $(2) stage, $(3) picture name, $(4) extra variables
 define picture
@@ -187,6 +194,14 @@ EQUIV_DEF := build/ldpc_slice/ldpc_slice_ns/global_place.def
 TOP_MODES := func shift
 final-reports-ldpc_dec: $(foreach m,$(TOP_MODES),build/ldpc_dec/ldpc_dec/reports/final_$(m).summary)
 build/ldpc_dec/ldpc_dec/reports/final_%.summary: build/ldpc_dec/ldpc_dec/final.odb constraints/ldpc_dec.%.sdc \
-    $(call STAGE_TCL,ldpc_dec,final_report)
+    $(call SETUP_TCL,ldpc_dec) $(STAGE_SCRIPT_ldpc_dec_final_report) flow/common/report.tcl flow/common/clock.tcl
 	$(call run_stage,ldpc_dec,final_report,final_report_$*,CORNERS="SS TT FF" MODE=$*)
 .PHONY: final-reports-ldpc_dec
+
+# The top repairs timing on its routed database before the fill
+eco-ldpc_dec: build/ldpc_dec/ldpc_dec/eco.odb
+build/ldpc_dec/ldpc_dec/eco.odb: build/ldpc_dec/ldpc_dec/route.odb $(call SETUP_TCL,ldpc_dec) flow/ldpc_dec/backend.tcl \
+    flow/ldpc_dec/eco.tcl flow/common/checks.tcl flow/common/report.tcl tools/top_layout.tcl
+	$(call run_stage,ldpc_dec,eco,eco,CORNERS="$(REPAIR_CORNERS)")
+build/ldpc_dec/ldpc_dec/final.odb: build/ldpc_dec/ldpc_dec/eco.odb
+.PHONY: eco-ldpc_dec

@@ -6,8 +6,9 @@ set scan_band 5.4
 set scan_head 1
 set scan_end 1
 
-# Reset samplers stand first behind the reset ports; no chain may end on one
-set scan_no_end {u_reset.core_root* u_reset.axi_root*}
+# No chain ends on a reset sampler, the first register behind a reset port, nor on a
+# control port register, which runs on axi_clk while scan_out is timed on clk
+set scan_no_end {u_reset.core_root* u_reset.axi_root* u_regs.*}
 
 # Clock trees in SLVT buffers, skew bound in ps. The partitions' pins join the trees
 # with their own insertion delays; the SRAM hangs on the register tree.
@@ -16,7 +17,19 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 30
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set partition_masters {ldpc_slice_ns ldpc_slice_we ldpc_xbar}
+
+# axi_clk is delayed at its port by cells of this kind until its mean arrival is this
+# close (ps) to that of clk
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_balance 10
+
+# The slices' clock pins are evened out and delayed by this margin (ps) more, in
+# cells of about this delay, for hold on the span paths into the crossbar at FF
+set slice_clock_margin 15
+set slice_delay_cell BUFx2_ASAP7_75t_SL
+set slice_delay_step 15
 set hold_margin 5
+set eco_hold_margin 8
 
 # Buffer for input ports left bare by the repairs
 set port_buffer BUFx4_ASAP7_75t_R

@@ -10,6 +10,8 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Route without overflow. The congestion report counts the gcells that dip into the
 # reserve; the channel corners next to the crossbar need more rounds than the default.
@@ -23,8 +25,30 @@ if {[worst_slack -max] < 0} {
 }
 repair_hold $hold_margin
 
-# Buffer the input ports whose buffers the repairs took away
+# Buffer the ports whose buffers the repairs took away: inputs at the pin, and outputs
+# that also feed logic of their own on a buffer that drives the port alone
 buffer_bare_ports $port_buffer
+set count 0
+foreach port [bare_ports] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] output_buffer_$count]
+    set port_net [odb::dbNet_create $block output_net_$count]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr count
+}
+global_connect
+puts "ports: $count output ports buffered"
 detailed_placement
 check_placement
 route_globally -congestion_iterations $routing_iterations -congestion_report_file $results/reports/groute_congestion.rpt
