@@ -9,6 +9,8 @@ from . import channel
 from .decoder import Decoder, output_beats
 from .frontend import SAMPLES_PER_BEAT, frame, pre_log2_used, sent_positions
 from .matrix import INFO_POSITIONS, SCHEDULE_ENTRIES, Schedule, test_matrix
+
+BEAT_BITS = 64
 from .schedule import generate, hazard_schedule
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -64,22 +66,32 @@ class Burst:
 
     `cut` shortens the burst to its first `beats` beats, preamble included:
     ("eob", beats) ends it with rx_eob, ("sob", beats) leaves it open for the
-    next burst's rx_sob. `idle` beats outside any burst follow it.
+    next burst's rx_sob. `idle` beats outside any burst follow it. `magnitudes`,
+    when given, replaces the noisy preamble by these sample magnitudes in turn,
+    with random signs.
     """
 
-    def __init__(self, snrs, preamble_snr=None, cut=None, idle=0):
+    def __init__(self, snrs, preamble_snr=None, cut=None, idle=0, magnitudes=None):
         self.words = [w if isinstance(w, Word) else Word(w) for w in snrs]
         self.preamble_snr = preamble_snr if preamble_snr is not None else self.words[0].snr
         self.cut = cut
         self.idle = idle
+        self.magnitudes = magnitudes
 
 
 class Segment:
-    def __init__(self, settings, schedule, rows, bursts, flagged=()):
+    """Settings, schedule and bursts of a segment.
+
+    `deferred` holds writes (beat, address, data) that the testbench issues once
+    output beat `beat` of the segment (counted from 1) has been taken.
+    """
+
+    def __init__(self, settings, schedule, rows, bursts, flagged=(), deferred=()):
         self.settings = settings
         self.schedule = schedule.with_row_flags(set(flagged)) if flagged else schedule
         self.rows = rows
         self.bursts = bursts
+        self.deferred = list(deferred)
 
 
 # Stimulus
@@ -110,6 +122,9 @@ def burst_beats(rng, rows, settings, burst):
     length = 1 << pre_log2_used(settings.pre_log2)
     preamble = channel.slice_samples(channel.transmit(rng, channel.random_bits(rng, length),
                                                       burst.preamble_snr))
+    if burst.magnitudes:
+        levels = np.resize(burst.magnitudes, length) * (1 - 2 * channel.random_bits(rng, length).astype(np.int64))
+        preamble = (levels + 7) // 2
     samples = [preamble] + [codeword_codes(rng, rows, settings, word) for word in burst.words]
     codes = np.concatenate(samples).reshape(-1, SAMPLES_PER_BEAT)
     beats = [[0, 0, list(c)] for c in codes]
@@ -124,13 +139,15 @@ def burst_beats(rng, rows, settings, burst):
 
 
 def register_writes(segment, previous_schedule):
+    """Writes (address, data, beat) of a segment, beat 0 for those ahead of its input."""
     settings = segment.settings
     writes = [(CONTROL, settings.control(False))]
     if segment.schedule != previous_schedule:
         writes += [(SCHEDULE_BASE + 4 * e, word) for e, word in enumerate(segment.schedule.entries())]
     writes += [(FRONT_END, settings.front_end()), (CODE, settings.code()), (OFFSET, settings.offset),
                (CONTROL, settings.control(True))]
-    return writes
+    writes = [(address, data, 0) for address, data in writes]
+    return writes + [(address, data, beat) for beat, address, data in sorted(segment.deferred)]
 
 
 # Expected output
@@ -158,24 +175,52 @@ class Registers:
                         offset=self.values[OFFSET])
 
 
-def expected_output(registers, writes, rx):
+def deferred_changes(writes, shorten):
+    """Deferred writes by the codeword that first takes them.
+
+    A write issued after output beat `beat` is taken while the codeword after the one
+    being delivered decodes, so it applies from the codeword two places further on.
+    Only OFFSET writes can be deferred, since every other register is copied when a
+    codeword or burst is received rather than when it starts decoding.
+    """
+    beats_per_codeword = (INFO_POSITIONS - shorten) // BEAT_BITS
+    changes = {}
+    for address, data, beat in writes:
+        if not beat:
+            continue
+        if address != OFFSET:
+            raise ValueError(f"case defers a write to {address:#06x}")
+        changes.setdefault((beat - 1) // beats_per_codeword + 2, []).append((address, data))
+    return changes
+
+
+def expected_output(registers, writes, rx, table_function=None, decoder_class=Decoder):
     """Decoded beats of one segment, from its register writes and input beats."""
-    for address, data in writes:
-        registers.write(address, data)
+    for address, data, beat in writes:
+        if not beat:
+            registers.write(address, data)
     settings = registers.settings()
+    changes = deferred_changes(writes, settings.shorten)
     schedule = Schedule.from_entries(registers.schedule)
     beats = [unpack_beat(word) for word in rx]
-    codewords = frame(beats, settings.pre_log2, settings.gain, settings.puncture, settings.shorten)
-    decoder = Decoder(schedule, settings.offset, settings.max_iter, settings.early_termination)
+    codewords = frame(beats, settings.pre_log2, settings.gain, settings.puncture, settings.shorten,
+                      table_function)
     lines = []
     results = []
-    for codeword in codewords:
+    for number, codeword in enumerate(codewords):
+        for address, data in changes.pop(number, []):
+            registers.write(address, data)
+        offset = registers.settings().offset
+        decoder = decoder_class(schedule, offset, settings.max_iter, settings.early_termination)
         result = decoder.decode(codeword.llr, codeword.truncated, codeword.shorten)
         results.append(result)
         data = output_beats(result)
         for j, word in enumerate(data):
             last = int(j == len(data) - 1)
             lines.append(result.status << 65 | last << 64 | word)
+    for number in sorted(changes):
+        for address, data in changes[number]:
+            registers.write(address, data)
     return lines, results
 
 
@@ -198,6 +243,7 @@ def define_cases():
     ]
     cases["early_term"] = [
         Segment(Settings(True, 12, **working), schedule, rows, [Burst([Word(None, clear=True), 4.25, 4.25, 4.0], 4.25)]),
+        Segment(Settings(True, 3, **working), schedule, rows, [Burst([4.5, 4.5])]),
     ]
     cases["hazard"] = [
         Segment(Settings(True, 12, **working), hazard, hazard_rows, [Burst([4.5, 4.5])]),
@@ -216,12 +262,16 @@ def define_cases():
                 flagged=range(1, 12, 2)),
         Segment(Settings(True, 6, offset=3, **working), schedule, rows, [Burst([4.5, 4.5])],
                 flagged=range(1, 12, 2)),
+        Segment(Settings(False, 4, offset=3, **working), schedule, rows, [Burst([4.25] * 3)],
+                flagged=range(1, 12, 2), deferred=[(1, OFFSET, 0)]),
     ]
     cases["code_params"] = [
         Segment(Settings(True, 6, pre_log2=4, gain=10, puncture=0, shorten=0), schedule, rows,
                 [Burst([4.5, 4.5])]),
         Segment(Settings(True, 6, pre_log2=12, gain=20, puncture=512, shorten=256), schedule, rows,
                 [Burst([Word(11.0, clear=True), 6.0])]),
+        Segment(Settings(True, 6, pre_log2=12, gain=255), schedule, rows,
+                [Burst([7.0, 7.0], magnitudes=[7, 1] * 9 + [7, 7])]),
     ]
     cases["low_snr"] = [
         Segment(Settings(True, 12, **working), schedule, rows, [Burst([3.0, 3.6, 3.0], 3.3)]),
@@ -266,8 +316,8 @@ def build_case(name, segments):
             beats += burst_beats(rng, segment.rows, segment.settings, burst)
         lines, results = expected_output(registers, writes, beats)
         meta += [len(writes), len(beats), len(lines)]
-        for address, data in writes:
-            regs += [address, data]
+        for address, data, beat in writes:
+            regs += [beat << 16 | address, data]
         rx += beats
         dec += lines
         summary.append(results)
@@ -290,11 +340,16 @@ def describe(results):
 
 README_LINES = {
     "workload": "two segments at MAX_ITER 4 and 5 without early termination, five codewords each, for the codeword period",
-    "early_term": "early termination, a noise-free codeword that passes in one iteration, then three noisy ones",
+    "early_term": "early termination, a noise-free codeword that passes in one iteration, then three noisy ones; "
+                  "then MAX_ITER 3, with a codeword that is corrected in its third iteration and fails",
     "hazard": "the hazard matrix, early termination on and then off at MAX_ITER 3, two codewords each",
     "truncate": "bursts ended by rx_eob and by rx_sob inside a codeword, one ended inside its preamble, then a normal burst",
-    "offset": "OFFSET 1 and then 3 at MAX_ITER 6, with ROW_FLAG set on the odd layers, two codewords each",
-    "code_params": "at MAX_ITER 6, P = 0 and S = 0 with a 16-sample preamble, then P = 512 and S = 256 with PRE_LOG2 12 and LLR_GAIN 20",
+    "offset": "OFFSET 1 and then 3 at MAX_ITER 6, with ROW_FLAG set on the odd layers, two codewords each; "
+              "then three codewords at MAX_ITER 4 without early termination and OFFSET 0 written after the "
+              "first output beat, which the third codeword takes",
+    "code_params": "at MAX_ITER 6, P = 0 and S = 0 with a 16-sample preamble, then P = 512 and S = 256 with PRE_LOG2 12 "
+                   "and LLR_GAIN 20, then PRE_LOG2 12 and LLR_GAIN 255 with a preamble of magnitudes 7 and 1, "
+                   "whose product LLR_GAIN S1 reaches bit 22",
     "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
 }

@@ -1,5 +1,6 @@
 # Model self-check
 
+import copy
 import os
 import sys
 
@@ -7,8 +8,8 @@ import numpy as np
 
 from . import channel
 from .cases import CASES_DIR, Registers, define_cases, expected_output, test_schedule
-from .decoder import Decoder
-from .frontend import frame, llr_table
+from .decoder import MESSAGE_MAX, Decoder
+from .frontend import LLR_MAX, SCALE_MAX, frame, llr_table, noise_estimate
 from .matrix import INFO_POSITIONS, LAYERS, SCHEDULE_ENTRIES, Schedule
 from .schedule import LAG, LAYER_SPACING, Emulation, codeword_cycles, columns_of, hazard_schedule
 
@@ -65,6 +66,54 @@ def check_noise_free(rows, schedule):
     result = Decoder(schedule, 1, 12, True).decode(llr)
     expect(result.iterations == 1 and result.passed, "noise-free codeword does not pass in one iteration")
     expect((result.bits == word[:INFO_POSITIONS]).all(), "noise-free codeword decodes wrongly")
+
+
+class Layers:
+    """Schedule of (column, shift, row flag) layers, as the decoder reads it."""
+
+    def __init__(self, layers):
+        self.layers = layers
+
+
+def clipped_posterior_run(message_max, iterations):
+    """Column 0 at channel LLR +8 in four layers, each closed by one more column of
+    LLR 8, 15, 29 and 31, all bits 0 and offset 1: the first iteration sends column 0
+    the messages 7, 14, 28 and 30 with a clamp of 31, and its posterior saturates.
+
+    Returns the messages to column 0 after the first iteration, the posterior of
+    column 0 after each iteration, and the first iteration with a negative posterior.
+    """
+    layers = Layers([[(0, 0, 0), (1 + k, 0, 0)] for k in range(4)])
+    llr = np.repeat([8, 8, 15, 29, 31], 256)
+    engine = Decoder(layers, offset=1, early_termination=False, message_max=message_max)
+    messages = None
+    column0 = []
+    flipped_at = None
+    for progress in engine.run(llr):
+        if progress.iterations == 1:
+            messages = [int(state.message(0, progress.edge_signs[2 * k])[0]) for k, state in enumerate(progress.states)]
+        column0.append(int(progress.posterior[0]))
+        if flipped_at is None and (progress.posterior < 0).any():
+            flipped_at = progress.iterations
+        if progress.iterations == iterations:
+            break
+    return messages, column0, flipped_at
+
+
+def check_clipped_posteriors():
+    # The plan's clamp first: the check must see the flip it guards against
+    messages, column0, flipped_at = clipped_posterior_run(31, 50)
+    expect(messages == [7, 14, 28, 30], f"clamp 31: first-iteration messages {messages}")
+    expect(column0[:2] == [31, -25], f"clamp 31: posterior of column 0 {column0[:2]}, not 31 then -25")
+    expect(flipped_at == 2, f"clamp 31: no correct bit flipped (first flip {flipped_at})")
+    print(f"  clamp 31: messages {messages}, column 0 after iterations 1 and 2: {column0[:2]}, "
+          f"a correct bit flips in iteration {flipped_at}", flush=True)
+
+    messages, column0, flipped_at = clipped_posterior_run(MESSAGE_MAX, 50)
+    expect(messages == [7, 10, 10, 10], f"clamp {MESSAGE_MAX}: first-iteration messages {messages}")
+    expect(flipped_at is None, f"clamp {MESSAGE_MAX}: a correct bit flips in iteration {flipped_at}")
+    print(f"  clamp {MESSAGE_MAX}: messages {messages}, column 0 between {min(column0)} and {max(column0)} "
+          f"over 50 iterations, no bit flips", flush=True)
 
 
 def check_llr_table():
@@ -163,14 +212,21 @@ def check_case(name, segments):
     dec = read_hex(os.path.join(folder, "dec.hex"))
     expect(meta[0] == len(segments), f"{name}: {meta[0]} segments on file")
     registers = Registers()
+    replayed = []
     reg_at = rx_at = dec_at = 0
     for index in range(meta[0]):
         count_regs, count_rx, count_dec = meta[1 + 3 * index:4 + 3 * index]
         pairs = regs[reg_at:reg_at + 2 * count_regs]
-        writes = list(zip(pairs[0::2], pairs[1::2]))
-        expect(writes[0][0] == 0x4 and not writes[0][1] & 1, f"{name}: segment {index} does not start with RUN = 0")
-        expect(writes[-1][0] == 0x4 and writes[-1][1] & 1, f"{name}: segment {index} does not end with RUN = 1")
+        writes = [(word & 0xFFFF, data, word >> 16) for word, data in zip(pairs[0::2], pairs[1::2])]
+        immediate = [write for write in writes if not write[2]]
+        deferred = writes[len(immediate):]
+        expect(immediate == writes[:len(immediate)], f"{name}: segment {index} defers a write ahead of an immediate one")
+        expect(immediate[0][0] == 0x4 and not immediate[0][1] & 1, f"{name}: segment {index} does not start with RUN = 0")
+        expect(immediate[-1][0] == 0x4 and immediate[-1][1] & 1, f"{name}: segment {index} does not end with RUN = 1")
+        expect([w[2] for w in deferred] == sorted(w[2] for w in deferred), f"{name}: segment {index} deferred writes out of order")
+        before = copy.deepcopy(registers)
         lines, results = expected_output(registers, writes, rx[rx_at:rx_at + count_rx])
+        replayed.append((before, writes, rx[rx_at:rx_at + count_rx], lines, results))
         on_file = dec[dec_at:dec_at + count_dec]
         mismatches = [j for j, (a, b) in enumerate(zip(lines, on_file)) if a != b]
         expect(len(lines) == len(on_file), f"{name}: segment {index} has {len(on_file)} beats, model {len(lines)}")
@@ -181,6 +237,67 @@ def check_case(name, segments):
         rx_at += count_rx
         dec_at += count_dec
     expect(reg_at == len(regs) and rx_at == len(rx) and dec_at == len(dec), f"{name}: files longer than meta.hex")
+    return replayed
+
+
+class LeakedOffset(Decoder):
+    """A decoder whose last layer at the cap closes with another offset."""
+
+    leaked = 0
+
+    def close(self, state, min1, min2, index, sign_product, layer, iteration):
+        offset = self.offset
+        if layer == len(self.layers) - 1 and iteration == self.max_iter:
+            self.offset = self.leaked
+        super().close(state, min1, min2, index, sign_product, layer, iteration)
+        self.offset = offset
+
+
+def table_without_bit22(levels, gain):
+    """LLR table of a front end that loses bit 22 of the product LLR_GAIN S1."""
+    s1, s2, d, _ = noise_estimate(levels, gain)
+    product = gain * s1 & ~(1 << 22)
+    scale = SCALE_MAX if d == 0 else min(product * len(levels) // d, SCALE_MAX)
+    table = {}
+    for v in (1, 3, 5, 7):
+        table[v] = min(LLR_MAX, (scale * v + 8) // 16)
+        table[-v] = -table[v]
+    return table, (s1, s2, d, scale)
+
+
+def differing_beats(lines, other, first=0, last=None):
+    last = len(lines) if last is None else last
+    return [j for j in range(first, last) if j >= len(other) or lines[j] != other[j]]
+
+
+def check_directed(cases, replayed):
+    # A codeword corrected in its last iteration fails its status
+    before, writes, rx, lines, results = replayed["early_term"][1]
+    schedule = cases["early_term"][1].schedule
+    late = results[0]
+    valid = not channel.syndrome(layer_pairs(schedule), late.word).any()
+    expect(late.iterations == 3 and not late.passed and valid,
+           f"early_term segment 1: codeword 0 is {late.iterations} iterations, passed {late.passed}, parity {valid}")
+    print(f"  early_term segment 1 codeword 0: PASSED 0 after {late.iterations} iterations, "
+          f"final hard decisions satisfy every parity row: {valid}", flush=True)
+
+    # The offset written during codeword 1 must not reach its last layer
+    before, writes, rx, lines, results = replayed["offset"][2]
+    beats = len(lines) // len(results)
+    old = copy.deepcopy(before)
+    LeakedOffset.leaked = writes[-1][1]
+    leaked, _ = expected_output(old, writes, rx, decoder_class=LeakedOffset)
+    changed = differing_beats(lines, leaked, beats, 2 * beats)
+    expect(changed, "offset segment 2: codeword 1 decodes the same with the new offset in its last layer")
+    print(f"  offset segment 2: the new offset in codeword 1's last layer changes {len(changed)} of its beats",
+          flush=True)
+
+    # The large product of the code_params preamble must reach the table
+    before, writes, rx, lines, results = replayed["code_params"][2]
+    cut, _ = expected_output(copy.deepcopy(before), writes, rx, table_function=table_without_bit22)
+    changed = differing_beats(lines, cut)
+    expect(changed, "code_params segment 2: losing bit 22 of LLR_GAIN S1 changes no output beat")
+    print(f"  code_params segment 2: losing bit 22 of LLR_GAIN S1 changes {len(changed)} output beats", flush=True)
 
 
 def main():
@@ -202,6 +319,9 @@ def main():
     print("check noise-free decoding", flush=True)
     check_noise_free(rows, schedule)
 
+    print("check clipped posteriors", flush=True)
+    check_clipped_posteriors()
+
     print("check LLR table", flush=True)
     check_llr_table()
 
@@ -215,9 +335,14 @@ def main():
     print(f"  cycles per codeword at 4 iterations: {cycles:.0f}", flush=True)
 
     print("check cases", flush=True)
-    for name, segments in define_cases().items():
+    cases = define_cases()
+    replayed = {}
+    for name, segments in cases.items():
         if expect(os.path.isdir(os.path.join(CASES_DIR, name)), f"case {name} is missing"):
-            check_case(name, segments)
+            replayed[name] = check_case(name, segments)
+
+    print("check what the directed segments show", flush=True)
+    check_directed(cases, replayed)
 
     if failures:
         print(f"model check FAILED: {len(failures)} problem(s)")

@@ -67,8 +67,9 @@ class Codeword:
         self.burst = burst
 
 
-def frame(beats, pre_log2, gain, puncture, shorten):
+def frame(beats, pre_log2, gain, puncture, shorten, table_function=None):
     """Codewords of a beat stream of (sob, eob, 16 codes), as the front end forms them."""
+    table_function = table_function or llr_table
     codewords = []
     state = "idle"
     burst = -1
@@ -96,7 +97,7 @@ def frame(beats, pre_log2, gain, puncture, shorten):
         if state == "preamble":
             preamble += [level(code) for code in codes]
             if len(preamble) == length:
-                table, _ = llr_table(preamble, gain)
+                table, _ = table_function(preamble, gain)
                 state = "codeword"
         elif state == "codeword":
             samples += list(codes)

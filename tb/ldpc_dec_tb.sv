@@ -220,6 +220,13 @@ module ldpc_dec_tb;
   int rx_total;
   int dec_total;
 
+  // writes that wait for an output beat of the segment: beat, address, data
+  int deferred_count;
+  int deferred_left;
+  int deferred_beat [MAX_SEGMENTS];
+  logic [15:0] deferred_address [MAX_SEGMENTS];
+  logic [31:0] deferred_data [MAX_SEGMENTS];
+
   // register values that the case has written
   logic [31:0] shadow_control;
   logic [31:0] shadow_front_end;
@@ -239,6 +246,14 @@ module ldpc_dec_tb;
   function automatic int random_below(input int limit);
     random_state = random_next(random_state);
     return int'(random_state % limit);
+  endfunction
+
+  // The cut point draws from a stream of its own, so that the reset's own draws stay as they were
+  logic [31:0] cut_state;
+
+  function automatic int cut_below(input int limit);
+    cut_state = random_next(cut_state);
+    return int'(cut_state % limit);
   endfunction
 
   function automatic logic [39:0] hex_sentinel();
@@ -366,22 +381,26 @@ module ldpc_dec_tb;
     shadow_offset = RESET_OFFSET;
   endtask
 
-  // Segment writes; the last CONTROL write can be replaced
+  // Segment writes ahead of the input; the last CONTROL write can be replaced. Writes
+  // that wait for an output beat follow them in the file and are kept for the segment.
   task automatic write_segment_registers(input int segment, input bit replace_control, input logic [31:0] control);
     logic [15:0] address;
     logic [31:0] data;
     int first;
     int count;
     first = reg_first[segment];
-    count = reg_count[segment];
+    count = 0;
+    while (count < reg_count[segment] && reg_words[(first + count) * 2][31:16] == 16'd0) begin
+      count++;
+    end
     if (count < 2) begin
-      fail($sformatf("segment %0d has %0d register writes", segment, count));
+      fail($sformatf("segment %0d has %0d register writes ahead of its input", segment, count));
     end
     if (reg_words[first * 2][15:0] != ADDR_CONTROL || reg_words[first * 2 + 1][0] != 1'b0) begin
       fail($sformatf("segment %0d does not start with a CONTROL write with RUN = 0", segment));
     end
     if (reg_words[(first + count - 1) * 2][15:0] != ADDR_CONTROL || reg_words[(first + count - 1) * 2 + 1][0] != 1'b1) begin
-      fail($sformatf("segment %0d does not end with a CONTROL write with RUN = 1", segment));
+      fail($sformatf("segment %0d does not end its first writes with a CONTROL write with RUN = 1", segment));
     end
     for (int i = 0; i < count; i++) begin
       address = reg_words[(first + i) * 2][15:0];
@@ -392,17 +411,50 @@ module ldpc_dec_tb;
       write_checked(address, data, 4'hF, RESP_OKAY);
       record_write(address, data);
     end
+
+    // keep the deferred writes, in order of their beats
+    deferred_count = 0;
+    for (int i = count; i < reg_count[segment]; i++) begin
+      if (deferred_count == MAX_SEGMENTS) begin
+        fail($sformatf("segment %0d defers more than %0d writes", segment, MAX_SEGMENTS));
+      end
+      deferred_beat[deferred_count] = int'(reg_words[(first + i) * 2][31:16]);
+      deferred_address[deferred_count] = reg_words[(first + i) * 2][15:0];
+      deferred_data[deferred_count] = reg_words[(first + i) * 2 + 1][31:0];
+      if (deferred_beat[deferred_count] == 0 || (deferred_count > 0 && deferred_beat[deferred_count] < deferred_beat[deferred_count - 1])) begin
+        fail($sformatf("segment %0d: write %0d waits for beat %0d, out of order", segment, i, deferred_beat[deferred_count]));
+      end
+      deferred_count++;
+    end
   endtask
 
-  // Wait for the driver, the monitor and STATUS to go quiet
+  // Issue each deferred write once its output beat of the segment has been taken
+  task automatic issue_deferred(input int segment);
+    for (int i = 0; i < deferred_count; i++) begin
+      while (u_mon.next - dec_first[segment] < deferred_beat[i]) begin
+        @(negedge clk);
+      end
+      note($sformatf("output beat %0d taken: writing %08h to 0x%04h", deferred_beat[i], deferred_data[i],
+                     deferred_address[i]));
+      write_checked(deferred_address[i], deferred_data[i], 4'hF, RESP_OKAY);
+      record_write(deferred_address[i], deferred_data[i]);
+      deferred_left--;
+    end
+  endtask
+
+  // Wait for the driver, the monitor, the deferred writes and STATUS to go quiet;
+  // SCHEDULE_FAULT is left to the caller, since no schedule may be loaded yet
   task automatic wait_idle();
     logic [31:0] status;
-    while (!(u_mon.done() && u_rx.finished())) begin
+    while (!(u_mon.done() && u_rx.finished() && deferred_left == 0)) begin
       @(negedge clk);
     end
     forever begin
       read_value(ADDR_STATUS, status);
-      if (status == 32'd0) begin
+      if (status[31:4] !== 28'd0 || status[STATUS_CORE_RESET] !== 1'b0) begin
+        fail($sformatf("STATUS reads %08h out of reset", status));
+      end
+      if (status[STATUS_BUSY] === 1'b0 && status[STATUS_DECODING] === 1'b0) begin
         break;
       end
       repeat (32) @(posedge clk);
@@ -413,7 +465,73 @@ module ldpc_dec_tb;
     @(negedge clk);
     u_mon.expect_beats(dec_first[segment], dec_count[segment]);
     u_rx.start(rx_first[segment], rx_count[segment]);
+    deferred_left = deferred_count;
+    if (deferred_count > 0) begin
+      fork
+        issue_deferred(segment);
+      join_none
+    end
   endtask
+
+  // A segment ends with its schedule checked and found sound
+  task automatic check_schedule_sound(input int segment);
+    logic [31:0] status;
+    read_value(ADDR_STATUS, status);
+    if (status[STATUS_SCHEDULE_FAULT] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after segment %0d: SCHEDULE_FAULT with the case's schedule", status, segment));
+    end
+  endtask
+
+  // Input beat about 500 beats into a codeword drawn from the complete ones of the
+  // first segment, whose settings are in the shadows
+  task automatic codeword_cut(output int trigger);
+    int pre_log2;
+    int preamble_beats;
+    int codeword_beats;
+    int burst_start;
+    int starts [256];
+    int count;
+    logic [63:0] beat;
+    pre_log2 = int'(shadow_front_end[3:0]);
+    pre_log2 = pre_log2 < 4 ? 4 : (pre_log2 > 12 ? 12 : pre_log2);
+    preamble_beats = (1 << pre_log2) / 16;
+    codeword_beats = (17664 - 16 * int'(shadow_code[9:0]) - 64 * int'(shadow_code[24:16])) / 16;
+    count = 0;
+    burst_start = -1;
+    for (int i = rx_first[0]; i < rx_first[0] + rx_count[0] - codeword_beats / 2; i++) begin
+      beat = u_rx.beats[i];
+      if (beat[48]) begin
+        burst_start = i;
+      end
+      if (burst_start >= 0 && count < 256 && (i - burst_start - preamble_beats) % codeword_beats == 0
+          && i - burst_start >= preamble_beats) begin
+        starts[count] = i;
+        count++;
+      end
+      if (beat[49]) begin
+        burst_start = -1;
+      end
+    end
+    if (count == 0) begin
+      fail("the case has no codeword to cut");
+    end
+    trigger = starts[cut_below(count)] + 480 + cut_below(41);
+  endtask
+
+  // Last beat of the burst that holds beat index
+  function automatic int burst_end_after(input int index);
+    logic [63:0] beat;
+    for (int i = index; i < rx_total; i++) begin
+      beat = u_rx.beats[i];
+      if (beat[49]) begin
+        return i;
+      end
+      if (i > index && beat[48]) begin
+        return i - 1;
+      end
+    end
+    return rx_total - 1;
+  endfunction
 
   // Replay the case, segment by segment, with an optional reset in mid-traffic
   task automatic play_case(input int inject, output bit restarted);
@@ -427,8 +545,11 @@ module ldpc_dec_tb;
       note($sformatf("segment %0d started: %0d register writes, %0d input beats, %0d output beats",
                      s, reg_count[s], rx_count[s], dec_count[s]));
       write_segment_registers(s, 1'b0, 32'd0);
+      if (inject == INJECT_CORE_RESET && s == 0) begin
+        codeword_cut(trigger);
+      end
       start_segment(s);
-      while (!(u_mon.done() && u_rx.finished())) begin
+      while (!(u_mon.done() && u_rx.finished() && deferred_left == 0)) begin
         @(negedge clk);
         if (inject != INJECT_NONE && !injected && u_rx.next >= trigger) begin
           injected = 1'b1;
@@ -440,6 +561,7 @@ module ldpc_dec_tb;
           axi_reset_event();
         end
       end
+      check_schedule_sound(s);
       note($sformatf("segment %0d complete: %0d output beats matched", s, dec_count[s]));
     end
     wait_idle();
@@ -505,6 +627,7 @@ module ldpc_dec_tb;
     logic [1:0] response;
     delay = random_below(4);
     hold = 20 + random_below(21);
+    u_rx.pause = 1'b1;
     note($sformatf("core reset of %0d cycles after input beat %0d, with a read of DECODED in progress", hold, u_rx.next));
     decoded_at_request = u_mon.delivered;
     u_axil.read_start(ADDR_DECODED);
@@ -520,7 +643,8 @@ module ldpc_dec_tb;
           note("DECODED read finished before the core reset began");
           wait (core_reset_seen);
         end else if (response !== RESP_SLVERR) begin
-          fail($sformatf("DECODED read cut by the core reset answered %s, expected SLVERR", response_name(response)));
+          fail($sformatf("DECODED read cut by the core reset (requested at %0.3f ns, reset sampled at %0.3f ns) answered %s at %0.3f ns, expected SLVERR",
+                         u_axil.request_time, core_reset_seen_time, response_name(response), u_axil.response_time));
         end else begin
           note("DECODED read cut by the core reset answered SLVERR");
         end
@@ -565,18 +689,42 @@ module ldpc_dec_tb;
     read_checked(ADDR_DECODED, u_mon.delivered, RESP_OKAY);
     note("DECODED read in the first cycle after a second core reset");
 
-    // Beats before the first rx_sob are dropped
-    for (int i = 0; i < 3; i++) begin
-      u_rx.set_beat(rx_total + i, {2'b00, 48'h5A5A_A5A5_0000 + 48'(i)});
-    end
+    // The rest of the cut burst comes without rx_sob: every beat is taken and dropped
+    rest_of_burst();
+    u_mon.rewind();
+    note("replaying the case from its first burst");
+  endtask
+
+  task automatic rest_of_burst();
+    int first;
+    int last;
+    int taken;
+    longint quiet_until;
+    logic [31:0] status;
     @(negedge clk);
-    u_rx.start(rx_total, 3);
+    first = u_rx.next;
+    last = burst_end_after(first);
+    taken = u_rx.accepted;
+    u_mon.expect_beats(0, 0);
+    u_rx.pause = 1'b0;
+    u_rx.start(first, last + 1 - first);
     while (!u_rx.finished()) begin
       @(negedge clk);
     end
-    u_mon.expect_beats(0, 0);
-    u_mon.rewind();
-    note("three beats sent outside a burst; replaying the case from its first burst");
+    if (u_rx.accepted - taken != last + 1 - first) begin
+      fail($sformatf("%0d of the %0d beats left in the cut burst were taken", u_rx.accepted - taken, last + 1 - first));
+    end
+
+    // Long enough for a codeword that was wrongly formed to be decoded and delivered
+    quiet_until = u_mon.cycle + longint'(decode_cycles_bound()) + 2000;
+    while (u_mon.cycle < quiet_until) begin
+      @(negedge clk);
+    end
+    read_value(ADDR_STATUS, status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DECODING] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after the rest of the cut burst", status));
+    end
+    note($sformatf("input beats %0d to %0d, the rest of the cut burst, were taken without output", first, last));
   endtask
 
   // AXI reset with a read left in flight
@@ -641,8 +789,9 @@ module ldpc_dec_tb;
     read_checked(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
     read_checked(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
     read_checked(ADDR_CODE, RESET_CODE, RESP_OKAY);
+    // The codeword in decode may still be running; the schedule was left intact
     read_value(ADDR_STATUS, status);
-    if (status[31:1] !== 31'd0) begin
+    if (status[31:4] !== 28'd0 || status[STATUS_CORE_RESET] !== 1'b0 || status[STATUS_SCHEDULE_FAULT] !== 1'b0) begin
       fail($sformatf("STATUS reads %08h after the AXI reset", status));
     end
     check_counters();
@@ -786,13 +935,13 @@ module ldpc_dec_tb;
       repeat (1500) @(posedge clk);
       write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
       read_value(ADDR_STATUS, status);
-      if (status[STATUS_BUSY] !== 1'b1 || u_mon.next != 0) begin
-        fail("the decoder was not busy 1,500 cycles after the codeword arrived");
+      if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_DECODING] !== 1'b1 || u_mon.next != 0) begin
+        fail($sformatf("STATUS reads %08h 1,500 cycles after the codeword arrived, not BUSY and DECODING", status));
       end
       read_value(ADDR_SCHEDULE, entry);
       write_checked(ADDR_SCHEDULE, ~entry, 4'hF, RESP_SLVERR);
       read_checked(ADDR_SCHEDULE, entry, RESP_OKAY);
-      note("schedule write with BUSY at 1 and RUN at 0 answered SLVERR and changed nothing");
+      note("schedule write with DECODING at 1 and RUN at 0 answered SLVERR and changed nothing");
     end
     wait_idle();
     @(negedge clk);
@@ -850,7 +999,6 @@ module ldpc_dec_tb;
     read_step(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
     read_step(ADDR_FRONT_END, RESET_FRONT_END, RESP_OKAY);
     read_step(ADDR_CODE, RESET_CODE, RESP_OKAY);
-    read_step(ADDR_STATUS, 32'd0, RESP_OKAY);
     read_step(ADDR_DECODED, 32'd0, RESP_OKAY);
     read_step(ADDR_FAILED, 32'd0, RESP_OKAY);
     read_step(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
@@ -908,7 +1056,6 @@ module ldpc_dec_tb;
     write_step(ADDR_ID, 32'h0123_4567, 4'hF, RESP_OKAY);
     read_step(ADDR_ID, RESET_ID, RESP_OKAY);
     write_step(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
-    read_step(ADDR_STATUS, 32'd0, RESP_OKAY);
     write_step(ADDR_DECODED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
     read_step(ADDR_DECODED, 32'd0, RESP_OKAY);
     write_step(ADDR_FAILED, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
@@ -958,6 +1105,19 @@ module ldpc_dec_tb;
     logic [1:0] read_response;
 
     case_name = "registers";
+
+    // SCHEDULE_FAULT follows whatever the schedule memory holds at power-up
+    u_axil.read(ADDR_STATUS, data, read_response);
+    if (read_response !== RESP_OKAY || (data & ~(32'd1 << STATUS_SCHEDULE_FAULT)) !== 32'd0) begin
+      fail($sformatf("STATUS reads %08h %s after reset", data, response_name(read_response)));
+    end
+    write_checked(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+    u_axil.read(ADDR_STATUS, data, read_response);
+    if (read_response !== RESP_OKAY || (data & ~(32'd1 << STATUS_SCHEDULE_FAULT)) !== 32'd0) begin
+      fail($sformatf("STATUS reads %08h %s after a write to it", data, response_name(read_response)));
+    end
+    note("STATUS reads 0 but for SCHEDULE_FAULT, and ignores writes");
+
     register_steps();
     for (int i = 0; i < step_count; i++) begin
       if (step_kind[i] == STEP_WRITE) begin
@@ -999,13 +1159,203 @@ module ldpc_dec_tb;
     decode_first_codeword(0, 1, 1'b0);
     decode_first_codeword(13, 12, 1'b1);
     note("MAX_ITER 0 and 13 decode 1 and 12 iterations");
+
+    schedule_writes_in_traffic();
     finish_run();
+  endtask
+
+  // Schedule of a segment as its writes leave it, with its layer ends
+  logic [31:0] case_entry [SCHEDULE_ENTRIES];
+  int layer_end [12];
+
+  task automatic read_case_schedule(input int segment);
+    logic [15:0] address;
+    int ends;
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      case_entry[e] = 32'd0;
+    end
+    for (int i = reg_first[segment]; i < reg_first[segment] + reg_count[segment]; i++) begin
+      address = reg_words[i * 2][15:0];
+      if (reg_words[i * 2][31:16] == 16'd0 && address >= ADDR_SCHEDULE && address < ADDR_SCHEDULE + 16'(SCHEDULE_ENTRIES * 4)) begin
+        case_entry[(int'(address) - int'(ADDR_SCHEDULE)) / 4] = reg_words[i * 2 + 1][31:0] & MASK_SCHEDULE;
+      end
+    end
+    ends = 0;
+    for (int e = 0; e < SCHEDULE_ENTRIES && ends < 12; e++) begin
+      if ((case_entry[e] & ENTRY_LAYER_END) != 32'd0) begin
+        layer_end[ends] = e;
+        ends++;
+      end
+    end
+    if (ends != 12) begin
+      fail($sformatf("segment %0d writes a schedule with %0d layer ends", segment, ends));
+    end
+  endtask
+
+  function automatic logic [31:0] segment_control(input int segment);
+    int last;
+    last = reg_first[segment];
+    for (int i = reg_first[segment]; i < reg_first[segment] + reg_count[segment]; i++) begin
+      if (reg_words[i * 2][31:16] == 16'd0) begin
+        last = i;
+      end
+    end
+    return reg_words[last * 2 + 1][31:0];
+  endfunction
+
+  task automatic write_entry(input int index, input logic [31:0] data);
+    write_checked(ADDR_SCHEDULE + 16'(index * 4), data, 4'hF, RESP_OKAY);
+  endtask
+
+  // After a schedule write the check runs for about 150 cycles, during which SCHEDULE_FAULT reads 0
+  task automatic expect_schedule_fault(input logic fault, input string what);
+    logic [31:0] status;
+    repeat (400) @(posedge clk);
+    read_value(ADDR_STATUS, status);
+    if (status[STATUS_SCHEDULE_FAULT] !== fault || status[STATUS_DECODING] !== 1'b0) begin
+      fail($sformatf("%s: STATUS reads %08h, expected SCHEDULE_FAULT %b and DECODING 0", what, status, fault));
+    end
+  endtask
+
+  // Schedule writes while codewords arrive: refused while one decodes, taken once
+  // DECODING reads 0 with BUSY still 1, and a faulty schedule holds every codeword
+  task automatic schedule_writes_in_traffic();
+    logic [31:0] control;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] entry;
+    logic [1:0] response;
+    int delivered_base;
+    int taken_base;
+    int refused;
+    int first;
+    int last;
+    int spare;
+    bit used [128];
+
+    read_case_schedule(0);
+    control = segment_control(0);
+    wait_idle();
+    delivered_base = u_mon.delivered;
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    record_write(ADDR_CONTROL, control);
+    start_segment(0);
+    note("early_term segment 0 replayed with MAX_ITER 12; RUN is cleared once its second codeword decodes");
+
+    // Clear RUN while the second codeword decodes
+    do begin
+      repeat (16) @(posedge clk);
+      read_value(ADDR_STATUS, status_before);
+    end while (!(u_mon.delivered > delivered_base && status_before[STATUS_DECODING] === 1'b1));
+    write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+    record_write(ADDR_CONTROL, control & ~32'd1);
+
+    // DECODING only falls while RUN is 0, so a refusal must follow a read of 1 and a
+    // write that is taken must precede a read of 0
+    entry = case_entry[0];
+    refused = 0;
+    forever begin
+      read_value(ADDR_STATUS, status_before);
+      u_axil.write(ADDR_SCHEDULE, entry ^ 32'h0001_0000, 4'hF, response);
+      read_value(ADDR_STATUS, status_after);
+      if (response === RESP_SLVERR) begin
+        if (status_before[STATUS_DECODING] !== 1'b1) begin
+          fail($sformatf("schedule write refused status_after STATUS read %08h", status_before));
+        end
+        read_checked(ADDR_SCHEDULE, entry, RESP_OKAY);
+        refused++;
+      end else if (response === RESP_OKAY) begin
+        if (status_after[STATUS_DECODING] !== 1'b0 || status_after[STATUS_BUSY] !== 1'b1) begin
+          fail($sformatf("schedule write taken, then STATUS read %08h, expected BUSY 1 and DECODING 0", status_after));
+        end
+        read_checked(ADDR_SCHEDULE, entry ^ 32'h0001_0000, RESP_OKAY);
+        break;
+      end else begin
+        fail($sformatf("schedule write answered %s", response_name(response)));
+      end
+    end
+    if (refused == 0) begin
+      fail("no schedule write was refused while the second codeword decoded");
+    end
+    write_entry(0, entry);
+    note($sformatf("%0d schedule writes refused while DECODING read 1, then one taken with BUSY at 1", refused));
+
+    // Faulty schedules, the first one with RUN at 1, while two codewords wait
+    while (u_mon.delivered < delivered_base + 2) begin
+      @(negedge clk);
+    end
+    first = layer_end[10] + 1;
+    last = layer_end[11];
+    taken_base = u_mon.taken;
+
+    write_entry(first + 1, (case_entry[first + 1] & ~ENTRY_COLUMN) | (case_entry[first] & ENTRY_COLUMN));
+    expect_schedule_fault(1'b1, "a column twice in the last layer");
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    repeat (3000) @(posedge clk);
+    read_value(ADDR_STATUS, status_after);
+    if (u_mon.taken != taken_base || status_after[STATUS_DECODING] !== 1'b0 || status_after[STATUS_BUSY] !== 1'b1
+        || status_after[STATUS_SCHEDULE_FAULT] !== 1'b1) begin
+      fail($sformatf("with the faulty schedule and RUN at 1: %0d output beats, STATUS %08h", u_mon.taken - taken_base, status_after));
+    end
+    write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+    write_entry(first + 1, case_entry[first + 1]);
+    expect_schedule_fault(1'b0, "the column restored");
+    note("a column twice in a layer: SCHEDULE_FAULT, and no codeword started in 3,000 cycles with RUN at 1");
+
+    write_entry(first, case_entry[first] | ENTRY_LAYER_END);
+    write_entry(last, case_entry[last] & ~ENTRY_LAYER_END);
+    expect_schedule_fault(1'b1, "a last layer of one entry");
+    write_entry(first, case_entry[first]);
+    write_entry(last, case_entry[last]);
+    expect_schedule_fault(1'b0, "the last layer restored");
+    note("a layer of one entry: SCHEDULE_FAULT");
+
+    // Ten columns that the last layer lacks make it 33 entries long
+    for (int c = 0; c < 128; c++) begin
+      used[c] = 1'b0;
+    end
+    for (int e = first; e <= last; e++) begin
+      used[int'(case_entry[e] & ENTRY_COLUMN)] = 1'b1;
+    end
+    spare = 0;
+    write_entry(last, case_entry[last] & ~ENTRY_LAYER_END);
+    for (int c = 0; c < 69 && spare < 10; c++) begin
+      if (!used[c]) begin
+        spare++;
+        write_entry(last + spare, 32'(c) | (spare == 10 ? ENTRY_LAYER_END : 32'd0));
+      end
+    end
+    if (spare != 10 || last - first + 1 + spare != 33) begin
+      fail($sformatf("cannot make a layer of 33 entries from a last layer of %0d", last - first + 1));
+    end
+    expect_schedule_fault(1'b1, "a last layer of 33 entries");
+    for (int e = last; e <= last + spare; e++) begin
+      write_entry(e, case_entry[e]);
+    end
+    expect_schedule_fault(1'b0, "the last layer restored");
+    note("a layer of 33 entries: SCHEDULE_FAULT");
+
+    write_entry(first, (case_entry[first] & ~ENTRY_COLUMN) | 32'd69);
+    expect_schedule_fault(1'b1, "column 69");
+    write_entry(first, case_entry[first]);
+    expect_schedule_fault(1'b0, "the column restored");
+    note("column 69: SCHEDULE_FAULT; the sound schedule clears it");
+
+    // The waiting codewords decode as the model expects
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    record_write(ADDR_CONTROL, control);
+    while (!(u_mon.done() && u_rx.finished())) begin
+      @(negedge clk);
+    end
+    note("RUN set again: the waiting codewords matched the model");
   endtask
 
   // Main sequence
   initial begin
     test_name = "";
     seed = 1;
+    deferred_count = 0;
+    deferred_left = 0;
     count_base_min = 0;
     count_base_max = 0;
     failed_base_min = 0;
@@ -1016,6 +1366,7 @@ module ldpc_dec_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     random_state = random_seed(seed, 0);
+    cut_state = random_seed(seed, 3);
     note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
 
     // Hold both resets for 32 clk cycles

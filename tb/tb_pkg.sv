@@ -38,6 +38,12 @@ package tb_pkg;
   // status fields
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_CORE_RESET = 1;
+  localparam int STATUS_DECODING = 2;
+  localparam int STATUS_SCHEDULE_FAULT = 3;
+
+  // schedule entry fields
+  localparam logic [31:0] ENTRY_LAYER_END = 32'h0000_8000;
+  localparam logic [31:0] ENTRY_COLUMN = 32'h0000_007F;
 
   // Processes outside always blocks sample at the clock edge and drive this much later
   localparam realtime DRIVE_DELAY = 0.05;

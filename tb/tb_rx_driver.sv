@@ -69,10 +69,6 @@ module tb_rx_driver
     end
   endtask
 
-  task automatic set_beat(input int index, input logic [49:0] beat);
-    beats[index] = {14'd0, beat};
-  endtask
-
   task automatic set_gaps(input int seed, input int short_rate, input int long_rate, input int long_max);
     random_state = random_seed(seed, 1);
     short_gap_rate = short_rate;
