@@ -6,7 +6,7 @@ The decoder is verified by a self-checking top-level testbench (``tb/``) against
 Test cases
 ----------
 
-A case is a sequence of segments. For each segment the testbench waits until every output of the previous segment has arrived and ``STATUS.BUSY`` reads 0, performs the segment's register writes in order, sends its input beats, and collects its output beats. All files are read with ``$readmemh``, one value a line.
+A case is a sequence of segments. For each segment the testbench waits until every output of the previous segment has arrived and ``STATUS`` reads BUSY and DECODING at 0, performs the segment's register writes in order, sends its input beats, and collects its output beats. At the end of each segment ``STATUS.SCHEDULE_FAULT`` must read 0. All files are read with ``$readmemh``, one value a line. You regenerate every case with ``make cases`` and check them against the model with ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +16,158 @@ A case is a sequence of segments. For each segment the testbench waits until eve
    * - ``meta.hex``
      - line 0: number of segments. Then, for each segment, three lines: register writes, input beats, output beats.
    * - ``regs.hex``
-     - two lines a write, the address and then the data (32 bits each)
+     - two lines a write (32 bits each): first the address in bits 15:0, with bits 31:16 holding the output beat that the write waits for (0 for none), then the data
    * - ``rx.hex``
      - one input beat a line, 50 bits: bit 49 ``rx_eob``, bit 48 ``rx_sob``, bits 47:0 ``rx_data``
    * - ``dec.hex``
      - one expected output beat a line, 73 bits: bits 72:65 ``dec_status``, bit 64 ``dec_last``, bits 63:0 ``dec_data``
 
-The files of a segment follow those of the previous segment in the same file. The segment's register writes start with ``CONTROL`` with RUN = 0 and end with ``CONTROL`` with RUN = 1.
+The files of a segment follow those of the previous segment in the same file. A segment's writes start with ``CONTROL`` with RUN = 0, and the writes that wait for no output beat end with ``CONTROL`` with RUN = 1.
+
+Writes during the output stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write whose address line holds a beat number k in bits 31:16 is issued once output beat k of the segment (counted from 1) has been taken, and the segment ends only after its response. Such writes follow the segment's other writes, in increasing order of k.
+
+The model applies such a write from the codeword two places after the one that holds beat k. When beat k is taken, the codeword after the one being delivered is in decode and the next one has not started, so that codeword is the first to copy the new value. A case must make this hold, and only ``OFFSET`` may be written this way, because the other registers are copied when a codeword or burst is received, which the output stream does not pin down. The offset case makes it hold with codewords of four iterations and the input always valid: a codeword decodes for about 2,400 cycles, while the write reaches the slices within about 100.
+
+Runs
+~~~~
+
+The sign-off runs the testbench once for each plusargs entry of the design description's bench, twelve runs in all. Each run replays a case against the model and checks every output beat, its status included, and the RTL's own assertions fire in all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Run
+     - Case
+     - Content
+   * - ``test=workload``
+     - ``workload``
+     - Codewords back to back at MAX_ITER 4 and 5 without early termination, the input always valid. Prints the cycles per codeword and per iteration. Every codeword reaches the cap while the next one is loaded and the one after it is staged.
+   * - ``test=early_term``
+     - ``early_term``
+     - A codeword that passes its first iteration, three noisy ones, then MAX_ITER 3 with a codeword corrected in its last iteration.
+   * - ``test=hazard``
+     - ``hazard``
+     - The hazard matrix: a layer of 32 before one of 12, two-layer-back and wrap-around column hazards.
+   * - ``test=truncate``
+     - ``truncate``
+     - Bursts ended by ``rx_eob`` and by ``rx_sob`` inside a codeword, one ended inside its preamble, beats outside bursts.
+   * - ``test=offset``
+     - ``offset``
+     - ``OFFSET`` changes between segments with ROW_FLAG set on the odd layers, then an ``OFFSET`` write while a capped codeword decodes.
+   * - ``test=code_params``
+     - ``code_params``
+     - P = S = 0 with a 16-sample preamble, P = 512 and S = 256 with PRE_LOG2 12, and a preamble whose product LLR_GAIN x S1 reaches bit 22.
+   * - ``test=low_snr``
+     - ``low_snr``
+     - Codewords that fail after 12 iterations.
+   * - ``test=backpressure +seed=1`` and ``+seed=4``
+     - ``mixed``
+     - Random gaps in the input and random stalls of ``dec_ready``.
+   * - ``test=core_reset +seed=2``
+     - ``mixed``
+     - A core reset about 500 beats into a codeword with a read in flight, a second reset with an access in its first cycle, the rest of the cut burst, then the whole case again.
+   * - ``test=axi_reset +seed=3``
+     - ``mixed``
+     - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0.
+   * - ``test=registers``
+     - ``early_term``
+     - The register map, strobes, DECERR, the MAX_ITER clamps, schedule writes refused and taken while codewords arrive, and faulty schedules.
+
+Directed checks
+---------------
+
+Late write-backs of a capped codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When codeword N reaches the cap, codeword N + 1 starts in the cycle after N's last read, and N's slot is to take codeword N + 2. The slot may take loads only after N's decision, which follows its last write-back. ``test=workload`` exercises this case. Every codeword runs to the cap of four or five iterations with the input always valid, so N + 1 is loaded and the first two columns of N + 2 wait in the slices' staging when N ends. Columns are loaded in order, column 0 first. The last layer of the test schedule holds column 0 at position 10 of its 23 circulants, so N writes column 0 back 38 and 39 cycles after its last read. A design that freed the slot at the last read would commit the staged column 0 at the first free bank cycle, at the latest in N + 1's first load gap about 33 cycles after N's last read, and N's write-back would then overwrite it.
+
+A copy of the RTL that frees the slot at the last read of a capped codeword fails ``test=workload`` at codeword 2, beat 0 (at 15,112 ns), and the controller's assertion on load commits fires as soon as codeword 2 starts to load. The design passes.
+
+A codeword corrected in its last iteration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PASSED is the full parity test of the last iteration performed (interface document, section Decoded data out). A codeword whose last wrong bit is corrected in that iteration after an earlier layer read it wrong is therefore delivered with PASSED = 0, even though its hard decisions satisfy every parity check. The second segment of ``early_term`` holds such a codeword: at MAX_ITER 3 with early termination, its first codeword ends with status 0x03, and the second, whose third iteration passes, with 0x13. ``make model`` checks that the final hard decisions of the first one satisfy every parity row of the schedule, and the testbench compares its status. The workload case shows the same with early termination disabled, in three of its ten codewords.
+
+Offset at a codeword boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice copies ``OFFSET`` at a codeword's first read and applies it from that codeword's first layer close. Codeword N + 1 can start a cycle after N's last read, while N's last layer is still searching, so N's last close must keep N's offset. The third segment of the offset case sends three codewords at MAX_ITER 4 without early termination, with ``OFFSET`` at 3, and writes 0 to ``OFFSET`` once the first output beat has been taken. The model decodes codeword 1 with offset 3 and codeword 2 with offset 0. ``make model`` checks that codeword 1 decoded with offset 0 in its last layer would change 28 of its 226 beats, and a copy of the slice that closes each layer with the offset last copied fails ``test=offset`` at codeword 1 of that segment. The design passes.
+
+Offsets 1 to 3 and larger ones rarely change a decode after the first iteration, because the minima of a row then mostly exceed the clamp of 10 by more than the offset. A change from 3 to 0 at 4.25 dB is one that shows.
+
+Core reset inside a burst
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the input waits for a ``rx_sob``, and beats outside a burst are taken and dropped. ``test=core_reset`` resets the core 480 to 520 beats into a codeword drawn from the case, with the input paused across the reset. The rest of that burst then follows without ``rx_sob``: every beat must be taken, no output beat may appear for the decode time of three codewords plus 2,000 cycles, and ``STATUS`` must read BUSY and DECODING at 0. The whole case is then sent again and must match the model. With seed 2 the reset falls 482 beats into the second codeword of the third burst, and the 1,677 beats after it are dropped.
+
+Schedule writes during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A schedule write answers SLVERR while RUN or ``STATUS.DECODING`` is 1 and is taken otherwise, whatever BUSY reads (interface document, section Registers). ``test=registers`` first writes an entry with RUN at 1 and reads it back unchanged. It then replays the first segment of ``early_term`` at MAX_ITER 12 and clears RUN once the second codeword decodes, while the third and fourth still arrive. It writes entry 0 with ROW_FLAG inverted, with a ``STATUS`` read before and after each write. Because DECODING only falls while RUN is 0, a refused write must follow a read of DECODING at 1, and the first write taken must be followed by a read of DECODING at 0 and BUSY at 1. The entry must read back unchanged after each refusal and changed after the write that is taken.
+
+With the two codewords waiting, the run then loads four faulty schedules, each changing the last layer: a column twice, a layer of one entry, a layer of 33 entries (ten columns that the layer lacks added after it) and column 69. About 400 cycles after each, ``STATUS`` must read SCHEDULE_FAULT at 1 and DECODING at 0. With the first fault RUN is set for 3,000 cycles, in which no output beat may appear. After each fault the sound entries are written back and SCHEDULE_FAULT must read 0. RUN is then set, and the waiting codewords must match the model.
+
+Clipped posteriors
+~~~~~~~~~~~~~~~~~~
+
+With check messages clamped at 31, a posterior saturated at 31 loses what lies above it, and later layers can turn a correct bit. ``make model`` builds the plan's example through the model's decoder: column 0 at channel LLR +8 in four layers, each closed by one more column of LLR 8, 15, 29 and 31, all bits 0 and offset 1. With a clamp of 31 the first iteration sends column 0 the messages 7, 14, 28 and 30, and its posterior is 31 after the first iteration and -25 after the second, which the check reports as a flip. With the design's clamp of 10 the messages are 7, 10, 10 and 10, and no posterior turns negative in 50 iterations.
+
+``make model-flips`` (``python3 -m model.flips 40 3.0,3.25,3.5,4.0 30``, about a minute on four processes) decodes 40 codewords at each Eb/N0 with LLR_GAIN 12 and offset 1, for 30 iterations without early termination. It counts the codewords whose hard decisions equal the codeword after some iteration and differ from it after a later one, up to iteration 12 and up to iteration 30, and fails when there is one. The run with the plan's clamp (``python3 -m model.flips 40 3.0,3.25,3.5,4.0 30 31``) fails as it should.
+
+.. list-table:: Codewords of 40 correct at some iteration (flipped later)
+   :header-rows: 1
+
+   * - Eb/N0 (dB)
+     - Clamp 10, by 12
+     - Clamp 10, by 30
+     - Clamp 31, by 12
+     - Clamp 31, by 30
+   * - 3.0
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+   * - 3.25
+     - 12 (0)
+     - 23 (0)
+     - 10 (8)
+     - 19 (19)
+   * - 3.5
+     - 39 (0)
+     - 40 (0)
+     - 33 (32)
+     - 34 (34)
+   * - 4.0
+     - 37 (0)
+     - 37 (0)
+     - 33 (33)
+     - 33 (33)
+
+With the clamp at 10 no codeword flips. The three codewords at 4.0 dB that are never correct are single wrong bits of the error floor (design review, R15).
+
+LLR table product
+~~~~~~~~~~~~~~~~~
+
+The front end forms LLR_GAIN x S1 as a 23-bit product. The third segment of ``code_params`` uses PRE_LOG2 12 and LLR_GAIN 255 with a preamble of magnitudes 7 and 1 (S1 = 17,608), so the product sets bit 22 while the scale, 123, stays below saturation. ``make model`` checks that a table built without bit 22 changes every output beat of the segment.
+
+Mutants that no run catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants of the top cannot be caught by a run within the interface or within the sign-off's time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``ldpc_ctrl_writeback``, ``done_count`` without its reset
+     - The count runs for 10 cycles after an iteration's last write-back beat. A core reset lasts at least 16 cycles, during which no write-back is emitted and the count runs out, so the count is 0 whenever the reset ends.
+   * - ``ldpc_ctrl_schedule``, the condition that latches ``access_write`` inverted
+     - ``access_write`` is read only in the data state, at least four states after the request is taken, and the mutant copies ``sch_req_write`` in each of them. The core-access unit changes ``sch_req_write`` only when it starts another access, after the response. The mutant is equivalent in every reachable state.
+   * - ``ldpc_core_access``, the carry into ``DECODED[31:16]`` stuck at 0
+     - It shows after 65,536 deliveries. A codeword takes at least 1,104 front-end beats, so that is over 72 million cycles against about 350,000 for all twelve runs, and the counter has no preset.
