@@ -249,16 +249,18 @@ Placement is timing driven, followed by ``repair_design``, ``repair_timing`` for
      - 0 %
      - about 30 s
    * - top, own cells
-     - 18,154
-     - 4.0 %
-     - -54.5
-     - -270
-     - 4.9 %
+     - 17,371
+     - 3.8 %
+     - -51.0
+     - -254
+     - 3.6 %
      - about 60 s
 
 Utilization rises by 2 to 3 points from the floorplan. About 1,200 of the new cells are buffers behind the one tie cell that holds the 1,180 clock gates' test pins low, and they go once those pins move to ``scan_en``. The worst path of the wide slice runs from ``u_check.g_lane[3].carry_u2`` to the ``inv_chk`` output register, that of the tall slice from ``addend_c5`` through the adder chain of Q = P - R_old to ``q_magnitude_c6``, and that of the crossbar from the ``inv_rot`` register through the rotation to ``inv_out``. The slack moves by about 20 ps from one netlist or setting to the next.
 
-The top misses the target by 7.5 ps, and only on scan ports. Its 14 failing endpoints are the scan outputs of the east slice (-54.5 ps over 366 um), the scan inputs of the north slice (-16.8 ps over 250 um), one scan output of the crossbar (-0.6 ps) and one register inside the front end's LLR table (-2.0 ps over 9 um). The east slice's view gives its scan outputs 248 ps after the clock and the constraints leave 470.6 ps outside the port, so the 366 um from the slice's west edge to the corner below the west slice must take at most 192 ps, where the worst takes 247 ps. That slice's scan ports lie 275 um from the south edge, so no pin position outside the south slice saves that margin. Every functional path between the strips meets: the control port with 188 ps to spare, ``dec_ready`` with 219 ps, and the command, load and configuration buses to the four slices with at least 87 ps over up to 330 um. Three bits of the crossbar's span into the north slice (``fwd_chk``) exceed the slice's slew limit by up to 36 ps, because the crossbar's output drives the slice's input of 17 fF and the span channels hold no rows for a buffer.
+The top's placed figures are those before its scan chains are stitched. Its failing endpoints are the partitions' scan pins, whose port paths cross up to 366 um in the functional mode: the east slice's view gives its scan outputs 248 ps after the clock, and the constraints leave 470.6 ps outside the port. The scan stage puts a top register beside each scan port (see Scan chains), and the placed top then meets setup at SS by 60.6 ps. Every functional path between the strips meets: the control port, ``dec_ready``, and the command, load and configuration buses to the four slices.
+
+The span nets between the partitions are kept from repair from the floorplan on (``set_dont_touch``). A span net crosses its 10 um channel straight, and the channel has no rows, so a buffer on it stands beside the channel and the net runs out and back. Timed with ideal clocks, the slices' outputs arrive late, and global placement and repair had put about 1,000 of the 3,328 span nets on such buffers. Their detours crowded the corners where the channels meet, up to 895 % of the tracks near the south slice's north-west corner after the clock tree, so the top's global routing failed. The placement stage frees the span nets whose slew breaks a limit without a buffer (305 at SS) for the repair. With the clock tree built, the span paths meet setup by at least 270 ps.
 
 Scan chains
 -----------
@@ -284,6 +286,37 @@ After placement the scan flip-flops are stitched into chains by location. The fl
 The test enable of every clock gate moves from its tie cell to the net of the ``scan_en`` tree that feeds the nearest flip-flop, and the tie cells and their buffers are removed. The partitions hold no synchroniser, so no flip-flop is left out of the chains; ``scan_exclude`` in ``flow/<level>/backend.tcl`` names any that must be. The order of every chain is written to ``reports/scan_chains.rpt`` (chain, position from ``scan_in``, instance), which a scan shift simulation can read. ``make check-scan-<layout>`` traces each chain in the final database from ``scan_in[k]`` through buffers and flip-flops to ``scan_out[k]`` and stops if it forks, ends elsewhere, differs from the report or leaves a scan flip-flop out. On the placed database, before stitching, it fails on every chain.
 
 The flow reads the functional constraints with ``scan_en`` free, so that hold repair sees the shift paths, but it does not time ``scan_en`` for setup at the functional period: sign-off holds it at 0 in that mode, and shift mode has 10 ns. Timed, it had made the ``scan_en`` tree the slice's worst path and filled it with SLVT cells.
+
+Chains of the top
+~~~~~~~~~~~~~~~~~
+
+The top's 16 chains run through the partitions as the netlist connects them: chain k passes chain k mod 8 of slices 2(k/8) and 2(k/8) + 1, and chains 8 to 11 pass crossbar chain k - 8 after them. The top's own flip-flops are stitched around them after placement. At each ``scan_in[k]`` the flip-flop nearest to the pin comes first, and only its ``QN`` reaches the partition. Behind the last partition chain comes a tail of the top's flip-flops, and the flip-flop nearest to ``scan_out[k]`` ends the chain. Every port path of the scan ports therefore starts or ends at a top register beside the pin, and every path between a partition's scan pin and the top has a whole shift period. Before stitching, these port paths missed setup by up to 54.5 ps in functional mode, because the partitions' scan pins stand up to 366 um from the ports and the port budgets of 470.6 ps are fixed.
+
+The chain count is fixed at 16 by the ports. The shift time of a pattern is set by the longest chain, because every chain shifts at once, so the top's flip-flops fill the chains without a crossbar chain and leave the others at their head and end. The tails are cut from a serpentine of horizontal bands 5.4 um high, first east of the crossbar's centre and then west of it. The chains that leave the partitions furthest east take the eastern pieces, and each piece starts at the end nearer its partition's ``scan_out``.
+
+.. list-table:: Chains of the top
+   :header-rows: 1
+
+   * - Chains
+     - Partition flip-flops
+     - Top flip-flops
+     - Length
+   * - 0 to 7
+     - 2,266 to 2,268
+     - 383 to 385
+     - 2,651
+   * - 8 to 11
+     - 3,128
+     - 2
+     - 3,130
+   * - 12 to 15
+     - 2,266 to 2,268
+     - 383 to 385
+     - 2,651
+
+At 100 MHz a pattern takes 3,130 shift cycles, or 31.3 us, to load while the previous one unloads. The crossbar's chains set that figure. Spread evenly, the top's 4,616 flip-flops would have made the longest chain 3,417 flip-flops long. Each stage still inverts, the partitions' too. The top holds no synchroniser, since ``clk`` and ``axi_clk`` are synchronous and both resets are timed inputs. The two registers that first sample ``rst_n`` and ``axi_rst_n`` are still kept from the ends of the chains (``scan_no_end`` in ``flow/ldpc_dec/backend.tcl``).
+
+The top's ``reports/scan_chains.rpt`` lists every stage of each chain from ``scan_in[k]``, the partitions' flip-flops as ``INSTANCE/NAME`` with the name from that partition's own report. ``make check-scan-ldpc_dec`` traces the chains through the top's buffers and flip-flops, follows each partition chain by its report from its ``scan_in`` pin to its ``scan_out`` pin, and compares the whole order with the top's report. On the placed database it fails on every chain.
 
 Clock tree
 ----------
@@ -317,6 +350,59 @@ Hold repair uses the hold buffers ``HB1xp67`` to ``HB4xp67``, which synthesis an
      - 8
 
 Insertion delay and skew are the tree builder's figures at the registers, without derates. The clock gates are clocked about 130 ps before the registers that they feed, so their enable paths lose that much. Nearly every clock gate drives fewer than eight registers, so most leaves of the slice's tree drive three to six sinks, which accounts for the number of buffers.
+
+Clock trees of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top builds a tree for ``clk`` and one for ``axi_clk`` with the same buffers and bound. The SRAM hangs on the register tree as in the partitions. The partitions' clock pins stay on the ``clk`` tree, and the tree builder meets each pin early by the insertion delay that the partition's own timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path``). At a typical input slew these are 196 to 242 ps for the wide slice, 207 to 273 ps for the tall one and 98 to 113 ps for the crossbar at SS, and 127 to 163, 135 to 183 and 67 to 80 ps at FF. The crossbar's pin is therefore reached about 115 ps after the slices' pins.
+
+Two steps follow the tree builder. First, ``axi_clk`` is delayed at its port by ``BUFx2`` cells until the mean clock arrival at its 181 registers is within 10 ps of that at ``clk``'s, because ``clk``'s registers come late behind the partitions' early pins. Without that step the paths between the two clocks took hold buffers that then missed setup by up to 25 ps. Second, the four slices' pins are evened out at the latest of them and delayed 15 ps more. The span paths from a slice into the crossbar meet hold at FF by only 20 ps or so when the pins are balanced, and sign-off found the slice that the tree reached earliest (the west one, about 35 ps before the others) 5.5 ps short.
+
+.. list-table:: Clock arrival at the routed top (ps, mean of early and late)
+   :header-rows: 1
+
+   * - Sink
+     - Pin at SS
+     - With the view's insertion at SS
+     - Pin at FF
+     - With the view's insertion at FF
+   * - top's ``clk`` registers (mean)
+     - 368.8
+     - 
+     - 241.6
+     - 
+   * - top's ``axi_clk`` registers (mean)
+     - 373.5
+     - 
+     - 236.0
+     - 
+   * - north slice (``ns``)
+     - 170.7
+     - 389.6
+     - 116.1
+     - 261.3
+   * - east slice (``we``)
+     - 165.5
+     - 405.3
+     - 115.9
+     - 274.8
+   * - south slice (``ns``)
+     - 172.6
+     - 391.5
+     - 114.9
+     - 260.1
+   * - west slice (``we``)
+     - 168.2
+     - 408.0
+     - 108.5
+     - 267.4
+   * - crossbar
+     - 285.3
+     - 390.9
+     - 197.2
+     - 270.5
+
+The insertion is the middle of the view's two paths at a typical slew. The partitions' registers thus lie 21 to 39 ps after the top's at SS and 19 to 33 ps after at FF, the slices' part of that by the margin above. The ``clk`` tree has 968 buffers and ``axi_clk``'s 74, and the tree builder gives a latency of 135 to 417 ps for ``clk`` (the partitions' pins included) and 360 to 365 ps for ``axi_clk`` before the delay at its port.
 
 Routing and fill
 ----------------
@@ -369,6 +455,41 @@ Utilization grows by six to eight points from placement, mostly through hold buf
 
 The pictures show the routed clock nets on M4 to M6.
 
+Routing of the top
+~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 (clocks on M4 to M7), with M1 for pin access and M8 and M9 for the supply alone. Global routing keeps 25 % of every layer back and runs up to 100 rounds against overflow. With the default 50 rounds, two gcell edges at the south slice's north-west corner stayed over their real capacity. The router only warns of such edges and leaves them to detailed routing, so the top's router settings (``tools/top_layout.tcl``) make the stage stop on them. The same settings turn off the router's own cures of crosstalk, which no sign-off limit asks for: among the hardened partitions they buffered 21,000 of the top's nets after global routing. After the repairs on the global routes, an output port that also feeds logic of its own gets a ``BUFx4`` that drives the port alone.
+
+Detailed routing ends with no marker. The kit's LEF has no antenna rules, so the antenna check finds nothing on the top and no repair is made. The stop on a violation and the repair with metal bridges (the kit has no diode cell) stay in ``flow/ldpc_dec/route.tcl`` for a kit that has rules. A repair stage on the routed database (``eco-ldpc_dec``) then times the extracted layout at SS and FF, repairs hold with 8 ps in hand and setup where it fails, and routes each round of repairs, because hold on the extracted routes came out up to 30 ps below the global routes' estimate. The rows are then filled as in the partitions. The top uses 4.4 % of its rows, so the fill takes 2.3 million cells, which are most of the final DEF's 3 million lines.
+
+The GDS merges the top's layout with the partitions' own GDS. Both slice layouts name their top cell ``ldpc_slice``, so each is renamed after its layout (``ldpc_slice_ns``, ``ldpc_slice_we``), and every cell inside a partition other than the kit's cells takes the layout's name as a prefix. The kit's cells inside the partitions are copied under names with a ``$1`` or ``$2`` suffix. The merged GDS holds the two ``ldpc_slice_ns`` copies (the south one turned by 180 degrees), the two ``ldpc_slice_we`` copies (the east one turned) and the crossbar.
+
+.. list-table:: Routed top
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS at SS (ps)
+     - +78.4
+   * - hold at SS / TT / FF (ps)
+     - +29.3 / +17.5 / +11.4
+   * - shift mode, setup at SS / hold at SS and FF (ps)
+     - +4,289.6 / +29.3 and +11.4
+   * - cells (no taps or fill)
+     - 20,186
+   * - utilization of the rows
+     - 4.4 % (3,419 of 77,053 um2)
+   * - SLVT share
+     - 8.6 %
+   * - global routing overflow
+     - none over the real capacity, 1 gcell into the reserve
+   * - router markers
+     - 0
+
+The figures are the flow's own final reports (``make final-reports-ldpc_dec``, ``reports/final_func.summary`` and ``final_shift.summary``), from the extracted layout with every mode's own constraints. The sign-off's figures are in the run record.
+
+.. image:: images/ldpc_dec_routed.png
+
 Views for the top
 -----------------
 
@@ -407,7 +528,11 @@ Synthesize the level first (``make synth-ldpc_slice``), then run its stages. Eac
    * - ``picture-<layout>``
      - the picture of the routed clock tree
    * - ``check-scan-<layout>``
-     - the scan chains of the final database traced against their report
+     - the scan chains of the final database traced against their report; at the top, through the partitions' chains by their own reports
+   * - ``eco-ldpc_dec``
+     - the top's repair of hold and setup on the extracted routes, before the fill (``eco.odb``)
+   * - ``final-reports-ldpc_dec``
+     - the top's extracted timing in both modes at SS, TT and FF (``reports/final_func.summary``, ``final_shift.summary``)
    * - ``abstract-<layout>``
      - LEF abstract and one Liberty view a corner (SS, TT, FF) of a routed partition
    * - ``place-all``
@@ -415,6 +540,6 @@ Synthesize the level first (``make synth-ldpc_slice``), then run its stages. Eac
 
 The floorplan and global placement stop on an endpoint without constraints, a constraint that matches nothing, an illegal macro placement or a supply pin off its net. The later stages also stop on a supply pin off its net, on routing overflow and, at the final stage, on a port without a buffer. The settings of the stages after placement are in ``flow/<level>/backend.tcl``. Detailed routing takes ``ROUTE_THREADS`` (default ``THREADS``).
 
-For the sign-off of a partition, run ``make gds-<layout> signoff-files-<layout>``, then ``signoff run signoff/ldpc_xbar.toml`` or ``signoff run signoff/ldpc_slice.toml -D variant=ns`` (or ``we``). The layout runs and their records are in ``runs/``.
+For the sign-off of a partition, run ``make gds-<layout> signoff-files-<layout>``, then ``signoff run signoff/ldpc_xbar.toml`` or ``signoff run signoff/ldpc_slice.toml -D variant=ns`` (or ``we``). For the top, run ``make final-reports-ldpc_dec gds-ldpc_dec signoff-files-ldpc_dec check-scan-ldpc_dec``, then single items of ``signoff run signoff/ldpc_dec.toml``. Its GDS follows the partitions' GDS by content, so making it never remakes a partition. The layout runs and their records are in ``runs/``.
 
 ``scripts/check_floorplan.py --layout <layout>`` checks a placed layout against the settings in ``flow/<level>/setup.tcl``: utilization within its tolerance of the target, pins on their edge and inside or outside the span, SRAMs upright, inside the core and out of each other's keep-outs, no cell in a keep-out, no layer above the level's top layer, and at the top a channel of at most 12 um between each slice's span and the crossbar. Without ``--layout`` it checks every layout that has been placed.
