@@ -54,6 +54,8 @@ def parse(text):
     routes = [(kind, float(slack), int(count), route) for kind, slack, count, route in
               re.findall(r"^route (max|min) (\S+) (\d+) (.+)$", text, re.M)]
     crossing = re.findall(r"^crossing (max|min) (\S+) (\S+) (\S+) \((.+)\)$", text, re.M)
+    for kind, slack, start, end in re.findall(r"^worst (max|min) (\S+) (\S+) (\S+)$", text, re.M):
+        figures.setdefault("worst_" + kind, (slack, start, end))
     unannotated = dict((group, int(count)) for group, count in re.findall(r"^unannotated (\S+) (\d+)", text, re.M))
     return figures, routes, crossing, unannotated
 
@@ -180,6 +182,16 @@ def main():
                 elif flat_figures[kind][0] < 0:
                     faults.append("flat %s %s %s WNS %.1f ps" % (mode, corner, "setup" if kind == "max" else "hold",
                                                                  flat_figures[kind][0]))
+
+    # Worst path of each session, wherever it lies
+    print()
+    for name in sorted(results):
+        figures = results[name][0]
+        for kind in ("max", "min"):
+            if "worst_" + kind in figures:
+                slack, start, end = figures["worst_" + kind]
+                print("  %-16s worst %s %7s ps  %s -> %s" % (name, "setup" if kind == "max" else "hold ", slack,
+                                                              start, end))
 
     # Worst slack of the paths across each partition edge
     for mode in arguments.modes.split(","):

@@ -127,6 +127,10 @@ proc report_kind {kind} {
     set worst [sta::worst_slack_cmd $kind]
     set total [sta::total_negative_slack_cmd $kind]
     puts [format "figure %s wns %.1f tns %.1f" $kind [expr {$worst * 1e12}] [expr {$total * 1e12}]]
+    set path_end [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
+    set pins [[$path_end path] pins]
+    puts [format "worst %s %.1f %s %s" $kind [expr {[$path_end slack] * 1e12}] [get_full_name [lindex $pins end]] \
+              [get_full_name [lindex $pins 0]]]
     set paths [crossing_paths $kind]
     set worst_by {}
     foreach path $paths {
