@@ -48,10 +48,10 @@ def session(layout, corner, db, out):
 
 
 def parse(text):
-    """Sinks, latency range and skew of each clock, flip-flops and macros apart."""
+    """Sinks, latency range and skew of each clock, flip-flops, SRAMs and partitions apart."""
     figures = {}
     for clock, kind, sinks, low, high, skew in re.findall(
-            r"^latency (\S+) (flop|macro) (\d+) (\S+) (\S+) (\S+)", text, re.M):
+            r"^latency (\S+) (flop|macro|partition) (\d+) (\S+) (\S+) (\S+)", text, re.M):
         figures[(clock, kind)] = (int(sinks), float(low), float(high), float(skew))
     return figures
 
@@ -105,7 +105,7 @@ def main():
             else:
                 verdict = "reported"
             print("  %-14s %-8s %-6s %-6s %6d %8.1f to %6.1f %9.1f %7.0f %s"
-                  % (layout, clock, corner, "flops" if kind == "flop" else "macros", sinks, low, high, skew,
+                  % (layout, clock, corner, {"flop": "flops", "macro": "SRAMs"}.get(kind, "blocks"), sinks, low, high, skew,
                      limit, verdict))
     for fault in faults:
         print("  fault: " + fault)

@@ -23,10 +23,12 @@ set_timing_derate -late 1.0
 
 # Latency of each sink's rising clock edge, flip-flops and macros apart
 foreach clock [all_clocks] {
-    set latency [dict create flop {} macro {}]
+    set latency [dict create flop {} macro {} partition {}]
     foreach pin [all_registers -clock_pins -rise_clock $clock] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        set kind [expr {[string match fakeram* $master] || [string match ldpc_* $master] ? "macro" : "flop"}]
+        set kind flop
+        if {[string match fakeram* $master]} { set kind macro }
+        if {[string match ldpc_* $master]} { set kind partition }
         dict lappend latency $kind [get_property $pin arrival_max_rise]
     }
     dict for {kind values} $latency {
