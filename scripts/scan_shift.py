@@ -64,13 +64,13 @@ class Tracer:
         for name, (master, pins) in top.instances.items():
             for pin, bits in pins.items():
                 for index, bit in enumerate(bits):
-                    self.loads.setdefault(bit, []).append((name, master, pin, index, len(bits)))
+                    self.loads.setdefault(bit, []).append((name, master, pin, index))
         for left, right in top.assigns:
-            self.loads.setdefault(right, []).append((None, "assign", left, 0, 1))
+            self.loads.setdefault(right, []).append((None, "assign", left, 0))
 
-    def port_bit(self, master, pin, index, count):
+    def port_bit(self, master, pin, index):
         """Port bit of a partition's bus from its place in a concatenation."""
-        direction, width = self.partition_ports[master][pin]
+        width = self.partition_ports[master][pin][1]
         return netlist.port_bits(pin, width)[index] if width else pin
 
     def next_stop(self, net):
@@ -81,11 +81,11 @@ class Tracer:
             net, inversions = queue.pop()
             if re.fullmatch(r"scan_out\[\d+\]", net) and net in self.top_outputs():
                 found.append(("port", net, inversions))
-            for name, master, pin, index, count in self.loads.get(net, []):
+            for name, master, pin, index in self.loads.get(net, []):
                 if master == "assign":
                     queue.append((pin, inversions))
                 elif master in self.partition_ports:
-                    bit = self.port_bit(master, pin, index, count)
+                    bit = self.port_bit(master, pin, index)
                     if bit.startswith("scan_in"):
                         found.append(("partition", (name, master, bit), inversions))
                 elif pin == "A" and (SHIFT_BUFFERS.match(master) or SHIFT_INVERTERS.match(master)):
@@ -106,21 +106,16 @@ class Tracer:
     def output_net(self, instance, bit):
         master, pins = self.top.instances[instance]
         port, index = re.match(r"(\w+)\[(\d+)\]", bit).groups()
-        direction, width = self.partition_ports[master][port]
-        bits = netlist.port_bits(port, width)
+        bits = netlist.port_bits(port, self.partition_ports[master][port][1])
         return pins[port][bits.index("%s[%s]" % (port, index))]
 
 
-def top_chains(top, partition_ports, reports, top_report):
+def top_chains(top, partition_ports, reports):
     """Chains of the top, each a list of flops with their inversions from scan_in."""
     tracer = Tracer(top, partition_ports)
     chains = []
     faults = []
-    inputs = [bit for bit in netlist.port_bits("scan_in", top.ports["scan_in"][1])]
-    top_order = {}
-    for chain, names in top_report.items():
-        for position, name in enumerate(names):
-            top_order[name] = (chain, position)
+    inputs = netlist.port_bits("scan_in", top.ports["scan_in"][1])
     on_chain = set()
     for port in sorted(inputs, key=lambda bit: int(re.search(r"\d+", bit).group())):
         flops = []
@@ -155,7 +150,7 @@ def top_chains(top, partition_ports, reports, top_report):
         chains.append({"input": port, "output": end, "flops": flops, "parity": parity, "route": route})
     top_flops = [name for name, (master, pins) in top.instances.items() if master.startswith("SDF")]
     missing = [name for name in top_flops if name not in on_chain]
-    return chains, faults, missing, top_order
+    return chains, faults, missing
 
 
 def follow_report(traced, report, faults):
@@ -230,7 +225,6 @@ def testbench(module, chains, cases, seed, path):
     lines.append("  reg [CYCLES-1:0] stream [0:%d];" % (len(chains) - 1))
     lines.append("  integer errors [0:%d];" % (len(chains) - 1))
     lines.append("  integer cycle;")
-    lines.append("  integer index;")
 
     # Hold every other input at its case value, else low
     connections = []
@@ -389,7 +383,7 @@ def main():
                 faults.append("the top's chain report is newer than %s" % os.path.basename(db))
         if swap:
             swap_flops(top_report or reports[layouts.PARTITIONS[0]], *swap)
-        chains, trace_faults, missing, top_order = top_chains(module, partition_ports, reports, top_report)
+        chains, trace_faults, missing = top_chains(module, partition_ports, reports)
         faults += trace_faults
         if top_report:
             chains = follow_report(chains, top_report, faults)
