@@ -109,7 +109,7 @@ Schedule writes during traffic
 
 A schedule write answers SLVERR while RUN or ``STATUS.DECODING`` is 1 and is taken otherwise, whatever BUSY reads (interface document, section Registers). ``test=registers`` first writes an entry with RUN at 1 and reads it back unchanged. It then replays the first segment of ``early_term`` at MAX_ITER 12 and clears RUN once the second codeword decodes, while the third and fourth still arrive. It writes entry 0 with ROW_FLAG inverted, with a ``STATUS`` read before and after each write. Because DECODING only falls while RUN is 0, a refused write must follow a read of DECODING at 1, and the first write taken must be followed by a read of DECODING at 0 and BUSY at 1. The entry must read back unchanged after each refusal and changed after the write that is taken.
 
-With the two codewords waiting, the run then loads four faulty schedules, each changing the last layer: a column twice, a layer of one entry, a layer of 33 entries (ten columns that the layer lacks added after it) and column 69. About 400 cycles after each, ``STATUS`` must read SCHEDULE_FAULT at 1 and DECODING at 0. With the first fault RUN is set for 3,000 cycles, in which no output beat may appear. After each fault the sound entries are written back and SCHEDULE_FAULT must read 0. RUN is then set, and the waiting codewords must match the model.
+With the two codewords waiting, the run then loads five faulty schedules, each changing the last layer: a column twice, a layer of one entry, a layer of 33 entries (ten columns that the layer lacks added after it), column 69, and eleven layer ends. About 400 cycles after each, ``STATUS`` must read SCHEDULE_FAULT at 1 and DECODING at 0. For the first and the last fault RUN is set right after the faulty write, while the check still runs, and no output beat may appear in the next 3,000 and 1,000 cycles. After each fault the sound entries are written back and SCHEDULE_FAULT must read 0. RUN is then set, and the waiting codewords must match the model.
 
 Clipped posteriors
 ~~~~~~~~~~~~~~~~~~
@@ -157,7 +157,7 @@ The front end forms LLR_GAIN x S1 as a 23-bit product. The third segment of ``co
 Mutants that no run catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the top cannot be caught by a run within the interface or within the sign-off's time.
+Four mutants of the top survive the mutant check (``signoff run signoff/ldpc_dec.toml --only lock,design,bench,mutants``), and none can be caught by a run within the interface or within the sign-off's time. Each was checked by reading the code, and the first three also by running ``test=core_reset`` or ``test=registers`` on the mutated design, which still passes. The front end's mutant that drops bit 22 of LLR_GAIN x S1 survived earlier runs and is now caught by ``test=code_params``.
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +169,7 @@ Three mutants of the top cannot be caught by a run within the interface or withi
      - The count runs for 10 cycles after an iteration's last write-back beat. A core reset lasts at least 16 cycles, during which no write-back is emitted and the count runs out, so the count is 0 whenever the reset ends.
    * - ``ldpc_ctrl_schedule``, the condition that latches ``access_write`` inverted
      - ``access_write`` is read only in the data state, at least four states after the request is taken, and the mutant copies ``sch_req_write`` in each of them. The core-access unit changes ``sch_req_write`` only when it starts another access, after the response. The mutant is equivalent in every reachable state.
+   * - ``ldpc_ctrl_schedule``, the condition that updates ``sizes_valid`` at the end of the check inverted
+     - The mutant sets ``sizes_valid`` while the check runs and leaves it one cycle late when a fault shows in the last step. A codeword can start only once the issue queue holds the first entry, which the schedule memory delivers at least four cycles after the check ends, and by then the check's result has reached ``sizes_valid``. A faulty schedule written with RUN at 1 during the check, the case that would show it, starts no codeword with the mutant either.
    * - ``ldpc_core_access``, the carry into ``DECODED[31:16]`` stuck at 0
      - It shows after 65,536 deliveries. A codeword takes at least 1,104 front-end beats, so that is over 72 million cycles against about 350,000 for all twelve runs, and the counter has no preset.

@@ -1288,8 +1288,9 @@ module ldpc_dec_tb;
     last = layer_end[11];
     taken_base = u_mon.taken;
 
+    // Set RUN at once, so that it meets the check still running: no codeword may start
+    // before the check ends, nor after it fails
     write_entry(first + 1, (case_entry[first + 1] & ~ENTRY_COLUMN) | (case_entry[first] & ENTRY_COLUMN));
-    expect_schedule_fault(1'b1, "a column twice in the last layer");
     write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
     repeat (3000) @(posedge clk);
     read_value(ADDR_STATUS, status_after);
@@ -1300,7 +1301,7 @@ module ldpc_dec_tb;
     write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
     write_entry(first + 1, case_entry[first + 1]);
     expect_schedule_fault(1'b0, "the column restored");
-    note("a column twice in a layer: SCHEDULE_FAULT, and no codeword started in 3,000 cycles with RUN at 1");
+    note("a column twice in a layer, RUN set during the check: SCHEDULE_FAULT, and no codeword started in 3,000 cycles");
 
     write_entry(first, case_entry[first] | ENTRY_LAYER_END);
     write_entry(last, case_entry[last] & ~ENTRY_LAYER_END);
@@ -1339,7 +1340,20 @@ module ldpc_dec_tb;
     expect_schedule_fault(1'b1, "column 69");
     write_entry(first, case_entry[first]);
     expect_schedule_fault(1'b0, "the column restored");
-    note("column 69: SCHEDULE_FAULT; the sound schedule clears it");
+    note("column 69: SCHEDULE_FAULT");
+
+    // Eleven layer ends show only at the end of the check, again with RUN set during it
+    write_entry(last, case_entry[last] & ~ENTRY_LAYER_END);
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    repeat (1000) @(posedge clk);
+    read_value(ADDR_STATUS, status_after);
+    if (u_mon.taken != taken_base || status_after[STATUS_DECODING] !== 1'b0 || status_after[STATUS_SCHEDULE_FAULT] !== 1'b1) begin
+      fail($sformatf("with eleven layer ends and RUN at 1: %0d output beats, STATUS %08h", u_mon.taken - taken_base, status_after));
+    end
+    write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+    write_entry(last, case_entry[last]);
+    expect_schedule_fault(1'b0, "the last layer end restored");
+    note("eleven layer ends, RUN set during the check: SCHEDULE_FAULT; the sound schedule clears it");
 
     // The waiting codewords decode as the model expects
     write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
