@@ -123,3 +123,51 @@ The changes that design work made to the reviewed plan (the message clamp and re
      - Fixed. Schedule writes are refused only while RUN is 1 or a codeword is in decode (``STATUS.DECODING``), since the front end, the loader and the output never read the schedule. The layer-size pass checks the schedule (12 layer ends, 2 to 32 entries a layer, columns 0 to 68, no column twice in a layer), holds codeword starts while it fails and reports ``STATUS.SCHEDULE_FAULT``.
      - * ``test=registers``: writes refused while RUN or DECODING is 1, taken during reception, faulty schedules
        * RTL assertion on load commits against the slot's write-backs (controller)
+
+Cases from a second review of the plan
+--------------------------------------
+
+A second review read the plan and the requirements and raised six cases, without running anything. Each was tried on the design as it stands with the test named in the last column (verification document, section Directed checks). Where the case held for the plan but not for this design, the row says what in the design prevents it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Case
+     - Held for the plan
+     - Outcome in this design
+     - Covered by
+   * - C1
+     - Check messages up to 31 with a posterior clipped at 31: in a correct region at LLR +8 with columns in four layers, iteration 2 forms Q = 31 - 28 and then Q = 5 - 30, and every correct bit flips.
+     - yes
+     - Already handled. Messages are clamped at 10 (R14), so Q never drops below 21 when the posterior is saturated. The example runs through the model's decoder and flips with the plan's clamp and not with the design's. Over 30 iterations at 3.0 to 4.0 dB no decoded codeword turns wrong again with the clamp at 10, against up to 34 of 40 with the clamp at 31.
+     - * ``make model`` (the plan's example)
+       * ``make model-flips`` (the flip count, failing with the clamp at 31)
+   * - C2
+     - After a codeword reaches the cap, its last write-backs land in its slot after the next codeword's first columns have been committed there.
+     - yes
+     - Already handled. A slot is freed for loading only by the decision that follows its codeword's last write-back (microarchitecture, section Controller issue rules). A controller assertion now checks every load commit against the write-backs of the slot's previous codeword, and a copy of the RTL that frees the slot at the last read fails ``test=workload``.
+     - * ``test=workload`` (column 0 at position 10 of the last layer)
+       * controller assertions on load commits and write-backs
+   * - C3
+     - A codeword whose last wrong bit is corrected in iteration 12 after an earlier layer read it wrong satisfies every parity row but cannot be reported as valid, and the plan defines neither the stop rule nor the status.
+     - yes
+     - Settled in the interface document and the model, not changed. PASSED means that the last iteration performed proved parity: every row satisfied on what each layer read and no hard decision changed. Such a codeword is delivered with PASSED = 0 and is counted in ``FAILED``; a framer that discards on PASSED = 0 loses it. A read-only parity pass after an unproven last iteration would report it, at the cost of one more pass over the schedule for each unproven codeword and a slice mode without write-back; it is not built.
+     - * ``test=early_term`` (a codeword corrected in its last iteration, status 0x03)
+       * ``make model`` (its hard decisions satisfy every row)
+   * - C4
+     - A schedule write during a decode has no defined outcome, and refusing it while the decoder is busy can block the AXI port for as long as traffic lasts.
+     - yes
+     - Fixed (R16). Writes answer SLVERR while RUN or ``STATUS.DECODING`` is 1 and are taken otherwise, during reception too, and each accepted schedule is checked before a codeword starts (``STATUS.SCHEDULE_FAULT``).
+     - * ``test=registers`` (writes refused and taken in traffic, five faulty schedules)
+   * - C5
+     - Codeword N + 1 starts a cycle after N's last read and copies a new offset while N's last layer is still searching, so N closes with the new offset.
+     - yes
+     - Already handled. The slice copies the offset at a codeword's first read and hands it to the layer-offset register at each layer's first search update, so a layer closes with the offset of its own codeword. A copy of the slice that closes with the offset last copied fails ``test=offset``. The row flag for the ECO's second offset follows the same register.
+     - * ``test=offset`` (an ``OFFSET`` write while a capped codeword decodes)
+   * - C6
+     - After a core reset in mid-burst the rest of the burst arrives without ``rx_sob``, and the plan does not say whether it is dropped or starts a misaligned codeword.
+     - yes
+     - Already handled. The interface document states that after a core reset the input waits for a ``rx_sob`` and drops beats outside a burst.
+     - * ``test=core_reset`` (a reset about 500 beats into a codeword, the rest of the burst dropped)
