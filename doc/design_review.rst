@@ -164,7 +164,7 @@ A second review read the plan and the requirements and raised six cases, without
    * - C5
      - Codeword N + 1 starts a cycle after N's last read and copies a new offset while N's last layer is still searching, so N closes with the new offset.
      - yes
-     - Already handled. The slice copies the offset at a codeword's first read and hands it to the layer-offset register at each layer's first search update, so a layer closes with the offset of its own codeword. A copy of the slice that closes with the offset last copied fails ``test=offset``. The row flag for the ECO's second offset follows the same register.
+     - Already handled. The slice copies the offset at a codeword's first read and hands it to the layer-offset register at each layer's first search update, so a layer closes with the offset of its own codeword. A copy of the slice that closes with the offset last copied fails ``test=offset``. The ECO's second offset enters through a multiplexer in front of the same register (specification, section ECO provision), and its own copy must be taken at the codeword's first read in the same way.
      - * ``test=offset`` (an ``OFFSET`` write while a capped codeword decodes)
    * - C6
      - After a core reset in mid-burst the rest of the burst arrives without ``rx_sob``, and the plan does not say whether it is dropped or starts a misaligned codeword.
