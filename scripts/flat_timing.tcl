@@ -62,7 +62,7 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set unannotated [dict create top {}]
 foreach {instance layout spef} $partitions { dict set unannotated $instance {} }
 foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
+    set name [string map {\\ {}} [string trim $line]]
     if {$name eq "" || [string match "Found *" $name]} continue
     set group top
     foreach {instance layout spef} $partitions {
@@ -76,7 +76,7 @@ dict for {group names} $unannotated {
 
 # Group of a pin: the partition copy that holds it, else the top
 proc group_of {pin} {
-    set name [get_full_name $pin]
+    set name [string map {\\ {}} [get_full_name $pin]]
     foreach {instance layout spef} $::partitions {
         if {[string first "$instance/" $name] == 0} { return $instance }
     }
@@ -128,7 +128,10 @@ proc report_kind {kind} {
     set total [sta::total_negative_slack_cmd $kind]
     puts [format "figure %s wns %.1f tns %.1f" $kind [expr {$worst * 1e12}] [expr {$total * 1e12}]]
     set path_end [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
-    set pins [[$path_end path] pins]
+    set pins {}
+    foreach pin [[$path_end path] pins] {
+        if {![sta::is_clock $pin]} { lappend pins $pin }
+    }
     puts [format "worst %s %.1f %s %s" $kind [expr {[$path_end slack] * 1e12}] [get_full_name [lindex $pins end]] \
               [get_full_name [lindex $pins 0]]]
     set paths [crossing_paths $kind]
