@@ -34,7 +34,7 @@ The model applies such a write from the codeword two places after the one that h
 Runs
 ~~~~
 
-The sign-off runs the testbench once for each plusargs entry of the design description's bench, twelve runs in all. Each run replays a case against the model and checks every output beat, its status included, and the RTL's own assertions fire in all of them.
+The sign-off runs the testbench once for each plusargs entry of the design description's bench, twelve runs in all. Each run replays a case against the model and checks every output beat, its status included, and the RTL's own assertions are checked in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +97,12 @@ Offset at a codeword boundary
 
 Each slice copies ``OFFSET`` at a codeword's first read and applies it from that codeword's first layer close. Codeword N + 1 can start a cycle after N's last read, while N's last layer is still searching, so N's last close must keep N's offset. The third segment of the offset case sends three codewords at MAX_ITER 4 without early termination, with ``OFFSET`` at 3, and writes 0 to ``OFFSET`` once the first output beat has been taken. The model decodes codeword 1 with offset 3 and codeword 2 with offset 0. ``make model`` checks that codeword 1 decoded with offset 0 in its last layer would change 28 of its 226 beats, and a copy of the slice that closes each layer with the offset last copied fails ``test=offset`` at codeword 1 of that segment. The design passes.
 
-Offsets 1 to 3 and larger ones rarely change a decode after the first iteration, because the minima of a row then mostly exceed the clamp of 10 by more than the offset. A change from 3 to 0 at 4.25 dB is one that shows.
+A change of offset reaches the output only where the row minima of the last layer lie near or below the clamp of 10. In the model, changes from 1 to 3 and from 1 to 5 showed in none of the trials at 4.0 to 5.0 dB, while 3 to 0 at 4.25 dB changes 28 beats of codeword 1.
 
 Core reset inside a burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the input waits for a ``rx_sob``, and beats outside a burst are taken and dropped. ``test=core_reset`` resets the core 480 to 520 beats into a codeword drawn from the case, with the input paused across the reset. The rest of that burst then follows without ``rx_sob``: every beat must be taken, no output beat may appear for the decode time of three codewords plus 2,000 cycles, and ``STATUS`` must read BUSY and DECODING at 0. The whole case is then sent again and must match the model. With seed 2 the reset falls 482 beats into the second codeword of the third burst, and the 1,677 beats after it are dropped.
+After a core reset the input waits for a ``rx_sob``, and beats outside a burst are taken and dropped. ``test=core_reset`` resets the core 480 to 520 beats into a codeword drawn from the case, with the input paused across the reset. The rest of that burst then follows without ``rx_sob``: every beat must be taken, no output beat may appear for the decode time of three codewords plus 2,000 cycles, and ``STATUS`` must read BUSY and DECODING at 0. The whole case is then sent again and must match the model. With seed 2 the reset falls 483 beats into the second codeword of the third burst, and the 1,677 beats after it are dropped.
 
 Schedule writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
