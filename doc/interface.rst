@@ -283,7 +283,7 @@ Resets and accesses
    * - Access to ``STATUS``, ``DECODED``, ``FAILED``, the slice window or the schedule during a core reset
      - The access waits, and completes normally once the core reset ends. ``STATUS`` is the exception: it answers at once, with CORE_RESET set.
    * - Core reset that starts while such an access is in progress
-     - The access ends with SLVERR. A write may or may not have taken effect.
+     - The access ends with SLVERR. A write may or may not have taken effect. An access that the core had answered before the reset reached the register unit completes normally, so an OKAY response can still follow the first ``clk`` edge with ``rst_n`` low by up to two cycles of ``axi_clk``.
    * - Write to ``CONTROL``, ``FRONT_END`` or ``CODE`` during a codeword
      - Takes effect from the next codeword (burst for ``FRONT_END``).
    * - Write to ``OFFSET`` during a codeword
