@@ -304,7 +304,7 @@ The chain count is fixed at 16 by the ports. The shift time of a pattern is set 
    * - 0 to 7
      - 2,266 to 2,268
      - 383 to 385
-     - 2,651
+     - 2,651 or 2,652
    * - 8 to 11
      - 3,128
      - 2

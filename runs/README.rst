@@ -327,6 +327,56 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 3,129 (54.7 %)
      - 12
 
+   * - top 13
+     - top
+     - clock tree; global route stopped
+     - +30.4 (clock tree)
+     - 0
+     - +22.6 / +7.6
+     - 
+     - 
+     - 4.2 %
+     - 13
+   * - top 14
+     - top
+     - final
+     - -24.9
+     - -164
+     - +15.5 / +0.2
+     - 0 (2,706 gcells in the reserve)
+     - 0
+     - 4.4 %
+     - 13
+   * - top 15
+     - top
+     - final, GDS, sign-off slack at FF
+     - +26.0
+     - 0
+     - +9.1 / +4.8
+     - 0
+     - 0
+     - 4.3 %
+     - 13
+   * - top 16
+     - top
+     - final
+     - +78.5
+     - 0
+     - -13.5 / -4.5
+     - 0
+     - 0
+     - 4.3 %
+     - 13
+   * - top 17
+     - top
+     - repair on the routes, final, GDS, sign-off items
+     - +78.4
+     - 0
+     - +29.3 / +11.4
+     - 0
+     - 0
+     - 3,419 (4.4 %)
+     - 13
 
 Other records
 -------------
@@ -347,7 +397,7 @@ These records decided something outside the partitions' layout flow. Their figur
      - both meet timing with no overflow; the outline stands for both
    * - ``ldpc_dec_place.rst``
      - placement of the top, runs top 1 to top 12
-     - -54.5 ps at placement, on scan ports only
+     - -54.5 ps at placement, on scan ports only; the routed top is in record 13
    * - ``top-function-1.rst``
      - bench, coverage and mutants of the top
      - twelve runs pass, coverage 99.3 % and 98.7 %; mutants could not be drawn
