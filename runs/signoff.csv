@@ -8,7 +8,7 @@ ldpc_slice-ns,excepted_endpoints,0
 ldpc_slice-ns,exceptions,2
 ldpc_slice-ns,hold_slack_ns,0.002777
 ldpc_slice-ns,period_ns,0.9412
-ldpc_slice-ns,power_mw,100.483
+ldpc_slice-ns,power_mw,100.813
 ldpc_slice-ns,setup_slack_ns,0.055567
 ldpc_slice-ns,synth_cells,24686
 ldpc_slice-ns,timed_endpoints,41606
