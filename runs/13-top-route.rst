@@ -78,7 +78,7 @@ Run 14 routed without markers but missed setup by 24.9 ps on paths from ``axi_cl
 
    u_regs.shorten[4] (axi_clk, 373.3 ps) -> 7 hold buffers, 600 ps -> u_frontend.shorten_start[8] (clk, 436.3 ps)   -24.9 ps
 
-Run 15 delays ``axi_clk`` at its port until the mean arrival at its registers is within 10 ps of ``clk``'s (373.5 against 368.8 ps at SS in run 17), and met timing in the flow's reports. Its sign-off timing at FF found one fault, on the span paths from the west slice into the crossbar:
+Run 15 delays ``axi_clk`` at its port until the mean arrival at its registers is within 10 ps of ``clk``'s (373.5 against 368.8 ps at SS in run 17), and met timing in the flow's reports. Its sign-off timing at FF, which was stopped once it had shown the following, found one fault, on the span paths from the west slice into the crossbar:
 
 .. code-block:: text
 
