@@ -214,13 +214,16 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Every level to GDS, then the whole sign-off of each, one run at a time
-# and the partitions first, because the top's check of its levels reads their runs
+# and the partitions first, because the top's check of its levels reads their runs,
+# then the project's own checks of what the sign-off does not measure
 PARTITION_RUNS := "signoff/ldpc_xbar.toml" "signoff/ldpc_slice.toml -D variant=ns" "signoff/ldpc_slice.toml -D variant=we"
 .PHONY: signoff
 signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec) $(SLICE_LAYOUT_MODELS)
 	@failed=0; for run in $(PARTITION_RUNS) "signoff/ldpc_dec.toml"; do \
 	    echo "signoff: $$run"; signoff run $$run || failed=1; \
-	done; [ $$failed -eq 0 ]
+	done; \
+	echo "signoff: the project's own checks"; $(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed -eq 0 ]
 
 .PHONY: help
 help:
@@ -237,7 +240,7 @@ help:
 	@echo "equiv              equivalence of the placed slice (ns) with its RTL"
 	@echo "ci                 every check of continuous integration, timed"
 	@echo "ci-floorplan       floorplan check of the slice (ns) after global placement"
-	@echo "signoff            every layout to GDS, then the whole sign-off of every level"
+	@echo "signoff            every layout to GDS, the whole sign-off of every level, then the own checks"
 	@echo "floorplan-LAYOUT   floorplan, pins, macros, grid and scan swap of one layout"
 	@echo "gpl-LAYOUT         the same, then global placement"
 	@echo "place-LAYOUT       the same, then repair, detailed placement, the floorplan check and a picture"
