@@ -1,0 +1,331 @@
+Own checks of the layouts
+=========================
+
+The sign-off command does not flush the scan chains, look for unknown outputs after reset, time the hierarchy flat, or measure the floorplan's targets and the clock trees against their bounds. The project's own checks do, one make target each (``scripts/checks.mk``). This record gives their figures on the databases of today's re-made partitions and the first routed top, and what each check does on a bad input.
+
+The checks ran with the scripts of commit 1529a71, on these databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Database
+     - Written (UTC)
+   * - ``ldpc_slice_ns``
+     - ``final.odb``, ``final.spef``, ``reports/scan_chains.rpt``
+     - 04:14:35, 04:14:41, 04:09:31
+   * - ``ldpc_slice_we``
+     - the same
+     - 04:18:22, 04:18:28, 04:13:41
+   * - ``ldpc_xbar``
+     - the same
+     - 04:15:43, 04:15:47, 04:13:40
+   * - ``ldpc_dec``
+     - the same, routed
+     - 05:07:14, 05:07:18, 05:04:37
+   * - synthesized netlists
+     - ``build/<level>/synth/<level>.v``
+     - top 04:20:07, slice 04:06:14, crossbar 23:26:12 the day before
+
+The wide slice's final database was written at 04:14:35, a few seconds before the partitions' re-make was due to have finished, by the same make run as the other two. No later run replaced it.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Limit
+     - Result
+     - Verdict
+   * - scan shift, every chain of every level
+     - ``make scan-shift``
+     - every bit out after exactly the chain's length, with its inversions
+     - 36 chains, 65,916 flip-flops, no mismatch
+     - PASS
+   * - known control outputs after reset, RTL and gates
+     - ``make reset-x``
+     - no X or Z in 600 cycles after reset
+     - 0 unknown values in both
+     - PASS
+   * - flat timing of the hierarchy
+     - ``make flat-timing``
+     - no negative slack
+     - setup +53.3 ps at SS; hold +15.3 ps at SS and +2.8 ps at FF; crossing paths within 1.4 ps of the views
+     - PASS
+   * - utilization
+     - ``make layout-utilization``
+     - 52 % (slice), 48 % (crossbar), within 6 points
+     - 59.8 %, 60.8 %, 54.7 %; top 4.4 %
+     - FAIL
+   * - SLVT share of the cell area
+     - ``make layout-slvt``
+     - at most 28 %
+     - 7.9 %, 9.3 %, 0.7 %; top 9.6 %
+     - PASS
+   * - channels between partitions
+     - ``make layout-channels``
+     - at most 12 um
+     - eight channels of 9.98 to 10.05 um
+     - PASS
+   * - clock skew at the flip-flops
+     - ``make clock-skew``
+     - the tree's bound, 30 ps
+     - 30.9 ps (wide slice, SS), 45.6 and 39.2 ps (tall slice, SS and FF)
+     - FAIL
+
+``make own-checks`` runs all seven and counts the failures.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` writes the level's netlist from its final database, without fill and taps, reads the chain report and holds ``scan_en`` at 1 (the case value of the shift constraints) and every other input low. A random stream goes into every ``scan_in`` at once at 100 MHz in the four-state simulator, with the kit's cell models copied for all three threshold flavours (``scripts/cell_models.py``) and the SRAM models of ``models/``. The kit's own ``SDFH`` and ``ICG`` models served, so no model was written by hand. The testbench expects ``scan_out`` to stay X until the chain is full and then to give each bit exactly the chain's length later, inverted once for every flip-flop. In the last 16 cycles it also compares the output of every flip-flop with the bit that its position in the report must hold.
+
+At the top, the chains are traced through the netlist from each ``scan_in`` across the partitions' ports and checked against the top's own report, which names each partition flip-flop as ``PARTITION/NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops per chain
+     - Flip-flops
+     - Cycles shifted
+   * - slice, ``ns``
+     - 8
+     - 1,133 or 1,134
+     - 9,070
+     - 1,150
+   * - slice, ``we``
+     - 8
+     - 1,133 or 1,134
+     - 9,070
+     - 1,150
+   * - crossbar
+     - 4
+     - 860
+     - 3,440
+     - 876
+   * - top
+     - 16
+     - 2,651 or 2,652; 3,130 for chains 8 to 11
+     - 44,336
+     - 3,146
+
+Chains 8 to 11 of the top run through the south and east slices and the crossbar. A whole run takes 15 s for a slice and 40 s for the top.
+
+Known outputs after reset
+-------------------------
+
+``tests/unit/check_reset_x.sv`` asserts both resets for 16 cycles of ``axi_clk``, releases them with every input idle, and checks on every falling edge of ``clk`` for 600 cycles that ``rx_ready``, ``dec_valid``, ``dec_last``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid`` are neither X nor Z. ``scripts/reset_x.py`` runs it on the RTL and on the three synthesized netlists with the kit's cell models.
+
+.. code-block:: text
+
+   outputs after reset: rx_ready 1 dec_valid 0 dec_last 0 awready 0 wready 0 bvalid 0 arready 0 rvalid 0
+   result: 600 cycles checked, 0 unknown values
+   reset X check gates: PASS, no control output unknown in 600 cycles after reset
+
+No access is made, so ``bvalid`` and ``rvalid`` stay 0 and ``bresp`` and ``rresp`` are never judged.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` writes the netlists of the routed top and of the three partition layouts (each renamed to its layout, without fill and taps) and times them in OpenSTA, one corner and one mode a session as the sign-off does: setup and hold at SS, hold at FF, in the functional and the shift mode of ``constraints/ldpc_dec.*.sdc``. Each partition copy gets its layout's extracted parasitics by ``read_spef -path`` (the wide slice's on ``g_slice[0]`` and ``g_slice[2]``, the tall slice's on ``g_slice[1]`` and ``g_slice[3]``) and the top its own. The clocks are propagated through the top's tree and every partition's. The partitions' SRAMs take the 10 % derate of the partitions' own constraints. A second session of each corner and mode times the top alone through the partitions' timing views, with the same parasitics at the top, for comparison. The flat design has 180,906 instances, and a session takes 5 to 12 minutes on a busy machine.
+
+.. list-table:: Worst slack (ps), TNS 0 everywhere
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Flat
+     - Through the views
+   * - func
+     - setup, SS
+     - +53.3
+     - +79.9
+   * - func
+     - hold, SS
+     - +15.3
+     - +29.3
+   * - func
+     - hold, FF
+     - +2.8
+     - +11.4
+   * - shift
+     - setup, SS
+     - +4,298.1
+     - +4,298.1
+   * - shift
+     - hold, SS
+     - +18.5
+     - +29.3
+   * - shift
+     - hold, FF
+     - +7.4
+     - +11.7
+
+The flat run's worst paths lie inside the partitions, where the views see nothing: setup in the crossbar (``u_xbar/inv_out_q[278]``, +53.3 ps against +50.4 ps in the crossbar's own final report) and hold at FF on a write-data pin of an edge-sign SRAM of ``g_slice[0]`` (+2.8 ps against +3.4 ps in the wide slice's own final report). The views' worst paths are the top's own and equal the top's final report (+78.4 ps setup; +29.3 and +11.4 ps hold).
+
+On the paths that cross a partition's edge, the two agree within 1.4 ps:
+
+.. list-table:: Worst crossing paths, functional mode (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - Flat
+     - Views
+   * - ``g_slice[0]`` configuration read-back to ``u_core_access``
+     - setup, SS
+     - +150.1
+     - +149.7
+   * - ``u_controller`` load data to ``g_slice[2]``
+     - setup, SS
+     - +177.7
+     - +176.3
+   * - slice to crossbar (``fwd_vn``), worst of the four
+     - hold, SS
+     - +118.8
+     - +117.9
+   * - slice to crossbar (``fwd_vn``), worst of the four
+     - hold, FF
+     - +31.6
+     - +31.0
+
+In shift mode the worst crossing hold at FF is +40.1 ps flat (``g_slice[2]`` ``inv_chk`` into the crossbar) against +31.0 ps through the views, which are written in the functional mode alone.
+
+OpenSTA leaves 193 drivers without parasitics in the flat design: 166 inside the partition copies (54 in each wide slice, 29 in each tall one) and 27 at the top, all of them outputs that drive nothing, such as the unused carry outputs of full adders. The check fails when a copy has more than 100.
+
+The first run, on the placed top of 04:20 with parasitics estimated from placement and ideal clocks at the top, gave -77.6 ps of setup flat (``g_slice[1]`` to ``scan_out``) and -165.3 ps through the views (``scan_in`` to ``g_slice[0]``). The routed top has superseded it.
+
+Utilization, SLVT share and channels
+------------------------------------
+
+``scripts/layout_targets.py`` reads each final DEF with the kit's LEFs and the partitions' abstracts. Utilization is the standard-cell area (no taps, fill or decap) over the core area that the SRAMs, and at the top the partitions, leave free. The target and its tolerance are those of ``flow/<level>/setup.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - Free core (um2)
+     - Utilization
+     - SLVT share
+   * - slice, ``ns``
+     - 34,190
+     - 6,066.3
+     - 10,149.1
+     - 59.8 %
+     - 7.9 %
+   * - slice, ``we``
+     - 34,898
+     - 6,168.2
+     - 10,148.4
+     - 60.8 %
+     - 9.3 %
+   * - crossbar
+     - 22,486
+     - 3,128.7
+     - 5,715.4
+     - 54.7 %
+     - 0.7 %
+   * - top
+     - 20,186
+     - 3,418.6
+     - 77,053.4
+     - 4.4 % (reported only)
+     - 9.6 %
+
+Every partition is over its target by more than the tolerance: the slices by 7.8 and 8.8 points, the crossbar by 6.7. The floorplan document expects this growth from hold buffers, clock buffers and the ``scan_en`` tree, so the targets hold at placement and not after routing. Either the targets are meant for placement alone, and the check should then read the placed DEF, or the outlines are too small. The SLVT share is by area. The flow's own summaries give 9.8 %, 10.4 %, 0.4 % and 8.6 %, and utilization within 0.2 points of these figures.
+
+All eight channels between neighbouring partitions are 9.98 to 10.05 um wide, against a limit of 12 um: four between each slice and the crossbar (10.00 um) and four between neighbouring slices.
+
+Clock skew
+----------
+
+``scripts/clock_skew.py`` reads each final database with its parasitics at one corner a session, propagates the clocks, takes the derates off and reads the arrival of the rising edge at every register's clock pin. Skew is the spread over the flip-flops, and it is judged against the tree builder's bound (``clock_max_skew``, 30 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Flip-flops
+     - Insertion delay (ps)
+     - Skew (ps)
+   * - slice, ``ns``
+     - ``clk``
+     - SS / FF
+     - 9,070
+     - 216.4 to 247.3 / 136.4 to 164.4
+     - 30.9 / 28.0
+   * - slice, ``we``
+     - ``clk``
+     - SS / FF
+     - 9,070
+     - 227.7 to 273.3 / 143.0 to 182.2
+     - 45.6 / 39.2
+   * - crossbar
+     - ``clk``
+     - SS / FF
+     - 3,440
+     - 124.0 to 131.4 / 77.1 to 86.1
+     - 7.5 / 9.1
+   * - top
+     - ``clk``
+     - SS / FF
+     - 4,435
+     - 367.6 to 390.3 / 239.5 to 260.0
+     - 22.7 / 20.5
+   * - top
+     - ``axi_clk``
+     - SS / FF
+     - 181
+     - 379.7 to 385.0 / 235.6 to 243.6
+     - 5.3 / 8.0
+
+The 13 SRAMs of a slice are clocked within the flip-flops' range (230.0 to 243.7 ps in ``ns`` and 240.0 to 278.6 ps in ``we`` at SS). At the top, the partitions' clock pins are reached 168.7 to 288.7 ps after the source at SS, so that the partitions' own trees end near the top's registers.
+
+The tall slice's tree spreads 45.6 ps at SS once extracted, against the tree builder's 27 ps at the clock-tree stage (``Clock trees at SS`` in the floorplan document); the wide slice is just over the bound. Its hold is met at both corners in the slice's own sign-off and in the flat timing above, so the spread costs margin, not function.
+
+Checks on bad inputs
+--------------------
+
+Each check was run once on an input made bad on purpose, with the targets below. Each target passes only when the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - How the check fails
+   * - ``make scan-shift-bad``
+     - positions 10 and 500 of chain 3 of the wide slice swapped in the order read from the report
+     - 20 mismatches on chain 3: the two flip-flops hold each other's bits (``chain 3: flop at 10 holds 0 after 1137 edges, 1 expected``)
+   * - ``make reset-x-bad``
+     - ``axi_rst_n`` never asserted (``+skip_axi_reset``)
+     - 3,000 unknown values: the five AXI outputs are X in all 600 cycles
+   * - ``make flat-timing-bad``
+     - the wide slice's parasitics read onto the tall copy ``g_slice[1]``
+     - 63,300 drivers of ``g_slice[1]`` (and 470 of the crossbar, through the shared nets) without parasitics, against a limit of 100 a copy; setup -17.3 ps and hold -17.4 ps at SS
+   * - ``make layout-targets-bad``
+     - the wide slice in a die 20 um lower; the crossbar with every cell in SLVT; the top with its east slice 4 um further east
+     - utilization 91.1 %; SLVT share 100 %; channels of 13.98 and 14.00 um
+   * - ``make clock-skew-bad``
+     - one leaf buffer of the crossbar's tree (``clkbuf_leaf_0_clk``, 36 sinks) turned into ``HB1xp67``
+     - skew 204.7 ps at SS and 95.0 ps at FF
+
+With the top's core reset left high instead, the reset check finds ``rx_ready``, ``dec_valid`` and ``dec_last`` unknown and the simulation stops on an assertion of a slice bank.
+
+Open points
+-----------
+
+- Utilization is over its target in all three partitions, and the skew of both slices is over the tree's bound. Both are failures of today's layouts against the stated targets, not of the checks.
+- In the flat run, the port delays count from the mean clock arrival over every register of the hierarchy, the partitions' included, while the top alone counts them over its own registers and the partitions' clock pins. The port paths came out equal in both (the worst, ``s_axil_rdata[12]`` in shift mode, at +4,298.1 ps), but the two references differ by design.
+- The flat timing reads only the slow and fast corners and checks neither transition nor capacitance limits, which the sign-off judges.
+- The reset check makes no access, so ``bresp`` and ``rresp`` are checked only if a response appears.
+- The scan shift simulation uses the four-state simulator alone; Verilator, which needs models without UDPs, was not tried.
