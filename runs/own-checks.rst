@@ -27,7 +27,7 @@ The checks ran with the scripts of commit 1529a71, on these databases:
      - ``build/<level>/synth/<level>.v``
      - top 04:20:07, slice 04:06:14, crossbar 23:26:12 the day before
 
-The wide slice's final database was written at 04:14:35, a few seconds before the partitions' re-make was due to have finished, by the same make run as the other two. No later run replaced it.
+The wide slice's final database dates from 04:14:35, just before 04:15, but the same make run wrote it that re-made the other two partitions, and no later run replaced it.
 
 Results
 -------
@@ -166,7 +166,7 @@ Flat timing
      - +7.4
      - +11.7
 
-The flat run's worst paths lie inside the partitions, where the views see nothing: setup in the crossbar (``u_xbar/inv_out_q[278]``, +53.3 ps against +50.4 ps in the crossbar's own final report) and hold at FF on a write-data pin of an edge-sign SRAM of ``g_slice[0]`` (+2.8 ps against +3.4 ps in the wide slice's own final report). The views' worst paths are the top's own and equal the top's final report (+78.4 ps setup; +29.3 and +11.4 ps hold).
+The flat run's worst paths lie inside the partitions, where the views see nothing: setup in the crossbar (``u_xbar/inv_out_q[278]``, +53.3 ps against +50.4 ps in the crossbar's own final report) and hold at FF on a write-data pin of an edge-sign SRAM of ``g_slice[0]`` (+2.8 ps against +3.4 ps in the wide slice's own final report). The views' worst paths are the top's own, within 1.5 ps of the top's final report (+78.4 ps setup, +29.3 and +11.4 ps hold).
 
 On the paths that cross a partition's edge, the two agree within 1.4 ps:
 
@@ -196,7 +196,7 @@ On the paths that cross a partition's edge, the two agree within 1.4 ps:
 
 In shift mode the worst crossing hold at FF is +40.1 ps flat (``g_slice[2]`` ``inv_chk`` into the crossbar) against +31.0 ps through the views, which are written in the functional mode alone.
 
-OpenSTA leaves 193 drivers without parasitics in the flat design: 166 inside the partition copies (54 in each wide slice, 29 in each tall one) and 27 at the top, all of them outputs that drive nothing, such as the unused carry outputs of full adders. The check fails when a copy has more than 100.
+OpenSTA leaves 193 drivers without parasitics in the flat design: 166 inside the partition copies (54 in each wide slice, 29 in each tall one) and 27 at the top. They are outputs that drive nothing, mostly the unused carry outputs of full adders. In the wide slice 11 of them are ``INVx1`` cells whose output net has no load. The check fails when a copy has more than 100.
 
 The first run, on the placed top of 04:20 with parasitics estimated from placement and ideal clocks at the top, gave -77.6 ps of setup flat (``g_slice[1]`` to ``scan_out``) and -165.3 ps through the views (``scan_in`` to ``g_slice[0]``). The routed top has superseded it.
 
@@ -290,12 +290,12 @@ Clock skew
 
 The 13 SRAMs of a slice are clocked within the flip-flops' range (230.0 to 243.7 ps in ``ns`` and 240.0 to 278.6 ps in ``we`` at SS). At the top, the partitions' clock pins are reached 168.7 to 288.7 ps after the source at SS, so that the partitions' own trees end near the top's registers.
 
-The tall slice's tree spreads 45.6 ps at SS once extracted, against the tree builder's 27 ps at the clock-tree stage (``Clock trees at SS`` in the floorplan document); the wide slice is just over the bound. Its hold is met at both corners in the slice's own sign-off and in the flat timing above, so the spread costs margin, not function.
+The tall slice's tree spreads 45.6 ps at SS once extracted, against the tree builder's 27 ps at the clock-tree stage (``Clock trees at SS`` in the floorplan document); the wide slice is just over the bound. Hold is met at both corners in the slice's own final report and in the flat timing above, so the spread costs margin, not function.
 
 Checks on bad inputs
 --------------------
 
-Each check was run once on an input made bad on purpose, with the targets below. Each target passes only when the check fails.
+Each check was run once on an input made bad on purpose, with the targets below (``make own-checks-bad`` runs them all). Each target passes only when the check fails.
 
 .. list-table::
    :header-rows: 1
