@@ -585,14 +585,17 @@ module ldpc_dec_tb;
 
   // Core reset with the checks that hold while it lasts
   localparam realtime NEVER = 1.0e30;
+  localparam int LATE_OKAY_CYCLES = 2;
 
   bit core_reset_seen;
   realtime core_reset_seen_time;
+  realtime core_reset_late_okay_time;
   realtime core_reset_release_time;
 
   task automatic core_reset_pulse(input int delay, input int hold);
     core_reset_seen = 1'b0;
     core_reset_seen_time = NEVER;
+    core_reset_late_okay_time = NEVER;
     core_reset_release_time = NEVER;
     fork
       begin
@@ -616,6 +619,15 @@ module ldpc_dec_tb;
         end while (rst_n !== 1'b1);
         core_reset_release_time = $realtime;
       end
+
+      // Close the window for a late OKAY on a rising axi_clk edge, where responses are
+      // sampled. Where the reset lands on a falling edge, this is one and a half cycles
+      // after it, because the next rising edge would already be past two cycles.
+      begin
+        wait (core_reset_seen);
+        repeat (LATE_OKAY_CYCLES) @(posedge axi_clk);
+        core_reset_late_okay_time = $realtime;
+      end
     join
   endtask
 
@@ -634,7 +646,8 @@ module ldpc_dec_tb;
     fork
       core_reset_pulse(delay, hold);
       begin
-        // The read ends with SLVERR unless its response came before the reset was sampled
+        // The read ends with SLVERR, unless the core answered it before the reset reached
+        // the register unit. That OKAY can come up to two axi_clk cycles after the reset is sampled.
         u_axil.read_finish(ADDR_DECODED, data, response);
         if (u_axil.response_time <= core_reset_seen_time) begin
           if (response !== RESP_OKAY || int'(data) < decoded_at_request || int'(data) > u_mon.delivered) begin
@@ -642,9 +655,16 @@ module ldpc_dec_tb;
           end
           note("DECODED read finished before the core reset began");
           wait (core_reset_seen);
+        end else if (response === RESP_OKAY && u_axil.response_time <= core_reset_late_okay_time) begin
+          if (int'(data) < decoded_at_request || int'(data) > u_mon.delivered) begin
+            fail($sformatf("DECODED read answered OKAY just after the core reset with %08h, expected %0d to %0d",
+                           data, decoded_at_request, u_mon.delivered));
+          end
+          note($sformatf("DECODED read answered OKAY at %0.3f ns, within %0d axi_clk cycles of the core reset sampled at %0.3f ns",
+                         u_axil.response_time, LATE_OKAY_CYCLES, core_reset_seen_time));
         end else if (response !== RESP_SLVERR) begin
-          fail($sformatf("DECODED read cut by the core reset (requested at %0.3f ns, reset sampled at %0.3f ns) answered %s at %0.3f ns, expected SLVERR",
-                         u_axil.request_time, core_reset_seen_time, response_name(response), u_axil.response_time));
+          fail($sformatf("DECODED read cut by the core reset (requested at %0.3f ns, reset sampled at %0.3f ns) answered %s at %0.3f ns, expected SLVERR, or OKAY within %0d axi_clk cycles of the reset",
+                         u_axil.request_time, core_reset_seen_time, response_name(response), u_axil.response_time, LATE_OKAY_CYCLES));
         end else begin
           note("DECODED read cut by the core reset answered SLVERR");
         end
