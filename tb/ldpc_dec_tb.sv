@@ -491,6 +491,7 @@ module ldpc_dec_tb;
     int burst_start;
     int starts [256];
     int count;
+    int offset;
     logic [63:0] beat;
     pre_log2 = int'(shadow_front_end[3:0]);
     pre_log2 = pre_log2 < 4 ? 4 : (pre_log2 > 12 ? 12 : pre_log2);
@@ -515,7 +516,11 @@ module ldpc_dec_tb;
     if (count == 0) begin
       fail("the case has no codeword to cut");
     end
-    trigger = starts[cut_below(count)] + 480 + cut_below(41);
+
+    // Draw the offset ahead of the codeword in statements of their own, because the order
+    // of two calls in one expression is left to the simulator
+    offset = cut_below(41);
+    trigger = starts[cut_below(count)] + 480 + offset;
   endtask
 
   // Last beat of the burst that holds beat index
