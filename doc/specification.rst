@@ -445,6 +445,39 @@ The first full synthesis (run record First synthesis by level) gave 24,686 cells
 
 The block synthesizes to about 130,000 cells and 53 SRAMs, and the cluster of slices and crossbar is 331.4 um square. The floorplan document derives the outlines from these figures.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it.
+
+The first pass sized the outlines from the cell area with scan flops, before the clock trees, hold repair and setup repair, which added 17 % to the slice's cell area and 14 % to the crossbar's. The routed partitions therefore stand above their utilization targets (run record Own checks of the layouts). The outlines that the targets give, from the routed cell areas, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area (routed)
+     - Macro area
+     - Core area at the target
+     - Core area of the first pass
+   * - slice (x4)
+     - 6,168 um2 (tall layout; wide 6,066 um2)
+     - 10,135 um2 (13 SRAMs with halos)
+     - 6,168 / 0.52 + 10,135 = 21,997 um2
+     - 20,284 um2, utilization 60.8 % (tall) and 59.8 % (wide)
+   * - crossbar
+     - 3,129 um2
+     - none
+     - 3,129 / 0.48 = 6,518 um2
+     - 5,715 um2, utilization 54.7 %
+   * - top, own logic
+     - 3,419 um2
+     - 4 slices, the crossbar and one SRAM
+     - set by the cluster, no target
+     - 165,688 um2, utilization 4.4 %
+
+These core areas are the fixed outlines from the freeze on: the slice grows by 8 % and the crossbar by 14 %, in the same aspect ratios, and the cluster and the top grow with them. The floorplan document gives the dimensions when the layouts are made again on them. The cell areas are from the layouts of commit dcfc377 (partitions) and top run 17.
+
 Limits
 ------
 
