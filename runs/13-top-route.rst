@@ -129,6 +129,9 @@ Run 17's layout was judged by single items of the sign-off, each in its own fold
    PASS  electrical   13 of 13 items passed, 2018 s
    PASS  clocks       16 of 16 items passed, 2525 s
    figures: clock_latency_ns=0.382 clock_skew_ns=0.034 port_skew_ns=0.024 clock_slew_ps=25.9
+   PASS  routing      6 of 6 items passed, 1616 s
+   figures: wire_length_um=3.9268e+05
+   N/A   antenna      the kit has no antenna rules
 
 .. list-table:: Sign-off slack of run 17 (ps)
    :header-rows: 1
@@ -148,4 +151,4 @@ By the sign-off's count, the mean clock arrival at the registers is 382.3 ps for
 Not done
 --------
 
-No whole sign-off was run, and of the layout and logic checks none: routing, antenna, grid, placement, LVS and DRC (which waits for everything else), equivalence and the RTL comparison of the netlist with the stitched chains. The antenna repair never ran, because the kit's LEF has no antenna rules, so its path in the route stage is unexercised. The wide slice's GDS was written at 04:14:54 today, 5 s before the time from which the partitions' remade files were to be trusted, while its LEF and Liberty views are from 04:14:57 and 04:15:23; the merged GDS takes that file. The fill adds 2.3 million cells to the top, which make the final DEF 236 MB and the GDS 391 MB. The kit's cells inside the partitions are copied into the merged GDS under suffixed names rather than shared. Once, a make of the top's GDS ran the partitions' synthesis through the GDS files' own rules (it wrote the same netlists, so no partition stage ran); the top's GDS now follows those files by content alone.
+No whole sign-off was run. Of the other checks, none of the logic checks ran (equivalence, the RTL comparison of the netlist with the stitched chains, structure, crossings), nor LVS, DRC (which waits for everything else), power and drop. The run of the antenna item alone ends as SIGNOFF FAIL only because it judged nothing. The antenna repair never ran, because the kit's LEF has no antenna rules, so its path in the route stage is unexercised. The wide slice's GDS was written at 04:14:54 today, 5 s before the time from which the partitions' remade files were to be trusted, while its LEF and Liberty views are from 04:14:57 and 04:15:23; the merged GDS takes that file. The fill adds 2.3 million cells to the top, which make the final DEF 236 MB and the GDS 391 MB. The kit's cells inside the partitions are copied into the merged GDS under suffixed names rather than shared. Once, a make of the top's GDS ran the partitions' synthesis through the GDS files' own rules (it wrote the same netlists, so no partition stage ran); the top's GDS now follows those files by content alone.
