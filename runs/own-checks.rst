@@ -196,7 +196,7 @@ On the paths that cross a partition's edge, the two agree within 1.4 ps:
 
 In shift mode the worst crossing hold at FF is +40.1 ps flat (``g_slice[2]`` ``inv_chk`` into the crossbar) against +31.0 ps through the views, which are written in the functional mode alone.
 
-OpenSTA leaves 193 drivers without parasitics in the flat design: 166 inside the partition copies (54 in each wide slice, 29 in each tall one) and 27 at the top. They are outputs that drive nothing, mostly the unused carry outputs of full adders. In the wide slice 11 of them are ``INVx1`` cells whose output net has no load. The check fails when a copy has more than 100.
+OpenSTA leaves 192 drivers without parasitics in the flat design: 166 inside the partition copies (54 in each wide slice, 29 in each tall one) and 26 at the top. They are outputs that drive nothing, mostly the unused carry outputs of full adders. In the wide slice 11 of them are ``INVx1`` cells whose output net has no load. The check fails when a copy has more than 100.
 
 The first run, on the placed top of 04:20 with parasitics estimated from placement and ideal clocks at the top, gave -77.6 ps of setup flat (``g_slice[1]`` to ``scan_out``) and -165.3 ps through the views (``scan_in`` to ``g_slice[0]``). The routed top has superseded it.
 
