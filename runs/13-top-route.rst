@@ -132,6 +132,9 @@ Run 17's layout was judged by single items of the sign-off, each in its own fold
    PASS  routing      6 of 6 items passed, 1616 s
    figures: wire_length_um=3.9268e+05
    N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 235 s
+   PASS  grid         7 of 7 items passed, 742 s
+   PASS  constrained  19 of 19 items passed, 2374 s
 
 .. list-table:: Sign-off slack of run 17 (ps)
    :header-rows: 1
