@@ -326,6 +326,36 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 3,129 (54.7 %)
      - 12
+   * - 13
+     - all three partitions
+     - made again from scan to views, same inputs (a clock-script procedure renamed)
+     - ns +70.4, we and crossbar as run 11
+     - 0
+     - ns +7.2 / +5.0
+     - 0
+     - 0
+     - ns 6,066 (59.8 %), we 6,168 (60.8 %), crossbar 3,129 (54.7 %)
+     - 14
+   * - 14
+     - slice, ns
+     - sign-off of run 13's layout, SIGNOFF PASS
+     - +55.6
+     - 0
+     - +18.4 / +2.8
+     - 0
+     - 0
+     - 6,066 (59.8 %)
+     - 14
+   * - 15
+     - slice, we
+     - sign-off of run 13's layout, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +14.6 / +4.4
+     - 0
+     - 0
+     - 6,168 (60.8 %)
+     - 15
 
    * - top 13
      - top
@@ -398,6 +428,9 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``ldpc_dec_place.rst``
      - placement of the top, runs top 1 to top 12
      - -54.5 ps at placement, on scan ports only; the routed top is in record 13
+   * - ``own-checks.rst``
+     - the project's own checks on run 13's partitions and top 17
+     - scan chains, reset, flat timing, SLVT and channels met; utilization and the slices' tree skew over their targets
    * - ``top-function-1.rst``
      - bench, coverage and mutants of the top
      - twelve runs pass, coverage 99.3 % and 98.7 %; mutants could not be drawn
