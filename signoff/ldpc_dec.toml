@@ -2,6 +2,8 @@
 include = "signoff/ldpc_dec.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
+# The merged GDS holds 2.3 million fill cells and every partition: longer time-outs
+patience = 4
 
 [files]
 synth = "build/ldpc_dec/synth/ldpc_dec.v"
