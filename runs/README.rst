@@ -329,7 +329,7 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
    * - 13
      - all three partitions
      - made again from scan to views, same inputs (a clock-script procedure renamed)
-     - ns +70.4, we and crossbar as run 11
+     - ns +70.4; the others as their runs 11 and 10
      - 0
      - ns +7.2 / +5.0
      - 0
@@ -356,6 +356,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 6,168 (60.8 %)
      - 15
+   * - 16
+     - crossbar
+     - sign-off of run 13's layout, SIGNOFF PASS
+     - +54.5
+     - 0
+     - +26.1 / +4.5
+     - 0
+     - 0
+     - 3,129 (54.7 %)
+     - 16
 
    * - top 13
      - top
