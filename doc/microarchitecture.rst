@@ -342,7 +342,7 @@ The crossbar has no reset: it holds no state that outlives a beat.
 Top (``ldpc_dec``)
 ~~~~~~~~~~~~~~~~~~
 
-The top's ports are in the interface document. Its scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain k of the top runs through chain k mod 8 of slices 2(k/8) and 2(k/8) + 1, then, for k = 8 to 11, through crossbar chain k - 8, and ends in the top's own chain k.
+The top's ports are in the interface document. Its scan ports are ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain k of the top starts at one of the top's own flip-flops beside ``scan_in[k]``, runs through chain k mod 8 of slices 2(k/8) and 2(k/8) + 1, then, for k = 8 to 11, through crossbar chain k - 8, and ends in the top's own chain k, whose last flip-flop stands beside ``scan_out[k]``. The floorplan document gives the lengths.
 
 Memories
 --------
