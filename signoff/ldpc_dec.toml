@@ -86,3 +86,8 @@ FF = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_FF.lib"
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot"]
 reason = "the control port ignores the AXI protection bits, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface ignores the two low address bits"

@@ -37,7 +37,11 @@ foreach port [bare_ports] {
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] output_buffer_$count]
-    set port_net [odb::dbNet_create $block output_net_$count]
+    # The logic's own net gives up the port's name to the buffer's output. A written
+    # netlist joins a net of the port's name to the port, and the buffer would then
+    # drive its own input.
+    $net rename output_feed_$count
+    set port_net [odb::dbNet_create $block [$port getName]]
     $port disconnect
     $port connect $port_net
     [$buffer findITerm A] connect $net
