@@ -417,6 +417,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 3,419 (4.4 %)
      - 13
+   * - top 18
+     - top
+     - global route to GDS again, buffered output ports' nets renamed; whole sign-off, SIGNOFF FAIL on the slices' layout names
+     - +78.4
+     - 0
+     - +29.3 / +11.4
+     - 0
+     - 0
+     - 3,419 (4.4 %)
+     - 17
 
 Other records
 -------------

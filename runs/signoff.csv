@@ -1,4 +1,18 @@
 name,figure,value
+ldpc_dec,bench_cycles_per_codeword,2306
+ldpc_dec,bench_cycles_per_iteration,567
+ldpc_dec,cell_area_um2,3418.65
+ldpc_dec,core_area_um2,165688
+ldpc_dec,die_area_um2,167476
+ldpc_dec,excepted_endpoints,0
+ldpc_dec,exceptions,2
+ldpc_dec,hold_slack_ns,0.011252
+ldpc_dec,period_ns,0.9412
+ldpc_dec,power_mw,25.3334
+ldpc_dec,setup_slack_ns,0.099567
+ldpc_dec,synth_cells,12687
+ldpc_dec,timed_endpoints,28414
+ldpc_dec,wire_length_um,392683
 ldpc_slice-ns,bench_cycles_per_codeword,2306
 ldpc_slice-ns,bench_cycles_per_iteration,567
 ldpc_slice-ns,cell_area_um2,6066.29
