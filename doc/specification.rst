@@ -448,7 +448,7 @@ The block synthesizes to about 130,000 cells and 53 SRAMs, and the cluster of sl
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it.
+The RTL is frozen as it stands at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it. The first one is called for already: the top's sign-off (run record Top: first whole sign-off) pairs hardened blocks by their masters, so each slice layout needs a module of its own.
 
 The first pass sized the outlines from the cell area with scan flops, before the clock trees, hold repair and setup repair, which added 17 % to the slice's cell area and 14 % to the crossbar's. The routed partitions therefore stand above their utilization targets (run record Own checks of the layouts). The outlines that the targets give, from the routed cell areas, are:
 
