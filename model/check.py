@@ -9,7 +9,7 @@ import numpy as np
 from . import channel
 from .cases import CASES_DIR, Registers, define_cases, expected_output, test_schedule
 from .decoder import MESSAGE_MAX, Decoder
-from .frontend import LLR_MAX, SCALE_MAX, frame, llr_table, noise_estimate
+from .frontend import SCALE_MAX, frame, llr_table, noise_estimate, table_of_scale
 from .matrix import INFO_POSITIONS, LAYERS, SCHEDULE_ENTRIES, Schedule
 from .schedule import LAG, LAYER_SPACING, Emulation, codeword_cycles, columns_of, hazard_schedule
 
@@ -258,11 +258,7 @@ def table_without_bit22(levels, gain):
     s1, s2, d, _ = noise_estimate(levels, gain)
     product = gain * s1 & ~(1 << 22)
     scale = SCALE_MAX if d == 0 else min(product * len(levels) // d, SCALE_MAX)
-    table = {}
-    for v in (1, 3, 5, 7):
-        table[v] = min(LLR_MAX, (scale * v + 8) // 16)
-        table[-v] = -table[v]
-    return table, (s1, s2, d, scale)
+    return table_of_scale(scale), (s1, s2, d, scale)
 
 
 def differing_beats(lines, other, first=0, last=None):

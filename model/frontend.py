@@ -30,15 +30,20 @@ def noise_estimate(levels, gain):
     return s1, s2, d, scale
 
 
-def llr_table(levels, gain):
-    """Map from level (-7 to +7, odd) to LLR, with the estimate that made it."""
-    s1, s2, d, scale = noise_estimate(levels, gain)
+def table_of_scale(scale):
+    """Map from level (-7 to +7, odd) to LLR for one scale."""
     table = {}
     for v in (1, 3, 5, 7):
         llr = min(LLR_MAX, (scale * v + 8) // 16)
         table[v] = llr
         table[-v] = -llr
-    return table, (s1, s2, d, scale)
+    return table
+
+
+def llr_table(levels, gain):
+    """Map from level (-7 to +7, odd) to LLR, with the estimate that made it."""
+    s1, s2, d, scale = noise_estimate(levels, gain)
+    return table_of_scale(scale), (s1, s2, d, scale)
 
 
 def sent_positions(puncture, shorten):
