@@ -338,7 +338,7 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 14
    * - 14
      - slice, ns
-     - sign-off of run 13's layout, SIGNOFF PASS
+     - sign-off of run 13's layout, SIGNOFF PASS; a first attempt on commit 7b838e4 failed only the testbench items, on the new STATUS bits
      - +55.6
      - 0
      - +18.4 / +2.8
@@ -419,7 +419,7 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 13
    * - top 18
      - top
-     - global route to GDS again, buffered output ports' nets renamed; whole sign-off, SIGNOFF FAIL on the slices' layout names
+     - global route to GDS again, buffered output ports' nets renamed; whole sign-off, SIGNOFF FAIL on the slices' layout names; a first attempt on top 17 was stopped when structure failed on those nets
      - +78.4
      - 0
      - +29.3 / +11.4
