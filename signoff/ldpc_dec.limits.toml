@@ -71,3 +71,9 @@ max = 720
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 2950
+
+# Outline at the RTL freeze: the pinwheel of the frozen partition outlines with
+# channels of at most 12 um, the south channel, and the 1.4:1 rectangle (about 510 x 364 um)
+[[goal]]
+figure = "die_area_um2"
+max = 186000

@@ -28,3 +28,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the RTL freeze: 6,168 um2 of routed cells at 52 % of the core that
+# 10,135 um2 of SRAM leaves free, 1.5:1, with the core margin (about 182.7 x 122.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22400

@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the RTL freeze: 3,129 um2 of routed cells at 48 % of a square core,
+# with the core margin (about 81.8 um square)
+[[goal]]
+figure = "die_area_um2"
+max = 6750
