@@ -66,12 +66,14 @@ class Progress:
 
 
 class Decoder:
-    def __init__(self, schedule, offset=1, max_iter=12, early_termination=True, message_max=None):
+    def __init__(self, schedule, offset=1, max_iter=12, early_termination=True, message_max=None,
+                 hold_saturated=False):
         self.layers = [[(c, s) for c, s, _ in layer] for layer in schedule.layers]
         self.offset = offset & 7
         self.max_iter = max_iterations(max_iter)
         self.early_termination = early_termination
         self.message_max = MESSAGE_MAX if message_max is None else message_max
+        self.hold_saturated = hold_saturated
 
     def run(self, llr):
         """Iterates without a cap, yielding the state after each iteration."""
@@ -127,6 +129,10 @@ class Decoder:
 
                 # step 2: extrinsic message and edge sign
                 q = p - r_old
+                if self.hold_saturated:
+                    # A posterior read at +/-31 stands for at least that much, so Q keeps
+                    # it rather than shrink by an old message the saturation has lost.
+                    q = np.where(np.abs(p) == LLR_MAX, p, q)
                 edge_signs[edge] = sign(q)
 
                 # step 3: row search, sign product and row parity
