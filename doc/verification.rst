@@ -77,6 +77,40 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - ``early_term``
      - The register map, strobes, DECERR, the MAX_ITER clamps, schedule writes refused and taken while codewords arrive, and faulty schedules.
 
+Both simulators
+~~~~~~~~~~~~~~~
+
+The sign-off runs the testbench in Verilator, and the project's own checks use the four-state simulator. Every run must give the same port activity in both, cycle by cycle. The driver and the monitor act at the rising edge of ``clk``, and the order of processes woken by the same edge is left to the simulator. The test sequence therefore changes their settings and reads their counts only at a falling edge of ``clk``, or ``DRIVE_DELAY`` after a rising one.
+
+The gap and stall profiles were once set at the rising edge that follows the resets' release. Verilator ran the monitor's process first, which drew no stall for that cycle, while the four-state simulator ran the sequence first, so the monitor drew one more value. The stall stream was then one draw apart, and the four runs with random gaps delivered codewords at different cycles, although both passed. The sequence now sets the profiles at the next falling edge, and it samples the monitor's counts for ``DECODED``, ``FAILED`` and the AXI reset's bounds at a falling edge too. After the change, the port trace of every run (handshakes of the three interfaces and both resets, sampled at each falling edge of ``clk``) is the same in both simulators for every cycle.
+
+.. list-table:: Cycle of each delivered codeword
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Verilator, before
+     - Four-state simulator, before
+     - Both, after
+   * - ``test=backpressure +seed=1``
+     - 11352 14598 19719 23140 23633 24537
+     - 11351 14597 19719 23139 23632 24536
+     - 11352 14598 19719 23140 23633 24537
+   * - ``test=backpressure +seed=4``
+     - 13142 16000 22738 23188 24460 25077
+     - 13141 16000 22737 23187 24459 25077
+     - 13142 16000 22738 23188 24460 25077
+   * - ``test=core_reset +seed=2``
+     - 10210 12248 32130 34219 36230 36928 38918 39571
+     - 10210 12248 32130 34218 36230 36928 38917 39571
+     - 10210 12248 32132 34220 36232 36929 38918 39573
+   * - ``test=axi_reset +seed=3``
+     - 10189 12214 14246 14920 22205 22836
+     - 10189 12218 14246 14920 22205 22836
+     - 10189 12214 14246 14920 22211 22839
+
+The other eight runs delivered every codeword in the same cycle before the change and still do.
+
 Directed checks
 ---------------
 

@@ -351,13 +351,16 @@ module ldpc_dec_tb;
   task automatic check_counters();
     logic [31:0] data;
     int low;
+    @(negedge clk);
     low = u_mon.delivered - count_base_max;
     read_value(ADDR_DECODED, data);
+    @(negedge clk);
     if (int'(data) < low || int'(data) > u_mon.delivered - count_base_min) begin
       fail($sformatf("DECODED reads %0d, expected %0d to %0d", data, low, u_mon.delivered - count_base_min));
     end
     low = u_mon.delivered_failed - failed_base_max;
     read_value(ADDR_FAILED, data);
+    @(negedge clk);
     if (int'(data) < low || int'(data) > u_mon.delivered_failed - failed_base_min) begin
       fail($sformatf("FAILED reads %0d, expected %0d to %0d", data, low, u_mon.delivered_failed - failed_base_min));
     end
@@ -716,6 +719,7 @@ module ldpc_dec_tb;
 
     // The rest of the cut burst comes without rx_sob: every beat is taken and dropped
     rest_of_burst();
+    @(negedge clk);
     u_mon.rewind();
     note("replaying the case from its first burst");
   endtask
@@ -780,6 +784,7 @@ module ldpc_dec_tb;
     fork
       begin
         @(posedge axi_clk);
+        #(DRIVE_DELAY);
         count_base_min = u_mon.delivered;
         failed_base_min = u_mon.delivered_failed;
         repeat (hold - 1) @(posedge axi_clk);
@@ -803,6 +808,7 @@ module ldpc_dec_tb;
                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
           end
         end while (axi_rst_n !== 1'b1);
+        #(DRIVE_DELAY);
         count_base_max = u_mon.delivered;
         failed_base_max = u_mon.delivered_failed;
       end
@@ -833,6 +839,7 @@ module ldpc_dec_tb;
     // With RUN at 0 the codewords already started come out, then the input backs up and the output stops
     quiet_from = u_mon.cycle + longint'(decode_cycles_bound());
     repeat (2 * decode_cycles_bound()) @(posedge clk);
+    @(negedge clk);
     if (u_mon.delivered - count_base_min > 2) begin
       fail($sformatf("%0d codewords came out with RUN at 0 after the AXI reset", u_mon.delivered - count_base_min));
     end
@@ -1271,6 +1278,7 @@ module ldpc_dec_tb;
     do begin
       repeat (16) @(posedge clk);
       read_value(ADDR_STATUS, status_before);
+      @(negedge clk);
     end while (!(u_mon.delivered > delivered_base && status_before[STATUS_DECODING] === 1'b1));
     write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
     record_write(ADDR_CONTROL, control & ~32'd1);
@@ -1419,6 +1427,10 @@ module ldpc_dec_tb;
     axi_rst_n = 1'b1;
     repeat (8) @(posedge clk);
     note("resets released");
+
+    // Set the gap and stall profiles at a falling edge. At a rising edge the driver and the
+    // monitor may or may not have drawn for that cycle yet, which the simulators order differently.
+    @(negedge clk);
 
     case (test_name)
       "workload": run_workload();
