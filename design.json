@@ -67,7 +67,8 @@
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram7_64x256",
-    "ldpc_slice",
+    "ldpc_slice_ns",
+    "ldpc_slice_we",
     "ldpc_xbar"
   ],
   "platform": "asap7",

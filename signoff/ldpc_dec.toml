@@ -44,17 +44,11 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
 # Hardened partitions, with the views and GDS that the partitions' layout flow writes.
-# The slice is hardened in two layouts with the ports of its module; the netlist from
-# synthesis still names the module, and the floorplan swaps each copy to its layout.
-[[macro]]
-name = "ldpc_slice"
-lef = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice.lef"
-
+# The slice is hardened in two layouts, each a module of its own.
 [[macro]]
 name = "ldpc_slice_ns"
 lef = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns.lef"
-gds = "build/ldpc_slice/ldpc_slice_ns/final.gds"
-model = ["build/ldpc_dec/views/ldpc_slice_ns.sv"]
+gds = "build/ldpc_slice_ns/final/ldpc_slice_ns.gds"
 
 [macro.lib]
 SS = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib"
@@ -64,8 +58,7 @@ FF = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_FF.lib"
 [[macro]]
 name = "ldpc_slice_we"
 lef = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we.lef"
-gds = "build/ldpc_slice/ldpc_slice_we/final.gds"
-model = ["build/ldpc_dec/views/ldpc_slice_we.sv"]
+gds = "build/ldpc_slice_we/final/ldpc_slice_we.gds"
 
 [macro.lib]
 SS = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_SS.lib"
@@ -75,7 +68,7 @@ FF = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_FF.lib"
 [[macro]]
 name = "ldpc_xbar"
 lef = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar.lef"
-gds = "build/ldpc_xbar/ldpc_xbar/final.gds"
+gds = "build/ldpc_xbar/final/ldpc_xbar.gds"
 
 [macro.lib]
 SS = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib"

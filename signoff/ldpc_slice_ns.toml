@@ -1,15 +1,11 @@
-# Slice partition, in two layouts of one netlist
+# Slice partition, wide layout for the north and south copies
 include = "signoff/ldpc_slice.limits.toml"
-design = "designs/ldpc_slice.json"
-name = "ldpc_slice-$variant"
-
-[vars]
-variant = "ns"
+design = "designs/ldpc_slice_ns.json"
 
 [files]
-synth = "build/ldpc_slice/synth/ldpc_slice.v"
-def = "build/ldpc_slice_$variant/final/ldpc_slice.def"
-gds = "build/ldpc_slice_$variant/final/ldpc_slice.gds"
+synth = "build/ldpc_slice/synth/ldpc_slice_ns/ldpc_slice_ns.v"
+def = "build/ldpc_slice_ns/final/ldpc_slice_ns.def"
+gds = "build/ldpc_slice_ns/final/ldpc_slice_ns.gds"
 
 [[mode]]
 name = "func"

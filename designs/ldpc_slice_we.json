@@ -1,5 +1,5 @@
 {
-  "top": "ldpc_slice",
+  "top": "ldpc_slice_we",
   "files": [
     "rtl/slice/*.sv",
     "rtl/common/ldpc_sram_256x64.sv",
@@ -43,7 +43,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.g_slice[0].u_slice",
+    "instance": "dut.g_slice[1].g_we.u_slice",
     "plusargs": [
       "+test=workload",
       "+test=early_term",
