@@ -40,41 +40,30 @@ RTL_ldpc_dec := $(sort $(wildcard rtl/top/*.sv)) $(wildcard rtl/common/ldpc_sram
 RTL_ALL := $(sort $(wildcard rtl/*/*.sv))
 MODELS := $(sort $(wildcard models/*.v))
 
+# Layout of a name: the slice's two layouts share the level ldpc_slice
+level_of = $(if $(filter ldpc_slice_%,$(1)),ldpc_slice,$(1))
+
+# Synthesis of each top module: one for each slice layout, one for each other level
+SYNTH_TOPS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
+synth_dir = $(BUILD)/$(call level_of,$(1))/synth$(if $(filter ldpc_slice_%,$(1)),/$(1))
+
 # Partitions' timing views, once the layout flow has written them; until then the top
-# sees only their RTL ports. The slice's views are named after its layouts, while the top
-# instantiates the module ldpc_slice: synthesis reads the wide layout's view under the
-# module's name, and the floorplan swaps each copy to its own layout.
-SLICE_VIEW := $(BUILD)/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib
-VIEW_ldpc_slice ?= $(if $(wildcard $(SLICE_VIEW)),$(BUILD)/ldpc_dec/views/ldpc_slice_SS.lib)
+# sees only their RTL ports
+VIEW_ldpc_slice_ns ?= $(wildcard $(BUILD)/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib)
+VIEW_ldpc_slice_we ?= $(wildcard $(BUILD)/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_SS.lib)
 VIEW_ldpc_xbar ?= $(wildcard $(BUILD)/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib)
-SYNTH_MACROS_ldpc_dec := $(VIEW_ldpc_slice) $(VIEW_ldpc_xbar)
-BLACKBOXES_ldpc_dec := $(if $(VIEW_ldpc_slice),,ldpc_slice) $(if $(VIEW_ldpc_xbar),,ldpc_xbar)
-
-# Rename the view's cell by content, never by date, so that the partitions' own
-# stages are not remade from here
-$(BUILD)/ldpc_dec/views/ldpc_slice_SS.lib: FORCE
-	@mkdir -p $(@D)
-	@sed -e 's/^library (ldpc_slice_ns_SS)/library (ldpc_slice_SS)/' \
-	    -e 's/^\( *cell *(\)"\?ldpc_slice_ns"\?)/\1"ldpc_slice")/' $(SLICE_VIEW) > $@.new
-	@grep -q '^ *cell *("ldpc_slice")' $@.new || { echo "no cell ldpc_slice_ns in $(SLICE_VIEW)"; rm $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
-$(BUILD)/ldpc_dec/synth/inputs.sha: $(VIEW_ldpc_slice)
-
-# The slice's two layouts keep the module's ports, so the top's sign-off takes the
-# slice's RTL under each layout's name as their model
-SLICE_LAYOUT_MODELS := $(BUILD)/ldpc_dec/views/ldpc_slice_ns.sv $(BUILD)/ldpc_dec/views/ldpc_slice_we.sv
-$(BUILD)/ldpc_dec/views/ldpc_slice_%.sv: rtl/slice/ldpc_slice.sv
-	@mkdir -p $(@D)
-	@sed 's/^module ldpc_slice\b/module ldpc_slice_$*/' $< > $@.part
-	@grep -q '^module ldpc_slice_$* ' $@.part || { echo "no module ldpc_slice in $<"; rm $@.part; exit 1; }
-	@mv $@.part $@
+SYNTH_MACROS_ldpc_dec := $(VIEW_ldpc_slice_ns) $(VIEW_ldpc_slice_we) $(VIEW_ldpc_xbar)
+BLACKBOXES_ldpc_dec := $(if $(VIEW_ldpc_slice_ns),,ldpc_slice_ns) $(if $(VIEW_ldpc_slice_we),,ldpc_slice_we) \
+    $(if $(VIEW_ldpc_xbar),,ldpc_xbar)
 
 SYNTH_FILES_ldpc_xbar := $(RTL_ldpc_xbar)
-SYNTH_FILES_ldpc_slice := $(RTL_ldpc_slice)
+SYNTH_FILES_ldpc_slice_ns := $(RTL_ldpc_slice)
+SYNTH_FILES_ldpc_slice_we := $(RTL_ldpc_slice)
 SYNTH_FILES_ldpc_dec := $(RTL_ldpc_dec) \
-    $(if $(VIEW_ldpc_slice),,$(RTL_ldpc_slice)) $(if $(VIEW_ldpc_xbar),,$(RTL_ldpc_xbar))
+    $(if $(VIEW_ldpc_slice_ns)$(VIEW_ldpc_slice_we),,$(RTL_ldpc_slice)) $(if $(VIEW_ldpc_xbar),,$(RTL_ldpc_xbar))
 RESETS_ldpc_xbar :=
-RESETS_ldpc_slice := rst_n cfg_rst_n
+RESETS_ldpc_slice_ns := rst_n cfg_rst_n
+RESETS_ldpc_slice_we := rst_n cfg_rst_n
 RESETS_ldpc_dec := rst_n axi_rst_n
 
 # Rewrite a stamp only when the content of its inputs or the command changes,
@@ -89,28 +78,29 @@ endef
 FORCE:
 
 # Synthesis
-define synth_level
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
-	$$(call stamp,$$(SYNTH_FILES_$(1)) $$(SYNTH_MACROS_$(1)) constraints/$(1).func.sdc tools/synth.tcl,$$(SYNTH_RUN) $$(RESETS_$(1)))
+define synth_top
+$(call synth_dir,$(1))/inputs.sha: FORCE
+	$$(call stamp,$$(SYNTH_FILES_$(1)) $$(SYNTH_MACROS_$(1)) constraints/$(call level_of,$(1)).func.sdc tools/synth.tcl,$$(SYNTH_RUN) $$(RESETS_$(1)))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha | $$(KIT_LIBS)
+$(call synth_dir,$(1))/$(1).v: $(call synth_dir,$(1))/inputs.sha | $$(KIT_LIBS)
 	@echo "synthesis: $(1)"
-	$$(SYNTH_RUN) -top $(1) -out $(BUILD)/$(1)/synth \
-	    -files "$$(SYNTH_FILES_$(1))" -sdc constraints/$(1).func.sdc \
+	$$(SYNTH_RUN) -top $(1) -out $(call synth_dir,$(1)) \
+	    -files "$$(SYNTH_FILES_$(1))" -sdc constraints/$(call level_of,$(1)).func.sdc \
 	    -libs "$$(KIT_LIBS)" -macro_libs "$$(SRAM_LIBS) $$(SYNTH_MACROS_$(1))" \
 	    -blackboxes "$$(BLACKBOXES_$(1))" \
-	    -resets "$$(RESETS_$(1))" > $(BUILD)/$(1)/synth/synth.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log >> $(BUILD)/$(1)/synth/summary.txt
-	@cat $(BUILD)/$(1)/synth/summary.txt
+	    -resets "$$(RESETS_$(1))" > $(call synth_dir,$(1))/synth.log 2>&1 \
+	    || { tail -30 $(call synth_dir,$(1))/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(call synth_dir,$(1))/synth.log >> $(call synth_dir,$(1))/summary.txt
+	@cat $(call synth_dir,$(1))/summary.txt
 
 .PHONY: synth-$(1)
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+synth-$(1): $(call synth_dir,$(1))/$(1).v
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+$(foreach top,$(SYNTH_TOPS),$(eval $(call synth_top,$(top))))
 
-.PHONY: synth
-synth: $(addprefix synth-,$(LEVELS))
+.PHONY: synth synth-ldpc_slice
+synth-ldpc_slice: synth-ldpc_slice_ns synth-ldpc_slice_we
+synth: $(addprefix synth-,$(SYNTH_TOPS))
 
 # Model and test cases
 .PHONY: model cases
@@ -131,12 +121,13 @@ LINT := verilator --lint-only -Wall --timing
 .PHONY: lint
 lint:
 	$(LINT) --top-module ldpc_xbar $(RTL_ldpc_xbar)
-	$(LINT) --top-module ldpc_slice $(RTL_ldpc_slice) $(MODELS)
+	$(LINT) --top-module ldpc_slice_ns $(RTL_ldpc_slice) $(MODELS)
+	$(LINT) --top-module ldpc_slice_we $(RTL_ldpc_slice) $(MODELS)
 	$(LINT) --top-module ldpc_dec $(RTL_ALL) $(MODELS)
 
 # Sign-off of the RTL and the testbench
 .PHONY: bench
-bench: $(SLICE_LAYOUT_MODELS)
+bench:
 	signoff run signoff/ldpc_dec.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # Equivalence of the slice's placed netlist with its RTL
@@ -148,15 +139,15 @@ PLATFORM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
 
 $(EQUIV_DIR)/inputs.sha: FORCE
-	$(call stamp,$(EQUIV_DEF) $(RTL_ldpc_slice) $(BUILD)/ldpc_slice/synth/ldpc_slice.v tools/equiv.sh tools/remove_port.py,$(EQUIV_RUN))
+	$(call stamp,$(EQUIV_DEF) $(RTL_ldpc_slice) $(call synth_dir,$(EQUIV_LAYOUT))/$(EQUIV_LAYOUT).v tools/equiv.sh tools/remove_port.py,$(EQUIV_RUN))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 	@rm -f $@
 	mkdir -p $(EQUIV_DIR)
 	NETLIST_LEFS="$(PLATFORM_LEFS)" NETLIST_DEF=$(EQUIV_DEF) NETLIST_OUT=$(EQUIV_DIR)/netlist.v \
 	    $(DEF_NETLIST_RUN) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
-	$(EQUIV_RUN) -top ldpc_slice -work $(EQUIV_DIR)/job -netlist $(EQUIV_DIR)/netlist.v \
-	    -hints $(BUILD)/ldpc_slice/synth/hints -clock clk -reset rst_n=0 -reset cfg_rst_n=0 -budget 1800 \
+	$(EQUIV_RUN) -top $(EQUIV_LAYOUT) -work $(EQUIV_DIR)/job -netlist $(EQUIV_DIR)/netlist.v \
+	    -hints $(call synth_dir,$(EQUIV_LAYOUT))/hints -clock clk -reset rst_n=0 -reset cfg_rst_n=0 -budget 1800 \
 	    $(addprefix -lib ,$(KIT_LIBS) $(SRAM_LIBS)) -- $(RTL_ldpc_slice)
 	touch $@
 
@@ -164,21 +155,21 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 equiv: $(EQUIV_DIR)/passed
 
 # Early sign-off of every level, on its latest placed DEF, else on its netlist
-early_input = $(or $(wildcard $(BUILD)/$(2)/$(1)/place.def),$(wildcard $(BUILD)/$(2)/$(1)/global_place.def),$(BUILD)/$(2)/synth/$(2).v)
+early_input = $(or $(wildcard $(BUILD)/$(2)/$(1)/place.def),$(wildcard $(BUILD)/$(2)/$(1)/global_place.def),$(call synth_dir,$(1))/$(1).v)
 
 .PHONY: early early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
 early: early-ldpc_slice_ns early-ldpc_slice_we early-ldpc_xbar early-ldpc_dec
 
-early-ldpc_slice_ns: synth-ldpc_slice
-	signoff run signoff/ldpc_slice.toml -D variant=ns --early $(call early_input,ldpc_slice_ns,ldpc_slice)
+early-ldpc_slice_ns: synth-ldpc_slice_ns
+	signoff run signoff/ldpc_slice_ns.toml --early $(call early_input,ldpc_slice_ns,ldpc_slice)
 
-early-ldpc_slice_we: synth-ldpc_slice
-	signoff run signoff/ldpc_slice.toml -D variant=we --early $(call early_input,ldpc_slice_we,ldpc_slice)
+early-ldpc_slice_we: synth-ldpc_slice_we
+	signoff run signoff/ldpc_slice_we.toml --early $(call early_input,ldpc_slice_we,ldpc_slice)
 
 early-ldpc_xbar: synth-ldpc_xbar
 	signoff run signoff/ldpc_xbar.toml --early $(call early_input,ldpc_xbar,ldpc_xbar)
 
-early-ldpc_dec: synth-ldpc_dec $(SLICE_LAYOUT_MODELS)
+early-ldpc_dec: synth-ldpc_dec
 	signoff run signoff/ldpc_dec.toml --early $(call early_input,ldpc_dec,ldpc_dec)
 
 # Floorplan check of the layout that CI places
@@ -216,10 +207,10 @@ ci:
 # Every level to GDS, then the whole sign-off of each, one run at a time
 # and the partitions first, because the top's check of its levels reads their runs,
 # then the project's own checks of what the sign-off does not measure
-PARTITION_RUNS := "signoff/ldpc_xbar.toml" "signoff/ldpc_slice.toml -D variant=ns" "signoff/ldpc_slice.toml -D variant=we"
+PARTITION_RUNS := signoff/ldpc_xbar.toml signoff/ldpc_slice_ns.toml signoff/ldpc_slice_we.toml
 .PHONY: signoff
-signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec) $(SLICE_LAYOUT_MODELS)
-	@failed=0; for run in $(PARTITION_RUNS) "signoff/ldpc_dec.toml"; do \
+signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec)
+	@failed=0; for run in $(PARTITION_RUNS) signoff/ldpc_dec.toml; do \
 	    echo "signoff: $$run"; signoff run $$run || failed=1; \
 	done; \
 	echo "signoff: the project's own checks"; $(MAKE) --no-print-directory own-checks || failed=1; \
@@ -227,7 +218,7 @@ signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_d
 
 .PHONY: help
 help:
-	@echo "synth-ldpc_slice   synthesis of the slice partition into build/ldpc_slice/synth"
+	@echo "synth-ldpc_slice   synthesis of the slice partition's two layouts into build/ldpc_slice/synth/LAYOUT"
 	@echo "synth-ldpc_xbar    synthesis of the crossbar partition into build/ldpc_xbar/synth"
 	@echo "synth-ldpc_dec     synthesis of the top, partitions as black boxes, into build/ldpc_dec/synth"
 	@echo "synth              synthesis of every level"

@@ -10,8 +10,7 @@ PICTURE_SIZE ?= 560
 
 LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
 PARTITIONS := ldpc_slice_ns ldpc_slice_we ldpc_xbar
-level_of = $(if $(filter ldpc_slice_%,$(1)),ldpc_slice,$(1))
-SETUP_TCL = flow/common/setup.tcl flow/$(call level_of,$(1))/setup.tcl
+SETUP_TCL = flow/common/setup.tcl flow/$(call level_of,$(1))/setup.tcl tools/layout.tcl
 FLOORPLAN_TCL = $(SETUP_TCL) $(addprefix flow/common/,floorplan.tcl checks.tcl tracks.tcl pins.tcl scan_swap.tcl) \
     $(addprefix flow/$(call level_of,$(1))/,floorplan.tcl pdn.tcl)
 GLOBAL_PLACE_TCL = $(SETUP_TCL) flow/common/global_place.tcl
@@ -29,7 +28,7 @@ define run_stage
 	@echo "== $(3) of $(1)"
 	cd $(CURDIR) && env LEVEL=$(call level_of,$(1)) LAYOUT=$(1) \
 	    RESULTS=build/$(call level_of,$(1))/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	    THREADS=$(THREADS) NETLIST=$(NETLIST_$(1)) SDC=constraints/$(call level_of,$(1)).func.sdc \
+	    THREADS=$(THREADS) PNR_HOOKS=tools/layout.tcl NETLIST=$(NETLIST_$(1)) SDC=constraints/$(call level_of,$(1)).func.sdc \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" $(STAGE_ENV_$(1)) $(4) \
 	    $(PNR_RUN) $(or $(STAGE_SCRIPT_$(1)_$(2)),flow/common/$(2).tcl) > build/$(call level_of,$(1))/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -30 build/$(call level_of,$(1))/$(1)/logs/$(3).log; exit 1; }
@@ -39,7 +38,7 @@ endef
 
 # Netlists from synthesis, followed by content: a synthesis run that writes the same
 # netlist again remakes no layout stage
-$(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= build/$(call level_of,$(layout))/synth/$(call level_of,$(layout)).v))
+$(foreach layout,$(LAYOUTS),$(eval NETLIST_$(layout) ?= $(call synth_dir,$(layout))/$(layout).v))
 %.v.sha: %.v FORCE
 	$(call stamp,$<,netlist)
 
@@ -52,8 +51,7 @@ MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Abstracts of the partitions for the top, from the final layout
 ABSTRACT_CORNERS := SS TT FF
 abstract_dir = build/$(call level_of,$(1))/$(1)/abstract
-BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef) \
-    $(call abstract_dir,ldpc_slice_ns)/ldpc_slice.lef
+BLOCK_LEFS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p).lef)
 BLOCK_LIBS_ldpc_dec := $(foreach p,$(PARTITIONS),$(call abstract_dir,$(p))/$(p)_SS.lib)
 
 # The top follows the views by content, so that a new view remakes its floorplan but
@@ -68,8 +66,6 @@ STAGE_SCRIPT_ldpc_dec_scan := flow/ldpc_dec/scan.tcl
 STAGE_SCRIPT_ldpc_dec_cts := flow/ldpc_dec/cts.tcl
 STAGE_SCRIPT_ldpc_dec_groute := flow/ldpc_dec/groute.tcl
 STAGE_SCRIPT_ldpc_dec_route := flow/ldpc_dec/route.tcl
-STAGE_SCRIPT_ldpc_dec_final := flow/ldpc_dec/final.tcl
-STAGE_SCRIPT_ldpc_dec_eco := flow/ldpc_dec/eco.tcl
 STAGE_SCRIPT_ldpc_dec_check_scan := flow/ldpc_dec/check_scan.tcl
 STAGE_SCRIPT_ldpc_dec_final_report := flow/ldpc_dec/final_report.tcl
 STAGE_ENV_ldpc_dec := PNR_SETTINGS=tools/top_layout.tcl
@@ -136,7 +132,12 @@ $$($(1)_DIR)/route.odb: THREADS = $(ROUTE_THREADS)
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/groute.odb $(call STAGE_TCL,$(1),route)
 	$$(call run_stage,$(1),route,route)
 
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/route.odb $(call STAGE_TCL,$(1),final)
+# Repair on the routed database, then fill
+eco-$(1): $$($(1)_DIR)/eco.odb
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/route.odb $(call STAGE_TCL,$(1),eco)
+	$$(call run_stage,$(1),eco,eco,CORNERS="$(REPAIR_CORNERS)")
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/eco.odb $(call STAGE_TCL,$(1),final)
 	$$(call run_stage,$(1),final,final,CORNERS="$(REPAIR_CORNERS)")
 
 # GDS of the final layout, and the copies that the sign-off configuration names
@@ -159,19 +160,19 @@ picture-$(1): PICTURE_SIZE = 440
 picture-$(1): $$($(1)_DIR)/final.odb scripts/layout_picture.tcl
 	$$(call picture,$(1),final,$(1)_routed,PICTURE_ROUTED=1)
 
-signoff-files-$(1): build/$(1)/final/$(call level_of,$(1)).gds
-build/$(1)/final/$(call level_of,$(1)).gds: $$($(1)_DIR)/final.gds
+signoff-files-$(1): build/$(1)/final/$(1).gds
+build/$(1)/final/$(1).gds: $$($(1)_DIR)/final.gds
 	@mkdir -p $$(@D)
-	cp $$($(1)_DIR)/final.def $$(@D)/$(call level_of,$(1)).def
+	cp $$($(1)_DIR)/final.def $$(@D)/$(1).def
 	cp $$< $$@
 
-.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) signoff-files-$(1) picture-$(1) check-scan-$(1)
+.PHONY: floorplan-$(1) place-$(1) gpl-$(1) scan-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) signoff-files-$(1) picture-$(1) check-scan-$(1)
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout))))
 
 # Abstract views: the LEFs in one session, the Liberty in one session a corner
 define abstract_rules
-$(sort $(call abstract_dir,$(1))/$(1).lef $(call abstract_dir,$(1))/$(call level_of,$(1)).lef) &: build/$(call level_of,$(1))/$(1)/final.odb flow/common/abstract.tcl
+$(call abstract_dir,$(1))/$(1).lef: build/$(call level_of,$(1))/$(1)/final.odb flow/common/abstract.tcl
 	$$(call run_stage,$(1),abstract,abstract_lef,ABSTRACT=lef)
 
 $(call abstract_dir,$(1))/$(1)_%.lib: build/$(call level_of,$(1))/$(1)/final.odb flow/common/abstract.tcl
@@ -197,11 +198,3 @@ build/ldpc_dec/ldpc_dec/reports/final_%.summary: build/ldpc_dec/ldpc_dec/final.o
     $(call SETUP_TCL,ldpc_dec) $(STAGE_SCRIPT_ldpc_dec_final_report) flow/common/report.tcl flow/common/clock.tcl
 	$(call run_stage,ldpc_dec,final_report,final_report_$*,CORNERS="SS TT FF" MODE=$*)
 .PHONY: final-reports-ldpc_dec
-
-# The top repairs timing on its routed database before the fill
-eco-ldpc_dec: build/ldpc_dec/ldpc_dec/eco.odb
-build/ldpc_dec/ldpc_dec/eco.odb: build/ldpc_dec/ldpc_dec/route.odb $(call SETUP_TCL,ldpc_dec) flow/ldpc_dec/backend.tcl \
-    flow/ldpc_dec/eco.tcl flow/common/checks.tcl flow/common/report.tcl tools/top_layout.tcl
-	$(call run_stage,ldpc_dec,eco,eco,CORNERS="$(REPAIR_CORNERS)")
-build/ldpc_dec/ldpc_dec/final.odb: build/ldpc_dec/ldpc_dec/eco.odb
-.PHONY: eco-ldpc_dec

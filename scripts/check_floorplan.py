@@ -182,14 +182,17 @@ def check_utilization(check, design, masters, settings):
             free -= width * height
         elif master["class"] == "CORE" or master["class"].startswith("CORE TIE"):
             cells += width * height
+    # Placed cells still lack scan, the clock tree and repair, so they may stand up to
+    # the placed margin below the routed target
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
+    below = float(settings.get("placed_utilization_margin", tolerance))
     utilization = cells / free if free > 0 else float("inf")
-    print("  utilization %.3f (cells %.1f um2 over %.1f um2 free), target %.2f +- %.2f"
-          % (utilization, cells, free, target, tolerance))
-    if abs(utilization - target) > tolerance:
-        check.fail("utilization %.3f is off the target %.2f by more than %.2f"
-                   % (utilization, target, tolerance))
+    print("  utilization %.3f (cells %.1f um2 over %.1f um2 free), placed range %.2f to %.2f"
+          % (utilization, cells, free, target - below, target + tolerance))
+    if not target - below <= utilization <= target + tolerance:
+        check.fail("utilization %.3f is outside %.2f to %.2f"
+                   % (utilization, target - below, target + tolerance))
     return core
 
 

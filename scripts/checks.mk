@@ -55,7 +55,7 @@ flat-timing:
 flat-timing-bad:
 	$(call expect_fail,flat-timing-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
 	    --corners SS --modes func --no-views --out $(CHECKS)/bad/flat_timing \
-	    --spef "g_slice[1].u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1])
+	    --spef "g_slice[1].g_we.u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice)
 
 # Utilization, SLVT share and channels, from the final DEFs (placed where not routed)
 .PHONY: layout-utilization layout-slvt layout-channels layout-targets-bad

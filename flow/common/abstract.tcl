@@ -5,16 +5,8 @@ set views $results/abstract
 file mkdir $views
 
 if {$::env(ABSTRACT) eq "lef"} {
-    # Blockages over every layer in use. The copy under the module's name lets the top's
-    # netlist link; the top then swaps each instance to its layout's macro.
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    set handle [open $views/$level.lef]
-    set text [read $handle]
-    close $handle
-    regsub -all -line "^(MACRO|END) $level\$" $text "\\1 $layout" text
-    set handle [open $views/$layout.lef w]
-    puts -nonewline $handle $text
-    close $handle
+    # Blockages over every layer in use
+    write_abstract_lef -bloat_occupied_layers $views/$layout.lef
     puts "wrote $views/$layout.lef"
 } else {
     # Timing of one corner, from constraints without the drivers that name the slow
@@ -22,12 +14,12 @@ if {$::env(ABSTRACT) eq "lef"} {
     set handle [open $::env(SDC)]
     set lines [split [read $handle] "\n"]
     close $handle
-    set handle [open $views/$level.$corner.sdc w]
+    set handle [open $views/$layout.$corner.sdc w]
     puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
     close $handle
     set ::clock_tree_built 1
     set ::keep_scan_enable_setup 1
-    read_constraints $views/$level.$corner.sdc
+    read_constraints $views/$layout.$corner.sdc
     set_propagated_clock [all_clocks]
     read_spef $results/final.spef
     write_timing_model -cell_name $layout -library_name ${layout}_$corner $views/${layout}_$corner.lib

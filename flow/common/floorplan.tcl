@@ -7,7 +7,7 @@ foreach lef $lef_files {
     read_lef $lef
 }
 read_verilog $::env(NETLIST)
-link_design $level
+link_design $layout
 read_constraints
 
 # Outline, macros and pins of the level

@@ -10,10 +10,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
 
-# Route without overflow: the router stops with an error where it cannot. The
-# congestion report counts only the gcells that dip into the reserve.
-global_route -congestion_report_file $results/reports/groute_congestion.rpt
-puts "overflow: none over the real capacity"
+# Route without overflow: the router stops where it cannot, and the stage where it
+# warns of edges over their tracks. The congestion report counts only the gcells that
+# dip into the reserve.
+route_globally -congestion_report_file $results/reports/groute_congestion.rpt
 report_overflow $results/reports/groute_congestion.rpt
 
 # Repair on the routes' parasitics, then route the changes. Setup repair resizes cells
@@ -28,7 +28,7 @@ repair_hold $hold_margin
 buffer_bare_ports $port_buffer
 detailed_placement
 check_placement
-global_route -congestion_report_file $results/reports/groute_congestion.rpt
+route_globally -congestion_report_file $results/reports/groute_congestion.rpt
 report_overflow $results/reports/groute_congestion.rpt
 check_supplies
 save_stage groute

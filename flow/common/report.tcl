@@ -68,6 +68,15 @@ proc report_stage {stage} {
 }
 
 # Overflow figures from a congestion report
+# Count the router's markers in its report; a missing report is no count
+proc report_router_markers {file} {
+    set handle [open $file]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    puts "drc: $markers router markers left"
+    return $markers
+}
+
 proc report_overflow {file} {
     if {![file exists $file]} {
         puts "overflow: no congestion report, so no gcell is over its capacity"

@@ -12,9 +12,4 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file delete $results/reports/route_drc.rpt
 detailed_route -output_drc $results/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer
 save_stage route
-
-# Count the markers; a missing report is no count
-set handle [open $results/reports/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-puts "drc: $markers router markers left"
+report_router_markers $results/reports/route_drc.rpt

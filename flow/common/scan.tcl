@@ -116,8 +116,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set old [$pin getNet]
         $pin disconnect
         $pin connect $previous
+        # The placeholder may have been moved behind an inverter pair by the repairs,
+        # which then drives nothing
         if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
             odb::dbNet_destroy $old
+        } elseif {$old ne "NULL"} {
+            sweep_dead_drivers $old
         }
         if {$last_x ne ""} { set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}] }
         set last_x $x

@@ -8,6 +8,7 @@ file mkdir $results
 set_thread_count $::env(THREADS)
 
 source $flow_dir/$level/setup.tcl
+source $::env(PNR_HOOKS)
 if {[file exists $flow_dir/$level/backend.tcl]} { source $flow_dir/$level/backend.tcl }
 
 # Library files of a corner: the kit's three flavours, then the SRAMs' only view

@@ -67,7 +67,8 @@ foreach inst $slices {
 # turned by 180 degrees, so that each span faces the crossbar
 set sides {0 north ldpc_slice_ns R0 1 east ldpc_slice_we R180 2 south ldpc_slice_ns R180 3 west ldpc_slice_we R0}
 foreach {number side master orientation} $sides {
-    [set slice($number)] swapMaster [$db findMaster $master]
+    set found [[[set slice($number)] getMaster] getName]
+    if {$found ne $master} { error "slice $number on the $side side is $found, not $master" }
 }
 
 # Centre the cluster across the core, with the crossbar on the track grid

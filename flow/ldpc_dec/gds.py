@@ -10,11 +10,11 @@ import klayout.db as db
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
-def partition_layout(name, path):
-    """A partition's GDS with its top cell under the layout's name.
+def partition_layout(name, path, scratch):
+    """A partition's GDS, ready to be read over its abstract.
 
-    Both slice layouts name their top cell after the module, and their via cells alike,
-    so every cell but the kit's own takes the layout's name as a prefix.
+    Every cell but the kit's own and the top takes the layout's name as a prefix, so
+    that via cells of the same name in two partitions and the top stay apart.
     """
     layout = db.Layout()
     layout.read(path)
@@ -22,13 +22,16 @@ def partition_layout(name, path):
     if len(tops) != 1:
         raise SystemExit(f"error: {path} has {len(tops)} top cells")
     top = tops[0]
-    print(f"partition {name}: {path}, top cell {top.name} renamed {name}, {layout.cells()} cells")
+    if top.name != name:
+        raise SystemExit(f"error: {path} has top cell {top.name}, not {name}")
+    print(f"partition {name}: {path}, {layout.cells()} cells")
     for cell in list(layout.each_cell()):
-        if cell.cell_index() == top.cell_index():
-            cell.name = name
-        elif not KIT_CELL.search(cell.name):
+        if cell.cell_index() != top.cell_index() and not KIT_CELL.search(cell.name):
             cell.name = f"{name}_{cell.name}"
-    return layout
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(scratch, save)
+    return scratch
 
 
 def main():
@@ -81,20 +84,32 @@ def main():
         print(f"error: {len(empty)} masters have no layout, such as {' '.join(empty[:5])}")
         return 1
 
-    # Put each partition's own layout in place of its abstract
+    # Read each partition's own layout over its abstract. A cell of the same name is
+    # overwritten, so the kit's cells stay one copy each.
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for name, path in partitions.items():
         cell = layout.cell(name)
         if cell is None or name not in used:
             print(f"error: the top places no {name}")
             return 1
         cell.clear()
-        source = partition_layout(name, path)
-        cell.copy_tree(source.top_cell())
+        layout.read(partition_layout(name, path, f"{args.out}.{name}.gds"), merge)
+        os.remove(f"{args.out}.{name}.gds")
         children = sum(1 for _ in cell.each_inst())
         if children < 1000:
             print(f"error: {name} holds {children} instances, so its layout was not taken in")
             return 1
         print(f"partition {name}: {used[name]} placed, {children} instances inside")
+
+    # Each name stands once, and only the top is a top cell
+    copies = [cell.name for cell in layout.each_cell() if "$" in cell.name]
+    if copies:
+        print(f"error: {len(copies)} cells were copied under new names, such as {' '.join(copies[:5])}")
+        return 1
+    if len(layout.top_cells()) != 1:
+        print(f"error: {len(layout.top_cells())} top cells")
+        return 1
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"

@@ -23,9 +23,4 @@ if {$antennas} {
 }
 puts "antenna: no net breaks the rules"
 save_stage route
-
-# Count the markers; a missing report is no count
-set handle [open $results/reports/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-puts "drc: $markers router markers left"
+report_router_markers $results/reports/route_drc.rpt

@@ -9,15 +9,17 @@ set macro_masters {fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
 set macro_halo 1.0
 set pin_channel 4.5
 
-# Utilization: cell area over the core area that the SRAMs leave free
+# Utilization: cell area over the core area that the SRAMs leave free, routed within
+# two points of the target; placed, before scan, the tree and repair, up to ten below
 set utilization_target 0.52
-set utilization_tolerance 0.06
+set utilization_tolerance 0.02
+set placed_utilization_margin 0.10
 
-# Outlines in um; the ns width is an odd multiple of 0.018 and the we height is
-# 0.024 over a multiple of 0.192, so that the copies turned by 180 degrees keep their
-# pins on the top's tracks
-set outline(ldpc_slice_ns) {175.518 117.36}
-set outline(ldpc_slice_we) {117.36 175.512}
+# Outlines in um, fixed at the RTL freeze; the ns width is an odd multiple of 0.018
+# and the we height is 0.024 over a multiple of 0.192, so that the copies turned by
+# 180 degrees keep their pins on the top's tracks
+set outline(ldpc_slice_ns) {182.682 122.256}
+set outline(ldpc_slice_we) {122.256 182.616}
 set core_margin 0.54
 
 # Pins: all on one long edge, the crossbar span at its far end

@@ -11,6 +11,9 @@ set clock_max_skew 30
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
 set hold_margin 5
 
+# Hold margin (ps) of the repair on the routed database
+set eco_hold_margin 5
+
 # Buffer for input ports left bare by the repairs
 set port_buffer BUFx4_ASAP7_75t_R
 

@@ -10,10 +10,12 @@ set macro_halo 1.0
 
 # Utilization: cell area over the core area
 set utilization_target 0.48
-set utilization_tolerance 0.06
+set utilization_tolerance 0.02
+set placed_utilization_margin 0.10
 
-# Outline in um: a square whose side is the length of the slices' crossbar span
-set outline(ldpc_xbar) {76.68 76.68}
+# Outline in um, a square fixed at the RTL freeze, a multiple of 0.216 so that its pins
+# stay on the top's tracks
+set outline(ldpc_xbar) {81.864 81.864}
 set core_margin 0.54
 
 # Pins: slice N on its own edge, in the slice's order; the rotations and scan at the

@@ -43,7 +43,7 @@ def main():
     with open(layout_def("ldpc_dec", "ldpc_dec")) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    pattern = re.compile(r"(- g_slice\\\[1\\\]\.u_slice ldpc_slice_we \+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))")
+    pattern = re.compile(r"(- g_slice\\\[1\\\]\.g_we\.u_slice ldpc_slice_we \+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))")
     text, count = pattern.subn(lambda match: "%s%d%s" % (match.group(1), int(match.group(2)) + 4 * units,
                                                          match.group(3)), text)
     if count != 1:

@@ -1,9 +1,9 @@
-# Top repair stage on the routed database
+# Repair stage on the routed database
 source $::env(FLOW_DIR)/common/setup.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/report.tcl
 read_db $results/route.odb
-source $::env(PNR_SETTINGS)
+if {[info exists ::env(PNR_SETTINGS)]} { source $::env(PNR_SETTINGS) }
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -22,10 +22,7 @@ check_supplies
 save_stage eco
 file delete $results/reports/eco_drc.rpt
 drt::check_drc -output_file $results/reports/eco_drc.rpt
-set handle [open $results/reports/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-puts "drc: $markers router markers left"
+report_router_markers $results/reports/eco_drc.rpt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage eco
