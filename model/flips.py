@@ -18,7 +18,7 @@ def count_point(job):
     A codeword flips when its whole hard-decision word equals the codeword after
     some iteration and differs from it after a later one.
     """
-    ebn0_db, words, iterations, message_max, seed = job
+    ebn0_db, words, iterations, message_max, hold, seed = job
     rows = test_matrix()
     schedule = generate(rows)
     rng = channel.make_rng(f"flips/{seed}/{ebn0_db}")
@@ -26,7 +26,7 @@ def count_point(job):
     for _ in range(words):
         bits, llr = noisy_word(rng, rows, GAIN, ebn0_db)
         engine = decoder.Decoder(schedule, offset=1, max_iter=CAP, early_termination=False,
-                                 message_max=message_max)
+                                 message_max=message_max, hold_saturated=hold)
         correct = []
         passed = False
         for progress in engine.run(llr):
@@ -49,9 +49,10 @@ def main(argv):
     points = [float(x) for x in argv[1].split(",")] if len(argv) > 1 else [2.5, 3.0, 3.5, 4.0]
     iterations = int(argv[2]) if len(argv) > 2 else 30
     message_max = int(argv[3]) if len(argv) > 3 else decoder.MESSAGE_MAX
-    print(f"LLR_GAIN {GAIN}, offset 1, message clamp {message_max}, {words} codewords a point, "
-          f"{iterations} iterations without early termination", flush=True)
-    jobs = [(point, words, iterations, message_max, 1) for point in points]
+    hold = bool(int(argv[4])) if len(argv) > 4 else False
+    print(f"LLR_GAIN {GAIN}, offset 1, message clamp {message_max}, Q held at a saturated posterior {hold}, "
+          f"{words} codewords a point, {iterations} iterations without early termination", flush=True)
+    jobs = [(point, words, iterations, message_max, hold, 1) for point in points]
     with Pool(min(4, len(jobs))) as pool:
         results = pool.map(count_point, jobs)
     flipped = 0
