@@ -8,7 +8,7 @@ import numpy as np
 from . import channel
 from .decoder import Decoder, output_beats
 from .frontend import SAMPLES_PER_BEAT, frame, pre_log2_used, sent_positions
-from .matrix import INFO_POSITIONS, SCHEDULE_ENTRIES, Schedule, test_matrix
+from .matrix import BLOCK, INFO_POSITIONS, SCHEDULE_ENTRIES, Schedule, test_matrix
 
 BEAT_BITS = 64
 from .schedule import generate, hazard_schedule
@@ -53,12 +53,15 @@ class Word:
     """Codeword at an Eb/N0 in dB (None for noise-free).
 
     Punctured positions start at LLR 0, so a codeword can pass its first
-    iteration only when their bits are 0. `clear` makes them 0.
+    iteration only when their bits are 0. `clear` makes them 0. The samples of
+    the codeword positions in `errors` are mirrored about zero, so a sample at
+    level +7 arrives at level -7.
     """
 
-    def __init__(self, snr, clear=False):
+    def __init__(self, snr, clear=False, errors=()):
         self.snr = snr
         self.clear = clear
+        self.errors = list(errors)
 
 
 class Burst:
@@ -114,8 +117,16 @@ def codeword_codes(rng, rows, settings, word):
     if word.clear:
         info[:settings.puncture] = 0
     bits = channel.encode(rows, info)
-    sent = bits[sent_positions(settings.puncture, settings.shorten)]
-    return channel.slice_samples(channel.transmit(rng, sent, word.snr))
+    places = sent_positions(settings.puncture, settings.shorten)
+    codes = channel.slice_samples(channel.transmit(rng, bits[places], word.snr))
+
+    # mirror the samples of the wrong positions
+    for position in word.errors:
+        sample = int(np.searchsorted(places, position))
+        if sample == len(places) or places[sample] != position:
+            raise ValueError(f"position {position} carries no sample")
+        codes[sample] = 7 - codes[sample]
+    return codes
 
 
 def burst_beats(rng, rows, settings, burst):
@@ -226,6 +237,9 @@ def expected_output(registers, writes, rx, table_function=None, decoder_class=De
 
 # Case definitions
 
+# Column 68 is the last staircase column, in one check row only
+SINGLE_ERROR_POSITION = 68 * BLOCK + 100
+
 def test_schedule():
     rows = test_matrix()
     return rows, generate(rows)
@@ -275,6 +289,10 @@ def define_cases():
     ]
     cases["low_snr"] = [
         Segment(Settings(True, 12, **working), schedule, rows, [Burst([3.0, 3.6, 3.0], 3.3)]),
+    ]
+    cases["single_error"] = [
+        Segment(Settings(True, 12, **working), schedule, rows,
+                [Burst([Word(None, errors=[SINGLE_ERROR_POSITION]), Word(None)])]),
     ]
     cases["mixed"] = [
         Segment(Settings(True, 8), schedule, rows, [
@@ -351,6 +369,8 @@ README_LINES = {
                    "and LLR_GAIN 20, then PRE_LOG2 12 and LLR_GAIN 255 with a preamble of magnitudes 7 and 1, "
                    "whose product LLR_GAIN S1 reaches bit 22",
     "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations",
+    "single_error": "a noise-free burst whose first codeword carries one wrong sample at level -7 (LLR -31) in "
+                    "column 68, which has one check row and is never corrected, then a clean codeword",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
 }
 

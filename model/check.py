@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 from . import channel
-from .cases import CASES_DIR, Registers, define_cases, expected_output, test_schedule
+from .cases import CASES_DIR, SINGLE_ERROR_POSITION, Registers, define_cases, expected_output, test_schedule
 from .decoder import MESSAGE_MAX, Decoder
 from .frontend import SCALE_MAX, frame, llr_table, noise_estimate, table_of_scale
 from .matrix import INFO_POSITIONS, LAYERS, SCHEDULE_ENTRIES, Schedule
@@ -294,6 +294,19 @@ def check_directed(cases, replayed):
     changed = differing_beats(lines, cut)
     expect(changed, "code_params segment 2: losing bit 22 of LLR_GAIN S1 changes no output beat")
     print(f"  code_params segment 2: losing bit 22 of LLR_GAIN S1 changes {len(changed)} output beats", flush=True)
+
+    # The wrong bit in column 68 must outlast every iteration, alone
+    before, writes, rx, lines, results = replayed["single_error"][0]
+    schedule = cases["single_error"][0].schedule
+    stuck, clean = results
+    repaired = stuck.word.copy()
+    repaired[SINGLE_ERROR_POSITION] ^= 1
+    alone = not channel.syndrome(layer_pairs(schedule), repaired).any()
+    expect(not stuck.passed and stuck.iterations == 12 and alone and clean.passed,
+           f"single_error segment 0: codeword 0 is {stuck.iterations} iterations, passed {stuck.passed}, "
+           f"only the injected bit wrong {alone}; codeword 1 passed {clean.passed}")
+    print(f"  single_error segment 0: codeword 0 fails {stuck.iterations} iterations with only the injected bit "
+          f"wrong: {alone}, codeword 1 passes: {clean.passed}", flush=True)
 
 
 def main():
