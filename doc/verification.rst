@@ -69,7 +69,7 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - Random gaps in the input and random stalls of ``dec_ready``.
    * - ``test=core_reset +seed=2``
      - ``mixed``
-     - A core reset about 500 beats into a codeword with a read in flight, a second reset with an access in its first cycle, the rest of the cut burst, then the whole case again.
+     - A core reset about 500 beats into a codeword with a read in flight, a second reset timed against a read that the core has just answered, a third reset with an access in its first cycle, the rest of the cut burst, then the whole case again.
    * - ``test=axi_reset +seed=3``
      - ``mixed``
      - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0.
@@ -109,7 +109,7 @@ The gap and stall profiles were once set at the rising edge that follows the res
      - 10189 12218 14246 14920 22205 22836
      - 10189 12214 14246 14920 22211 22839
 
-The other eight runs delivered every codeword in the same cycle before the change and still do.
+The other eight runs delivered every codeword in the same cycle before the change and still do. The extra core reset of ``test=core_reset`` (section Access answered just before a core reset) later moved its codewords after the reset to cycles 32172 34261 36272 36965 38973 39608, again the same in both simulators.
 
 Directed checks
 ---------------
@@ -136,7 +136,18 @@ A change of offset reaches the output only where the row minima of the last laye
 Core reset inside a burst
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the input waits for a ``rx_sob``, and beats outside a burst are taken and dropped. ``test=core_reset`` resets the core 480 to 520 beats into a codeword drawn from the case, with the input paused across the reset. The rest of that burst then follows without ``rx_sob``: every beat must be taken, no output beat may appear for the decode time of three codewords plus 2,000 cycles, and ``STATUS`` must read BUSY and DECODING at 0. The whole case is then sent again and must match the model. With seed 2 the reset falls 483 beats into the second codeword of the third burst, and the 1,677 beats after it are dropped.
+After a core reset the input waits for a ``rx_sob``, and beats outside a burst are taken and dropped. ``test=core_reset`` resets the core 480 to 520 beats into a codeword drawn from the case, with the input paused across the reset. The rest of that burst then follows without ``rx_sob``: every beat must be taken, no output beat may appear for the decode time of three codewords plus 2,000 cycles, and ``STATUS`` must read BUSY and DECODING at 0. The whole case is then sent again and must match the model. With seed 2 the reset falls 492 beats into the first codeword of the third burst, and the 2,747 beats after it are dropped.
+
+Access answered just before a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access that the core has answered before a core reset reaches the register unit completes normally, so an OKAY can follow the first ``clk`` edge with ``rst_n`` low by up to two cycles of ``axi_clk`` (interface document, section Resets and accesses). The first reset of ``test=core_reset`` comes 0 to 3 cycles after a ``DECODED`` read starts, and the seed decides where that read ends. With seed 2 it ends with SLVERR, as with 8 of the seeds 1 to 10, and only seeds 1 and 9 give an OKAY after the reset.
+
+The run therefore steers a read into the window with a second reset. It times an undisturbed read of ``DECODED`` (10 cycles of ``clk`` from the request to the sampled response), starts another one, and drops ``rst_n`` so that the reset is first sampled at the edge where the register unit takes the core's answer, one cycle after the core gave it. The read must then answer OKAY with the count of codewords delivered, after that edge and within the window. With every seed from 1 to 10 the response is sampled two cycles of ``clk`` after the reset's first edge, in both simulators. With seed 2 the run prints::
+
+   [12039.625 ns] late OKAY window reached: DECODED read answered 00000002 OKAY at 12022.687 ns, 2 clk cycles after the core reset sampled at 12020.805 ns
+
+A copy of the testbench that expects SLVERR for this read fails with seed 2 at 12,039.625 ns. A copy that drops ``rst_n`` one cycle earlier gets SLVERR from the design and fails as well, so the read meets the earliest reset edge that still leaves it an OKAY.
 
 Schedule writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

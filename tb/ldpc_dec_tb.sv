@@ -709,19 +709,59 @@ module ldpc_dec_tb;
     read_checked(ADDR_OFFSET, shadow_offset, RESP_OKAY);
     note("CONTROL, FRONT_END, CODE and OFFSET kept their values");
 
-    // A second reset, released so that an axi_clk edge follows, then an access at once
+    late_okay_read();
+
+    // A third reset, released so that an axi_clk edge follows, then an access at once
     do begin
       @(posedge clk);
     end while (axi_clk !== 1'b1);
     core_reset_pulse(0, 20);
     read_checked(ADDR_DECODED, u_mon.delivered, RESP_OKAY);
-    note("DECODED read in the first cycle after a second core reset");
+    note("DECODED read in the first cycle after a third core reset");
 
     // The rest of the cut burst comes without rx_sob: every beat is taken and dropped
     rest_of_burst();
     @(negedge clk);
     u_mon.rewind();
     note("replaying the case from its first burst");
+  endtask
+
+  // A DECODED read answered by the core one cycle before a core reset, so that the OKAY
+  // reaches the port after the reset's first edge. An undisturbed read gives the latency.
+  task automatic late_okay_read();
+    int answer_cycles;
+    int expected;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    // Time an undisturbed read in clk cycles, from its request to the sampled response
+    read_checked(ADDR_DECODED, u_mon.delivered, RESP_OKAY);
+    answer_cycles = int'((u_axil.response_time - u_axil.request_time) / period_ns);
+    expected = u_mon.delivered;
+
+    // The register unit sets rvalid two cycles before the response is sampled, and the reset
+    // must reach it at that edge: from arvalid, answer_cycles - 2 edges.
+    note($sformatf("DECODED reads take %0d clk cycles: core reset timed to the edge where the answer is taken",
+                   answer_cycles));
+    fork
+      u_axil.read(ADDR_DECODED, data, response);
+      begin
+        @(posedge s_axil_arvalid);
+        core_reset_pulse(answer_cycles - 3, 20);
+      end
+    join
+
+    if (u_axil.response_time <= core_reset_seen_time || u_axil.response_time > core_reset_late_okay_time) begin
+      fail($sformatf("DECODED read timed against the core reset was answered at %0.3f ns, outside the window after the reset sampled at %0.3f ns (to %0.3f ns)",
+                     u_axil.response_time, core_reset_seen_time, core_reset_late_okay_time));
+    end
+    if (response !== RESP_OKAY || data !== 32'(expected)) begin
+      fail($sformatf("DECODED read answered just before the core reset returned %08h %s, expected %08h OKAY",
+                     data, response_name(response), expected));
+    end
+    note($sformatf("late OKAY window reached: DECODED read answered %08h OKAY at %0.3f ns, %0d clk cycles after the core reset sampled at %0.3f ns",
+                   data, u_axil.response_time, int'((u_axil.response_time - core_reset_seen_time) / period_ns),
+                   core_reset_seen_time));
   endtask
 
   task automatic rest_of_burst();
