@@ -218,3 +218,24 @@ Four mutants of the top survive the mutant check (``signoff run signoff/ldpc_dec
      - The mutant sets ``sizes_valid`` while the check runs and leaves it one cycle late when a fault shows in the last step. A codeword can start only once the issue queue holds the first entry, which the schedule memory delivers at least four cycles after the check ends, and by then the check's result has reached ``sizes_valid``. A faulty schedule written with RUN at 1 during the check, the case that would show it, starts no codeword with the mutant either.
    * - ``ldpc_core_access``, the carry into ``DECODED[31:16]`` stuck at 0
      - It shows after 65,536 deliveries. A codeword takes at least 1,104 front-end beats, so that is over 72 million cycles against about 350,000 for all twelve runs, and the counter has no preset.
+
+Outputs and accesses after reset
+--------------------------------
+
+``make reset-x-rtl`` simulates the RTL in the four-state simulator from an unknown start, and ``make reset-x-gates`` does the same with the synthesized netlists of the three levels and the kit's cell models. The bench asserts both resets together, then the core reset alone, then the AXI reset alone, each for 16 cycles of ``axi_clk``. After each release it watches the control outputs for 600 cycles of ``clk``, and none may be unknown. In the same cycles it writes ``CONTROL`` (RUN at 0), which the register unit holds, and ``OFFSET``, which goes through the core to the slices, and reads each back. The first write starts one cycle of ``axi_clk`` after the release. Each of the 12 accesses must answer OKAY, with a known response and, for a read, the value written. The RTL passes: 1,800 cycles without an unknown output, and 12 accesses answered OKAY.
+
+.. list-table:: The check on bad inputs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Command
+     - Bad input
+     - Result
+   * - ``make reset-x-bad`` (``scripts/reset_x.py --view rtl --skip-reset axi``)
+     - ``axi_rst_n`` never asserted
+     - FAIL: 24,120 unknown values, none of the 12 accesses answered
+   * - ``scripts/reset_x.py --view rtl --unmapped-access``
+     - every access sent to the unmapped address 0x0020
+     - FAIL: all 12 accesses answered DECERR
+
+The gate-level view fails when the synthesized netlist of any level is missing from ``build/``, and either view fails when the simulator is not set or the simulation ends without its result line.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Unknown control outputs after reset
+# Unknown control outputs and AXI answers after reset
 import argparse
 import glob
 import os
@@ -12,7 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layouts  # noqa: E402
 
 BENCH = os.path.join(layouts.ROOT, "tests", "unit", "check_reset_x.sv")
-WATCHED = 600
+PHASES = 3
+WATCHED = 600 * PHASES
+ACCESSES = 4 * PHASES
 
 
 def rtl_files():
@@ -42,9 +44,12 @@ def gate_files(out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Both resets, then the control outputs must stay known.")
+    parser = argparse.ArgumentParser(description="Both resets, then each alone: the control outputs must stay known, "
+                                                 "and a write and a read after each reset must answer OKAY.")
     parser.add_argument("--view", choices=["rtl", "gates"], required=True)
     parser.add_argument("--skip-reset", choices=["core", "axi"], help="leave one reset high, to see the check fail")
+    parser.add_argument("--unmapped-access", action="store_true",
+                        help="send the accesses to an unmapped address, which answers DECERR, to see the check fail")
     parser.add_argument("--out", help="work folder (default build/checks/reset_x/VIEW)")
     arguments = parser.parse_args()
 
@@ -67,6 +72,8 @@ def main():
         print("reset X check: FAIL, SIM_RUN is not set (run through make)")
         return 1
     plusargs = ["+skip_%s_reset" % arguments.skip_reset] if arguments.skip_reset else []
+    if arguments.unmapped_access:
+        plusargs.append("+unmapped_access")
     log = os.path.join(out, "sim.log")
     print("  simulating %d files in the four-state simulator; log %s" % (len(files), os.path.relpath(log, layouts.ROOT)))
     with open(log, "w") as handle:
@@ -75,19 +82,25 @@ def main():
     with open(log) as handle:
         text = handle.read()
     for line in text.splitlines():
-        if re.match(r"(resets|cycle|outputs|result)", line):
+        if re.match(r"(resets|cycle|access|outputs|result)", line):
             print("  " + line)
-    match = re.search(r"^result: (\d+) cycles checked, (\d+) unknown values", text, re.M)
+    match = re.search(r"^result: (\d+) cycles checked, (\d+) unknown values, (\d+) accesses, (\d+) bad responses",
+                      text, re.M)
     if result.returncode or not match:
         print("\n".join("    " + line for line in text.strip().splitlines()[-10:]))
         print("reset X check %s: FAIL, the simulation ended with code %d%s"
               % (arguments.view, result.returncode, "" if match else " and no result"))
         return 1
-    cycles, unknown = int(match.group(1)), int(match.group(2))
+    cycles, unknown, accesses, bad = (int(value) for value in match.groups())
     if unknown or cycles != WATCHED:
         print("reset X check %s: FAIL, %d unknown values in %d cycles" % (arguments.view, unknown, cycles))
         return 1
-    print("reset X check %s: PASS, no control output unknown in %d cycles after reset" % (arguments.view, cycles))
+    if bad or accesses != ACCESSES:
+        print("reset X check %s: FAIL, %d of %d accesses not answered OKAY with the data written"
+              % (arguments.view, bad, accesses))
+        return 1
+    print("reset X check %s: PASS, no control output unknown in %d cycles after %d resets, and %d accesses answered OKAY"
+          % (arguments.view, cycles, PHASES, accesses))
     return 0
 
 
