@@ -222,7 +222,7 @@ Four mutants of the top survive the mutant check (``signoff run signoff/ldpc_dec
 Outputs and accesses after reset
 --------------------------------
 
-``make reset-x-rtl`` simulates the RTL in the four-state simulator from an unknown start, and ``make reset-x-gates`` does the same with the synthesized netlists of the three levels and the kit's cell models. The bench asserts both resets together, then the core reset alone, then the AXI reset alone, each for 16 cycles of ``axi_clk``. After each release it watches the control outputs for 600 cycles of ``clk``, and none may be unknown. In the same cycles it writes ``CONTROL`` (RUN at 0), which the register unit holds, and ``OFFSET``, which goes through the core to the slices, and reads each back. The first write starts one cycle of ``axi_clk`` after the release. Each of the 12 accesses must answer OKAY, with a known response and, for a read, the value written. The RTL passes: 1,800 cycles without an unknown output, and 12 accesses answered OKAY.
+``make reset-x-rtl`` simulates the RTL in the four-state simulator from an unknown start, and ``make reset-x-gates`` does the same with the synthesized netlists and the kit's cell models. The bench asserts both resets together, then the core reset alone, then the AXI reset alone, each for 16 cycles of ``axi_clk``. After each release it watches the control outputs for 600 cycles of ``clk``, and none may be unknown. In the same cycles it writes ``CONTROL`` (RUN at 0), which the register unit holds, and ``OFFSET``, which goes through the core to the slices, and reads each back. The first write starts one cycle of ``axi_clk`` after the release. Each of the 12 accesses must answer OKAY, with a known response and, for a read, the value written. The RTL and the synthesized netlists pass alike, with 1,800 cycles without an unknown output and 12 accesses answered OKAY.
 
 .. list-table:: The check on bad inputs
    :header-rows: 1
@@ -237,5 +237,8 @@ Outputs and accesses after reset
    * - ``scripts/reset_x.py --view rtl --unmapped-access``
      - every access sent to the unmapped address 0x0020
      - FAIL: all 12 accesses answered DECERR
+   * - ``scripts/reset_x.py --view gates`` with either bad input
+     - as above, on the netlists
+     - FAIL, with the same counts
 
-The gate-level view fails when the synthesized netlist of any level is missing from ``build/``, and either view fails when the simulator is not set or the simulation ends without its result line.
+The gate-level view reads the netlists of the top, both slice layouts and the crossbar where synthesis writes them (``--netlist LAYOUT=PATH`` names another one), and fails when one is missing. Either view fails when the simulator is not set or the simulation ends without its result line.

@@ -24,10 +24,17 @@ def rtl_files():
     return files
 
 
-def gate_files(out):
-    """Synthesized netlists of the three levels with the kit's cell models."""
-    netlists = [os.path.join(layouts.BUILD, level, "synth", "%s.v" % level)
-                for level in ("ldpc_dec", "ldpc_slice", "ldpc_xbar")]
+def synth_netlist(layout):
+    """Netlist from synthesis, as the Makefile writes it: a folder of its own for each slice layout."""
+    folder = os.path.join(layouts.BUILD, layouts.level_of(layout), "synth")
+    if layout != layouts.level_of(layout):
+        folder = os.path.join(folder, layout)
+    return os.path.join(folder, "%s.v" % layout)
+
+
+def gate_files(out, replaced):
+    """Synthesized netlists of the top and each partition layout, with the kit's cell models."""
+    netlists = [replaced.get(layout) or synth_netlist(layout) for layout in ["ldpc_dec"] + layouts.PARTITIONS]
     for path in netlists:
         if not os.path.exists(path):
             raise RuntimeError("no synthesized netlist %s" % path)
@@ -51,14 +58,20 @@ def main():
     parser.add_argument("--unmapped-access", action="store_true",
                         help="send the accesses to an unmapped address, which answers DECERR, to see the check fail")
     parser.add_argument("--out", help="work folder (default build/checks/reset_x/VIEW)")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LAYOUT=PATH",
+                        help="another synthesized netlist for one layout of the gate view")
     arguments = parser.parse_args()
+    replaced = dict(item.split("=", 1) for item in arguments.netlist)
+    for layout in replaced:
+        if layout not in ["ldpc_dec"] + layouts.PARTITIONS:
+            parser.error("no layout %s" % layout)
 
     out = os.path.abspath(arguments.out or os.path.join(layouts.OUT, "reset_x", arguments.view))
     os.makedirs(out, exist_ok=True)
     print("reset X check: %s of ldpc_dec, commit %s" % ("RTL" if arguments.view == "rtl" else "synthesized netlists",
                                                        layouts.git_commit()))
     try:
-        files = rtl_files() if arguments.view == "rtl" else gate_files(out)
+        files = rtl_files() if arguments.view == "rtl" else gate_files(out, replaced)
     except RuntimeError as error:
         print("reset X check: FAIL, %s" % error)
         return 1
