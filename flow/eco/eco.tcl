@@ -1,0 +1,446 @@
+# Second-offset ECO on a routed slice
+source $::env(FLOW_DIR)/common/setup.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/eco/setup.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Start the incremental global route from the routed state
+global_route -start_incremental
+
+# Free the sites kept for the ECO
+set window ""
+foreach blockage [$block getBlockages] {
+    set window [$blockage getBBox]
+    set window [list [$window xMin] [$window yMin] [$window xMax] [$window yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+if {$window eq ""} { error "eco: the layout keeps no free sites" }
+lassign $window window_x0 window_y0 window_x1 window_y1
+puts [format "eco: free sites at %.2f %.2f to %.2f %.2f" [expr {double($window_x0) / $dbu}] \
+    [expr {double($window_y0) / $dbu}] [expr {double($window_x1) / $dbu}] [expr {double($window_y1) / $dbu}]]
+
+# Read the cones as written from the ECO netlist
+set registers {}
+set gates {}
+proc eco_register {name master data clock} { dict set ::registers $name [list $master $data $clock] }
+proc eco_gate {name master pins} { dict set ::gates $name [list $master $pins] }
+source $results/cones.tcl
+
+# Registers of the layout by name, and by name without the cell kind that synthesis appends
+set kind_free {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} { dict set kind_free [lindex [split [$inst getName] \$] 0] $inst }
+}
+proc find_register {name} {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} { return $inst }
+    set key [lindex [split $name \$] 0]
+    if {[dict exists $::kind_free $key]} { return [dict get $::kind_free $key] }
+    return NULL
+}
+
+# Leaf of a clock net, gated when a clock gate stands above it in the tree
+proc gated {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set input NULL
+        foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set input [$iterm getNet] } }
+        if {$input eq "NULL"} { return 0 }
+        set net $input
+    }
+    return 0
+}
+
+# New cells and nets
+set new_cells {}
+set touched {}
+proc new_cell {master name} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    if {$cell eq "NULL"} { error "eco: cannot make $name ($master)" }
+    lappend ::new_cells $cell
+    return $cell
+}
+proc attach {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend ::touched [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    $iterm connect $net
+    lappend ::touched [$net getName]
+}
+
+# A net of the cone as the layout has it: a new net, a register's output or a port
+set cone_nets {}
+proc resolve {reference} {
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            if {![dict exists $::cone_nets $name]} {
+                dict set ::cone_nets $name [odb::dbNet_create $::block eco_$name]
+            }
+            return [dict get $::cone_nets $name]
+        }
+        pin {
+            set inst [find_register $name]
+            if {$inst eq "NULL"} { error "eco: the layout has no register $name" }
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect [odb::dbNet_create $::block "[$inst getName]_$pin"]
+            }
+            return [$iterm getNet]
+        }
+        port {
+            # An input port is read behind its buffer, which an unread port gets now
+            set net [[$::block findBTerm $name] getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 0} {
+                set buffer [new_cell $::port_buffer eco_port_buffer_$name]
+                attach $buffer A $net
+                attach $buffer Y [odb::dbNet_create $::block eco_port_net_$name]
+                $buffer setDoNotTouch 1
+                return [[$buffer findITerm Y] getNet]
+            }
+            if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+            }
+            error "eco: port $name meets logic with no buffer"
+        }
+    }
+    error "eco: unknown reference $reference"
+}
+
+# New registers as scan flops, clocked later; changed ones keep their clocks
+set new_registers {}
+set holds {}
+dict for {name entry} $registers {
+    lassign $entry master data clock
+    set inst [find_register $name]
+    if {$inst eq "NULL"} {
+        if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(R|L|SL)$} $master -> edge size flavour]} {
+            error "eco: no scan twin for $name ($master)"
+        }
+        set inst [new_cell SDF${edge}x${size}_ASAP7_75t_$flavour $name]
+        lappend new_registers $inst
+    }
+    dict set registers $name [list $master $data $clock $inst]
+}
+
+# Enables: where the ECO netlist gates the clock of a register that the layout clocks
+# freely, the gate's enable becomes a hold mux in front of D. New registers always
+# join a free leaf, because a gated leaf arrives later than the free ones around it.
+dict for {name entry} $registers {
+    lassign $entry master data clock inst
+    if {[lindex $clock 0] ne "gate"} continue
+    if {$inst in $new_registers || ![gated [[$inst findITerm CLK] getNet]]} {
+        dict set holds $name [lindex $clock 2]
+    }
+}
+
+# Copy the gates that the data inputs and the hold enables reach
+set needed {}
+proc need {reference} {
+    lassign $reference kind name
+    if {$kind ne "net" || [dict exists $::needed $name]} return
+    dict for {gate entry} $::gates {
+        lassign $entry master pins
+        foreach {pin ref} $pins {
+            if {$ref eq [list net $name] && [$::db findMaster $master] ne "NULL"} {
+                set output 0
+                foreach term [[$::db findMaster $master] getMTerms] {
+                    if {[$term getName] eq $pin && [$term getIoType] eq "OUTPUT"} { set output 1 }
+                }
+                if {$output} {
+                    dict set ::needed $name $gate
+                    foreach {input from} $pins { if {$from ne $ref} { need $from } }
+                    return
+                }
+            }
+        }
+    }
+    error "eco: no gate drives $name"
+}
+dict for {name entry} $registers { need [lindex $entry 1] }
+dict for {name enable} $holds { need $enable }
+
+set made {}
+foreach gate [lsort -unique [dict values $needed]] {
+    lassign [dict get $gates $gate] master pins
+    set cell [new_cell $master eco$gate]
+    foreach {pin ref} $pins {
+        attach $cell $pin [resolve $ref]
+    }
+}
+
+# Data inputs, through a hold mux where the enable is the layout's to apply. The old
+# input nets of changed registers are swept below.
+set old_inputs {}
+set count 0
+dict for {name entry} $registers {
+    lassign $entry master data clock inst
+    set net [resolve $data]
+    if {[dict exists $holds $name]} {
+        set enable [resolve [dict get $holds $name]]
+        set output [[$inst findITerm QN] getNet]
+        if {$output eq "NULL"} {
+            set output [odb::dbNet_create $block "eco_hold_q$count"]
+            [$inst findITerm QN] connect $output
+        }
+        lassign $eco_hold_cells nor_cell ao_cell
+        set keep [new_cell $nor_cell eco_hold_keep$count]
+        set mux [new_cell $ao_cell eco_hold_mux$count]
+        set kept [odb::dbNet_create $block eco_hold_kept$count]
+        set next [odb::dbNet_create $block eco_hold_next$count]
+        attach $keep A $output
+        attach $keep B $enable
+        attach $keep Y $kept
+        attach $mux A1 $net
+        attach $mux A2 $enable
+        attach $mux B $kept
+        attach $mux Y $next
+        set net $next
+        incr count
+    }
+    if {$inst ni $new_registers} { lappend old_inputs [[[$inst findITerm D] getNet] getName] }
+    attach $inst D $net
+}
+puts "eco: [llength $new_registers] registers added, [expr {[dict size $registers] - [llength $new_registers]}] changed, [llength $new_cells] cells made, $count hold muxes"
+
+# Sweep the gates that only the old inputs kept alive
+set swept 0
+proc sweep {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} return
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getNet] getName] }
+    }
+    puts "eco: swept [$driver getName] ([[$driver getMaster] getName])"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ::swept
+    foreach input [lsort -unique $inputs] {
+        lappend ::touched $input
+        sweep [$::block findNet $input]
+    }
+}
+foreach net $old_inputs { sweep [$block findNet $net] }
+puts "eco: $swept gates swept"
+
+# Place the new cells in the freed window, with every other cell held in place
+set x [expr {($window_x0 + $window_x1) / 2}]
+set y [expr {($window_y0 + $window_y1) / 2}]
+foreach cell $new_cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+# Clocks of the other new registers: the leaf of the nearest register on a free clock
+set free_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || $inst in $new_registers} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [gated [$pin getNet]]} continue
+    lappend free_flops $inst
+}
+proc nearest {inst candidates} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set distance 0
+    foreach other $candidates {
+        lassign [$other getLocation] ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $d < $distance} {
+            set best $other
+            set distance $d
+        }
+    }
+    return $best
+}
+dict for {name entry} $registers {
+    lassign $entry master data clock inst
+    if {$inst ni $new_registers} continue
+    set partner [nearest $inst $free_flops]
+    attach $inst CLK [[$partner findITerm CLK] getNet]
+    puts "eco: [$inst getName] joins the clock leaf of [$partner getName]"
+}
+
+# Scan: each new register goes into a chain just ahead of the nearest scan flop, and
+# takes the scan enable from that flop's branch of the enable tree
+set chain_report [open $::env(ECO_BASE_RESULTS)/reports/scan_chains.rpt]
+set chain_lines [split [read $chain_report] "\n"]
+close $chain_report
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_registers} { lappend scan_flops $inst }
+}
+set inserted {}
+foreach inst $new_registers {
+    set next [nearest $inst $scan_flops]
+    set feed [[$next findITerm SI] getNet]
+    attach $inst SI $feed
+    attach $inst SE [[$next findITerm SE] getNet]
+    attach $next SI [[$inst findITerm QN] getNet]
+    lappend inserted [$next getName] [$inst getName]
+    puts "eco: [$inst getName] shifts into [$next getName]"
+}
+
+# Chain report with the new registers in place
+set names {}
+foreach line $chain_lines {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line chain position name
+    dict lappend names $chain $name
+}
+foreach {next inst} $inserted {
+    set plain [string map {\\ {}} $next]
+    dict for {chain members} $names {
+        set at [lsearch -exact $members $plain]
+        if {$at >= 0} {
+            dict set names $chain [linsert $members $at [string map {\\ {}} $inst]]
+            break
+        }
+    }
+}
+file mkdir $results/reports
+set report [open $results/reports/scan_chains.rpt w]
+foreach line $chain_lines {
+    if {[string match #* $line]} { puts $report $line }
+}
+dict for {chain members} $names {
+    set position 0
+    foreach name $members {
+        puts $report "$chain $position $name"
+        incr position
+    }
+}
+close $report
+
+# Power pins of the new cells
+global_connect
+
+# Route what changed: the touched nets lose their wires, the incremental global route
+# gives them guides, and the detailed router joins them to the routes that stay
+proc route_changes {round} {
+    set rerouted 0
+    foreach name [lsort -unique $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::results/reports/eco_congestion.rpt
+    puts "eco: round $round, [llength [lsort -unique $::touched]] nets touched, $rerouted of them unrouted"
+    set report $::results/reports/eco_drc_$round.rpt
+    file delete $report
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $::top_layer
+    set handle [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    puts "drc: $markers router markers left"
+    set ::touched {}
+}
+route_changes 1
+
+# Repair hold on the extracted routes: the port input and the shift paths of the new
+# registers need delay. New hold cells take free sites, every other cell stays.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+set hold_slack [worst_slack -min]
+puts [format "eco: worst hold %.1f ps after the first route" $hold_slack]
+if {$hold_slack < 0} {
+    global_route -start_incremental
+    set before {}
+    set resized {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    # Every cell of the base stays as it is: repair may only add hold cells
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && $inst ni $new_cells} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    foreach inst $kept { $inst setDoNotTouch 0 }
+    set repairs {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend repairs $inst
+        } elseif {[[$inst getMaster] getName] ne [dict get $before [$inst getName]]} {
+            puts "eco: hold repair resized [$inst getName] from [dict get $before [$inst getName]] to [[$inst getMaster] getName]"
+            lappend resized $inst
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $repairs} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement
+    foreach inst $repairs {
+        lappend new_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+        puts "eco: hold cell [$inst getName] ([[$inst getMaster] getName])"
+    }
+    global_connect
+    route_changes 2
+}
+
+check_placement
+check_supplies
+check_port_buffers
+save_stage final
+write_verilog $results/final.v
+puts "eco: [llength $new_cells] cells added, $swept removed"
+
+# Time the extracted layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+report_stage final
