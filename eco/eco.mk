@@ -90,7 +90,12 @@ $(ECO_DIR)/$(1)/cones.tcl: $(call eco_netlist,$(1)) flow/eco/cones.tcl flow/eco/
 	    || { tail -20 $(ECO_DIR)/$(1)/logs/cones.log; exit 1; }
 	@grep "^cones:" $(ECO_DIR)/$(1)/logs/cones.log
 
-$(ECO_DIR)/$(1)/final.odb: $(ECO_DIR)/$(1)/cones.tcl build/ldpc_slice/$(1)/final.odb flow/eco/eco.tcl flow/eco/setup.tcl
+# The base's layout is followed by content, never named as a prerequisite, so that no
+# rule of the base's flow runs from here
+$(ECO_DIR)/$(1)/start.sha: FORCE
+	$$(call stamp,build/ldpc_slice/$(1)/final.odb build/ldpc_slice/$(1)/reports/scan_chains.rpt,base layout)
+
+$(ECO_DIR)/$(1)/final.odb: $(ECO_DIR)/$(1)/cones.tcl $(ECO_DIR)/$(1)/start.sha flow/eco/eco.tcl flow/eco/setup.tcl
 	@echo "== ECO of $(1)"
 	$(call eco_env,$(1)) CORNERS="$(ECO_CORNERS)" ECO_START=build/ldpc_slice/$(1)/final.odb \
 	    ECO_BASE_RESULTS=build/ldpc_slice/$(1) $$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/$(1)/logs/eco.log 2>&1 \
@@ -131,8 +136,11 @@ ECO_PARTITION_GDS := ldpc_slice_ns=$(ECO_DIR)/ldpc_slice_ns/final.gds ldpc_slice
 ECO_BLOCK_LEFS := $(ECO_DIR)/ldpc_slice_ns/abstract/ldpc_slice_ns.lef $(ECO_DIR)/ldpc_slice_we/abstract/ldpc_slice_we.lef \
     build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar.lef
 
+$(ECO_DIR)/ldpc_dec/base.sha: FORCE
+	$(call stamp,build/ldpc_dec/ldpc_dec/final.def build/ldpc_xbar/ldpc_xbar/final.gds,base layouts)
+
 $(ECO_DIR)/ldpc_dec/final.gds: $(foreach layout,$(ECO_LAYOUTS),$(ECO_DIR)/$(layout)/final.gds $(ECO_DIR)/$(layout)/abstract/$(layout).lef) \
-    build/ldpc_dec/ldpc_dec/final.def flow/ldpc_dec/gds.py
+    $(ECO_DIR)/ldpc_dec/base.sha flow/ldpc_dec/gds.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/ldpc_dec/gds.py --partition $(ECO_PARTITION_GDS) --block-lef $(ECO_BLOCK_LEFS) \
 	    --def build/ldpc_dec/ldpc_dec/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
