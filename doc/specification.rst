@@ -100,6 +100,49 @@ The clamp and the reset LLR_GAIN were chosen with the model on the test matrix, 
 
 With the clamp at 31 no LLR_GAIN from 4 to 64 decoded every Eb/N0, and at LLR_GAIN 64 every codeword with a channel error failed. The failures that remain at gain 16 are single wrong bits in columns with one or two check rows, whose channel LLR exceeds what 10 times their degree can correct. That error floor is open (design review, R15).
 
+At the reset LLR_GAIN the floor lies in the parity columns 57 to 68, of one and two check rows, whose bits are not delivered. A single wrong channel LLR in a clean codeword is corrected up to these magnitudes, of 4, 7, 13, 22 and 31 tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check rows of the column
+     - 1 (column 68)
+     - 2 (columns 57 to 67)
+     - 3
+   * - Wrong LLR corrected
+     - 7 (not 13)
+     - 13 (not 22)
+     - 22 (not 31)
+
+On larger samples, ``python3 -m model.floor`` (seed 18) gives the codewords failed and the wrong information bits below. Every failure at 4 dB and above is a wrong parity bit with the data right, which you see as PASSED 0 after 12 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0 (dB)
+     - 3.5
+     - 4
+     - 4.5
+     - 5
+     - 9
+     - 10
+   * - Codewords
+     - 400
+     - 400
+     - 400
+     - 400
+     - 2,000
+     - 2,000
+   * - Failed, wrong information bits
+     - 19, 653
+     - 17, 0
+     - 13, 0
+     - 9, 0
+     - 3, 0
+     - 1, 0
+
+A column of one check row with a wrong LLR of 31 cannot be corrected within a 6-bit posterior and 5-bit messages, since a message of at most 31 less the offset leaves its posterior at 0 at best. The rules compared in the run record Error floor of the decoder (wider clamps, and Q held at a saturated posterior) lower the failures but leave that case, and the design keeps the clamp at 10.
+
 Data flow
 ---------
 
