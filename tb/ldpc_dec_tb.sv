@@ -1480,6 +1480,7 @@ module ldpc_dec_tb;
       "offset": run_replay("offset", INJECT_NONE);
       "code_params": run_replay("code_params", INJECT_NONE);
       "low_snr": run_replay("low_snr", INJECT_NONE);
+      "single_error": run_replay("single_error", INJECT_NONE);
       "backpressure": begin
         u_rx.set_gaps(seed, 150, 3, 600);
         u_mon.set_stalls(seed, 250, 1, 4000);
