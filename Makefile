@@ -209,7 +209,14 @@ ci:
 # then the project's own checks of what the sign-off does not measure
 PARTITION_RUNS := signoff/ldpc_xbar.toml signoff/ldpc_slice_ns.toml signoff/ldpc_slice_we.toml
 .PHONY: signoff
-signoff: $(addprefix signoff-files-,ldpc_xbar ldpc_slice_ns ldpc_slice_we ldpc_dec)
+# The top is made by a make of its own, which finds the partitions' views that the
+# first one wrote
+.PHONY: signoff-layouts
+signoff-layouts:
+	$(MAKE) --no-print-directory $(foreach p,ldpc_xbar ldpc_slice_ns ldpc_slice_we,signoff-files-$(p) abstract-$(p))
+	$(MAKE) --no-print-directory signoff-files-ldpc_dec
+
+signoff: signoff-layouts
 	@failed=0; for run in $(PARTITION_RUNS) signoff/ldpc_dec.toml; do \
 	    echo "signoff: $$run"; signoff run $$run || failed=1; \
 	done; \
