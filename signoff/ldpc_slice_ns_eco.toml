@@ -13,8 +13,12 @@ gds = "build/eco/ldpc_slice_ns/final.gds"
 [frozen]
 start = "build/ldpc_slice_ns/final/ldpc_slice_ns.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds flip-flops on existing clock leaves and removes the gates that fed the old inputs of the changed registers"
+except = [
+    "u_core.u_check.codeword_flag_offset*", "u_core.u_command.layer_flag*", "u_core.u_command.row_flag*",
+    "u_core.u_config.flag_offset*",
+    "_26588_", "_34217_", "_34218_", "_34219_", "_34220_", "_34221_", "_34224_", "_34225_", "_36889_", "_36890_", "_36891_", "rebuffer1006",
+]
+reason = "the eight new flip-flops join existing clock leaves, and the gates that fed only the old inputs of layer_offset and cfg_rdata[2:0] are removed"
 
 # The specification's bound on the ECO: at most 200 slice cells added or moved
 [[goal]]
