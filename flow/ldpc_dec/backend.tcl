@@ -31,6 +31,9 @@ set slice_delay_step 15
 set hold_margin 5
 set eco_hold_margin 8
 
+# Setup margin (ps) of the repair at global routing
+set groute_setup_margin 60
+
 # Buffer for input ports left bare by the repairs
 set port_buffer BUFx4_ASAP7_75t_R
 

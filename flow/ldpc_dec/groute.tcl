@@ -18,11 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 route_globally -congestion_iterations $routing_iterations -congestion_report_file $results/reports/groute_congestion.rpt
 report_overflow $results/reports/groute_congestion.rpt
 
-# Repair on the routes' parasitics, then route the changes
+# Repair on the routes' parasitics, then route the changes. Setup is repaired to a
+# margin, because the control-port crossings, long chains of hold cells, read about
+# 40 ps worse once routed than the estimate here gives.
 estimate_parasitics -global_routing
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -skip_last_gasp
-}
+repair_timing -setup -setup_margin $groute_setup_margin -skip_last_gasp
 repair_hold $hold_margin
 
 # Buffer the ports whose buffers the repairs took away: inputs at the pin, and outputs
