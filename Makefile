@@ -183,6 +183,10 @@ ci-floorplan:
 # The project's own checks of what the sign-off does not measure
 -include scripts/checks.mk
 
+# Hand-off views, and the ECO revision
+-include flow/handoff.mk
+-include eco/eco.mk
+
 # Continuous integration: every part runs, and each is timed
 # Early sign-off runs its four levels side by side, about three threads each
 CI_PARTS := bench gpl-ldpc_slice_ns equiv early ci-floorplan
@@ -204,7 +208,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level to GDS, then the whole sign-off of each, one run at a time
+# Every level to GDS, then the whole sign-off of each, one run at a time (SIGNOFF_FLAGS,
+# such as --record, go to every run)
 # and the partitions first, because the top's check of its levels reads their runs,
 # then the project's own checks of what the sign-off does not measure
 PARTITION_RUNS := signoff/ldpc_xbar.toml signoff/ldpc_slice_ns.toml signoff/ldpc_slice_we.toml
@@ -218,7 +223,7 @@ signoff-layouts:
 
 signoff: signoff-layouts
 	@failed=0; for run in $(PARTITION_RUNS) signoff/ldpc_dec.toml; do \
-	    echo "signoff: $$run"; signoff run $$run || failed=1; \
+	    echo "signoff: $$run"; signoff run $$run $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
 	echo "signoff: the project's own checks"; $(MAKE) --no-print-directory own-checks || failed=1; \
 	[ $$failed -eq 0 ]
