@@ -114,9 +114,9 @@ The changes that design work made to the reviewed plan (the message clamp and re
    * - R15
      - A message can never exceed 10, so the posterior of a column with d check rows moves by at most 10d. A wrong channel LLR above that is never corrected: at 10 dB and gain 16 a single wrong sample at level -3 in column 68 (one check row, LLR -24) or at level -5 in a parity column (two rows, LLR -31) fails all 12 iterations. At gain 16, 34 to 38 of 40 codewords passed from 3.5 to 8 dB, every failure a single wrong bit.
      - serious
-     - Partly fixed: the reset LLR gain is 12, at which 38 to 40 of 40 codewords pass at every point from 3.5 to 12 dB. The floor itself stays open. Removing it needs a 7-bit posterior (four SRAMs a bank, 61 SRAMs in the decoder instead of 53) or a matrix whose smallest column degree times 10 exceeds the largest channel LLR.
-     - * ``python3 -m model.convergence 12 10 40`` and ``16 10 40``
-       * open: no single-error test in the testbench
+     - Partly fixed: the reset LLR gain is 12. The floor itself stays open. At gain 12 it lies in the parity columns, whose bits are not delivered: 3 of 2,000 codewords fail at 9 dB and 1 of 2,000 at 10 dB, each with every information bit right, and a single wrong LLR is corrected up to 7, 13 and 22 in columns of one, two and three check rows. No rule within the 6-bit posterior and 5-bit messages corrects a wrong LLR of 31 in a column of one row, so the arithmetic is unchanged. Q held at a saturated posterior with the clamp at 13 lowers the failures from 58 to 15 of 1,600 codewords from 3.5 to 5 dB but leaves that case, and needs a decision of its own. Removing the floor needs a 7-bit posterior (four SRAMs a bank, 61 SRAMs in the decoder instead of 53) or a matrix in which every column has at least three check rows.
+     - * ``python3 -m model.floor`` (run record Error floor of the decoder)
+       * ``test=single_error``: one wrong sample at LLR -31 in column 68, which fails after 12 iterations with every data bit right, as the model expects
    * - R16
      - Software clears RUN to load a new matrix, and a burst starts while it writes the entries. BUSY rises, so the remaining writes answer SLVERR, and once the codeword is loaded BUSY stays 1 for as long as RUN is 0. Setting RUN again decodes on a mix of old and new entries, and a mix that names a column twice in a layer stops the decode on the scoreboard for good.
      - serious
