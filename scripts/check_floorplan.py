@@ -43,23 +43,30 @@ def read_settings(level):
 
 
 def read_lef_sizes(paths):
-    """Size and class of every macro in the given LEF files."""
+    """Size, class and first pin shape of every macro in the given LEF files."""
     masters = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             name = None
+            pin = None
             for line in handle:
                 words = line.split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0)}
-                elif name and words[0] == "CLASS":
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name and words[0] == "CLASS" and not pin:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in masters[name]["pins"]:
+                    masters[name]["pins"][pin] = tuple(float(word) for word in words[1:5])
+                elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return masters
@@ -326,6 +333,18 @@ def check_top_pins(check, design, settings):
         last_group = max(last_group, group)
 
 
+def edge_pins(component, masters, side):
+    """Extent of a block's pins on one edge, in die coordinates; the block is not turned."""
+    width, height = masters[component["master"]]["size"]
+    along = []
+    for x0, y0, x1, y1 in masters[component["master"]]["pins"].values():
+        if side == "north" and y1 >= height - 0.01 or side == "south" and y0 <= 0.01:
+            along += [component["x"] + x0, component["x"] + x1]
+        elif side == "east" and x1 >= width - 0.01 or side == "west" and x0 <= 0.01:
+            along += [component["y"] + y0, component["y"] + y1]
+    return (min(along), max(along)) if along else (None, None)
+
+
 def check_cluster(check, design, masters, settings):
     """Slices face the crossbar across channels no wider than allowed."""
     limit = float(settings["max_channel"])
@@ -362,17 +381,21 @@ def check_cluster(check, design, masters, settings):
                                                            master, orient))
         if channel > limit + 1e-6:
             check.fail("%s channel to the crossbar is %.2f um, over %.1f" % (side, channel, limit))
-        # The slice must cover the crossbar's whole edge on the facing side
+        # The slice must cover the crossbar's pins on the facing edge, so that each bus
+        # crosses the channel straight
+        low, high = edge_pins(crossbar[0], masters, side)
+        if low is None:
+            check.fail("the crossbar has no pins on its %s edge" % side)
+            continue
         if side in ("north", "south"):
-            cover = min(box[2], xbar[2]) - max(box[0], xbar[0])
-            edge = xbar[2] - xbar[0]
+            cover = min(box[2], high) - max(box[0], low)
         else:
-            cover = min(box[3], xbar[3]) - max(box[1], xbar[1])
-            edge = xbar[3] - xbar[1]
-        print("  %-5s %-28s %-3s channel %.2f um, faces %.1f of %.1f um" %
-              (side, component["name"], component["orient"], channel, cover, edge))
-        if cover < edge - 1.0:
-            check.fail("%s slice faces only %.1f um of the crossbar's %.1f um edge" % (side, cover, edge))
+            cover = min(box[3], high) - max(box[1], low)
+        print("  %-5s %-28s %-3s channel %.2f um, faces %.1f of the %.1f um of crossbar pins" %
+              (side, component["name"], component["orient"], channel, cover, high - low))
+        if cover < high - low - 1e-3:
+            check.fail("%s slice faces only %.1f um of the crossbar's %.1f um of pins on that edge"
+                       % (side, cover, high - low))
     for side in SLICE_SIDES:
         if side not in found:
             check.fail("no slice on the %s side of the crossbar" % side)
