@@ -1,67 +1,57 @@
 Floorplan
 =========
 
-The decoder is laid out in three levels. Each slice (``ldpc_slice``) is hardened twice from one netlist, as a wide layout ``ldpc_slice_ns`` for the north and south copies and a tall layout ``ldpc_slice_we`` for the west and east copies. The crossbar (``ldpc_xbar``) is hardened once. The top (``ldpc_dec``) places the four slices around the crossbar in a pinwheel and holds its own logic in a strip on each side. ASAP7 forbids turning a cell or a macro by 90 degrees, so the south and east copies are the north and west layouts turned by 180 degrees, never mirrored.
+The decoder is laid out in three levels. The slice (``ldpc_slice``) is hardened twice, as a wide layout of the module ``ldpc_slice_ns`` for the north and south copies and a tall layout of the module ``ldpc_slice_we`` for the west and east copies. Both modules wrap the one slice design, so their netlists differ only in the top module's name. The crossbar (``ldpc_xbar``) is hardened once. The top (``ldpc_dec``) places the four slices around the crossbar in a pinwheel and holds its own logic in a strip on each side. ASAP7 forbids turning a cell or a macro by 90 degrees, so the south and east copies are the north and west layouts turned by 180 degrees, never mirrored.
 
 The flow is in ``flow/`` and runs from the top-level make file. The layout pictures below come from the placed DEF of each level.
 
 Outlines
 --------
 
-Utilization is the standard-cell area (no taps, fill or decap) over the core area that the macros leave free. The outline of each partition follows from its synthesized cell area, plus the growth of every flip-flop into its scan twin (``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``), at the target utilization.
+Utilization is the standard-cell area (no taps, fill or decap) over the core area that the macros leave free. The outlines are fixed at the RTL freeze (specification, section RTL freeze) from the routed cell areas of the first pass at the target utilization, and the sign-off limits hold them as goals on the die area.
 
 .. list-table:: Outline of each level
    :header-rows: 1
 
    * - Level
-     - Synthesized cells
-     - Flip-flops
-     - Cell area with scan (um2)
      - Target
      - Macro area (um2)
      - Core (um)
      - Die (um)
+     - Die area limit (um2)
    * - slice, ns
-     - 24,616
-     - 9,070
-     - 5,186
      - 52 %
      - 10,135
-     - 174.438 x 116.280
-     - 175.518 x 117.360
+     - 181.602 x 121.176
+     - 182.682 x 122.256
+     - 22,400
    * - slice, we
-     - same netlist
-     -
-     -
      - 52 %
      - 10,135
-     - 116.280 x 174.432
-     - 117.360 x 175.512
+     - 121.176 x 181.536
+     - 122.256 x 182.616
+     - 22,400
    * - crossbar
-     - 18,423
-     - 3,342
-     - 2,735
      - 48 %
-     -
-     - 75.600 x 75.600
-     - 76.680 x 76.680
+     - none
+     - 80.784 x 80.784
+     - 81.864 x 81.864
+     - 6,750
    * - top
-     - 12,422
-     - 4,531
-     - 2,538
-     -
+     - none
      - 361 (schedule SRAM)
-     - 482.058 x 343.710
-     - 484.218 x 345.870
+     - 503.226 x 358.830
+     - 505.386 x 360.990
+     - 186,000
 
-The slice's core is 20,280 um2: 10,135 um2 of SRAM and 10,145 um2 that the cells fill to 51 %. The outline was fixed from a first netlist of 5,276 um2 with scan twins, and both layouts have this core area within 1 um2. The first estimate of 154 x 102 um assumed 2,900 um2 of cells, so the slice grew by 14 % on each side, and the cluster with it. The crossbar's core of 5,715 um2 holds its 2,735 um2 at 48 %. The core margin is 0.54 um on every side.
+The routed utilization must lie within two points of the target (``make layout-utilization``), and the placed one, before scan, the clock tree and repair, no more than ten points below it (``make ci-floorplan``). The core margin is 0.54 um on every side of a partition and 1.08 um at the top.
 
 Two sizes are chosen so that a copy turned by 180 degrees keeps its pins on the top's routing tracks. The wide slice is an odd multiple of 0.018 um wide (its pins are on M3, pitch 0.036 um, offset 0.009 um). The tall slice is 0.024 um over a multiple of 0.192 um high (its pins are on M4 and M6, both with an offset of 0.012 um in every level). The crossbar stands on a 0.576 um grid at the top, a multiple of every pitch from M3 to M6, and each slice is placed so that bit 0 of its span meets the crossbar's pin, which puts the whole span on the same tracks.
 
 Slice
 -----
 
-All the slice's pins are on one long edge: the south edge of the wide layout and the east edge of the tall one. The 832 crossbar pins (``fwd_vn``, ``fwd_chk``, ``inv_chk``, ``inv_vn``) lie in a span as long as the crossbar's side (76.68 um) at the far end of that edge, east in ``ns`` and north in ``we``. The other 297 ports (``cmd_``, ``ld_``, ``hd_``, ``cfg_``, ``st_``, resets, ``clk`` and scan) share the rest of the edge.
+All the slice's pins are on one long edge: the south edge of the wide layout and the east edge of the tall one. The 832 crossbar pins (``fwd_vn``, ``fwd_chk``, ``inv_chk``, ``inv_vn``) lie in a span of 76.68 um at the far end of that edge, east in ``ns`` and north in ``we``. The other 297 ports (``cmd_``, ``ld_``, ``hd_``, ``cfg_``, ``st_``, resets, ``clk`` and scan) share the rest of the edge.
 
 Inside the span the pins run lane by lane from bit 0 of lane 0: the six ``fwd_vn`` bits, the six ``fwd_chk`` bits, the seven ``inv_chk`` bits and the seven ``inv_vn`` bits of the lane, then the next lane. A horizontal edge takes M3 pins every 0.072 um (60 um for the span). A vertical edge takes seven pins every 0.384 um, four on M4 and three on M6 (46 um for the span). The crossbar's edges use the same order and pitch, so that each bus crosses the channel straight.
 
@@ -99,16 +89,16 @@ About 5 % of the sites near the layer-offset register (``u_check.layer_offset``)
 Crossbar
 --------
 
-The crossbar is a square of 76.68 um at 48 %. Slice N's four buses stand on one edge: slice 0 on the north edge, slice 1 on the east, slice 2 on the south and slice 3 on the west. The north and west edges count the span from their west and south ends, the south and east edges from their east and north ends, because those slices are turned by 180 degrees. ``fwd_rot``, ``inv_rot``, ``clk`` and scan are at the north end of the west edge (64 to 75.6 um), which faces the channel to the controller in the west strip.
+The crossbar is a square of 81.864 um at 48 %. Slice N's four buses stand on one edge: slice 0 on the north edge, slice 1 on the east, slice 2 on the south and slice 3 on the west. The north and west edges count the span from their west and south ends, the south and east edges from their east and north ends, because those slices are turned by 180 degrees. ``fwd_rot``, ``inv_rot``, ``clk`` and scan are on the west edge from 64 to 75.6 um, which faces the channel to the controller in the west strip.
 
 .. image:: images/ldpc_xbar.png
 
 Top
 ---
 
-The four slices sit around the crossbar in a pinwheel. With the slices' long side a, short side b, the crossbar's side X and a channel c, the cluster is a square of side 2b + 2c + X, and each slice's span faces its crossbar edge in full when the slices stand c apart from each other as well. With c = 10 um the cluster is 331.4 um square. The flow aligns bit 0 of each span with the crossbar's pin, so every bus of the span crosses its channel straight.
+The four slices sit around the crossbar in a pinwheel. With the slices' long side a, short side b, the crossbar's side X and a channel c, the cluster is a square of side 2b + 2c + X, and each slice's span faces its crossbar edge in full when the slices stand c apart from each other as well. With c = 10 um the cluster is 346.4 um square. The flow aligns bit 0 of each span with the crossbar's pin, so every bus of the span crosses its channel straight.
 
-The top's netlist instantiates the module ``ldpc_slice`` four times, while the slice's views are named after its layouts. Synthesis therefore reads the slow view of the wide layout under the module's name (``build/ldpc_dec/views/ldpc_slice_SS.lib``, a copy with the cell renamed, rewritten only when its content changes). The floorplan links the netlist against the wide layout's LEF under the same name, then swaps each copy to ``ldpc_slice_ns`` or ``ldpc_slice_we``. Both layouts have the same pins, so the swap changes no net, and from then on every copy is timed by the view of its own layout. The top's floorplan follows the partitions' views by content, so a new view remakes it, but making the top never remakes a partition.
+The top's netlist instantiates ``ldpc_slice_ns`` for slices 0 and 2 and ``ldpc_slice_we`` for slices 1 and 3, and synthesis reads each layout's slow view under its own name. The floorplan tells each slice's number by the crossbar port that its ``fwd_vn`` feeds and stops if a side holds the other layout. The top's floorplan follows the partitions' views by content, so a new view remakes it, but making the top never remakes a partition. The GDS merge reads each partition's own GDS over its abstract, so that every cell of the kit stands once in the merged GDS.
 
 .. list-table:: Partitions in the top
    :header-rows: 1

@@ -491,35 +491,35 @@ The block synthesizes to about 130,000 cells and 53 SRAMs, and the cluster of sl
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it. The first one is called for already: the top's sign-off (run record Top: first whole sign-off) pairs hardened blocks by their masters, so each slice layout needs a module of its own.
+The RTL was frozen at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it. One change followed, at commit 6077e6f: the top's sign-off (run record Top: first whole sign-off) pairs hardened blocks by their masters and failed equivalence, the RTL comparison, DRC, LVS and levels because one slice module stood for two layouts. Each slice layout is now a module of its own, ``ldpc_slice_ns`` for the north and south copies and ``ldpc_slice_we`` for the east and west ones, both a thin wrapper of ``ldpc_slice``. The error floor (design review, R15) was studied for a change of the arithmetic within the formats, and none was adopted. The RTL is frozen again at commit 6077e6f.
 
-The first pass sized the outlines from the cell area with scan flops, before the clock trees, hold repair and setup repair, which added 17 % to the slice's cell area and 14 % to the crossbar's. The routed partitions therefore stand above their utilization targets (run record Own checks of the layouts). The outlines that the targets give, from the routed cell areas, are:
+The first pass sized the outlines from the cell area with scan flops, before the clock trees, hold repair and setup repair, which added 17 % to the slice's cell area and 14 % to the crossbar's. The outlines are therefore fixed at the freeze from the routed cell areas of that pass (commit dcfc377) and the utilization targets:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cell area (routed)
+     - Cell area (routed, first pass)
      - Macro area
      - Core area at the target
-     - Core area of the first pass
+     - Outline (die)
    * - slice (x4)
-     - 6,168 um2 (tall layout; wide 6,066 um2)
+     - 6,168 um2
      - 10,135 um2 (13 SRAMs with halos)
      - 6,168 / 0.52 + 10,135 = 21,997 um2
-     - 20,284 um2, utilization 60.8 % (tall) and 59.8 % (wide)
+     - 182.682 x 122.256 um (ns), 122.256 x 182.616 um (we)
    * - crossbar
      - 3,129 um2
      - none
      - 3,129 / 0.48 = 6,518 um2
-     - 5,715 um2, utilization 54.7 %
-   * - top, own logic
-     - 3,419 um2
+     - 81.864 x 81.864 um
+   * - top
+     - 3,419 um2 of its own
      - 4 slices, the crossbar and one SRAM
-     - set by the cluster, no target
-     - 165,688 um2, utilization 4.4 %
+     - set by the cluster
+     - 505.386 x 360.990 um
 
-These core areas are the fixed outlines from the freeze on: the slice grows by 8 % and the crossbar by 14 %, in the same aspect ratios, and the cluster and the top grow with them. The floorplan document gives the dimensions when the layouts are made again on them. The cell areas are from the layouts of commit dcfc377 (partitions) and top run 17.
+Each outline keeps the core margin of its level. The slice's width and height keep the rotated copies' pins on the top's tracks (an odd multiple of 0.018 um across the ns layout, 0.024 um over a multiple of 0.192 um up the we layout), and the crossbar's side is a multiple of 0.216 um. The top's outline follows from the cluster with 10 um channels and the 12 um south channel at 1.4 to 1. The sign-off limits hold these as goals on the die area: 22,400 um2 for a slice, 6,750 um2 for the crossbar and 186,000 um2 for the top.
 
 Limits
 ------
