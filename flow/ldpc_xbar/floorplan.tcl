@@ -8,14 +8,15 @@ source $flow_dir/common/tracks.tcl
 # Each slice's buses on its edge; the order runs the way the slice's own pins run after
 # the slice is placed, so that the south and east edges count down
 source $flow_dir/common/pins.tcl
+set span_start [expr {$span_margin + $die_width - $span_length}]
 foreach slice {0 1 2 3} {
     set edge $slice_edge($slice)
     set ports [span_order [list fwd_in_$slice 6 fwd_out_$slice 6 inv_in_$slice 7 inv_out_$slice 7]]
     if {$edge in {top left}} {
-        place_span_pins $ports $edge $span_margin 1
+        place_span_pins $ports $edge $span_start 1
     } else {
         set length [expr {$edge eq "bottom" ? $die_width : $die_height}]
-        place_span_pins $ports $edge [expr {$length - $span_margin}] -1
+        place_span_pins $ports $edge [expr {$length - $span_start}] -1
     }
 }
 

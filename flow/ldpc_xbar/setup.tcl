@@ -25,6 +25,10 @@ set slice_edge(1) right
 set slice_edge(2) bottom
 set slice_edge(3) left
 set span_margin 1.0
+
+# Each span ends at the corner where the slice's far end stands, so that the slices
+# stand one channel apart around the cluster; the span is as long as the slices' own
+set span_length 76.68
 set control_region left:64.0-75.6
 
 # Placement
