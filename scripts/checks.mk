@@ -42,6 +42,8 @@ reset-x-gates:
 reset-x-bad:
 	$(call expect_fail,reset-x-bad,$(CHECKS_ENV) $(PYTHON) scripts/reset_x.py --view rtl --skip-reset axi \
 	    --out $(CHECKS)/bad/reset_x,axi_rst_n never asserted)
+	$(call expect_fail,reset-x-unmapped-bad,$(CHECKS_ENV) $(PYTHON) scripts/reset_x.py --view rtl --unmapped-access \
+	    --out $(CHECKS)/bad/reset_x_unmapped,every access sent to an unmapped address)
 
 # Flat timing of the whole hierarchy, setup at SS and hold at SS and FF in both modes,
 # each corner and mode in a session of its own
@@ -71,7 +73,7 @@ layout-channels:
 layout-targets-bad:
 	$(PYTHON) tests/unit/check_bad_defs.py
 	$(call expect_fail,layout-utilization-bad,$(PYTHON) scripts/layout_targets.py --only utilization \
-	    --layout ldpc_slice_ns --def ldpc_slice_ns=$(CHECKS)/bad/ldpc_slice_ns_small_die.def,the wide slice in a die 20 um lower)
+	    --layout ldpc_slice_ns --def ldpc_slice_ns=$(CHECKS)/bad/ldpc_slice_ns_small_die.def,the wide slice in a die 4.4 um lower)
 	$(call expect_fail,layout-slvt-bad,$(PYTHON) scripts/layout_targets.py --only slvt \
 	    --layout ldpc_xbar --def ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_all_slvt.def,the crossbar with every cell in SLVT)
 	$(call expect_fail,layout-channels-bad,$(PYTHON) scripts/layout_targets.py --only channels \

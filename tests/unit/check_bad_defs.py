@@ -27,17 +27,18 @@ def main():
         handle.write(text)
     print("bad input: crossbar with every cell in SLVT")
 
-    # The wide slice in a die 20 um lower, so that its cells crowd the core
+    # The wide slice in a die 4.4 um lower, which takes its utilization about 3.5 points
+    # over the target: within the old tolerance of 6 points, outside the 2 of today
     with open(layout_def("ldpc_slice", "ldpc_slice_ns")) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     lower = "DIEAREA ( %s %s ) ( %s %d )" % (die.group(1), die.group(2), die.group(3),
-                                            int(die.group(4)) - 20 * units)
+                                            int(die.group(4)) - round(4.4 * units))
     text = text[:die.start()] + lower + text[die.end():]
     with open(os.path.join(OUT, "ldpc_slice_ns_small_die.def"), "w") as handle:
         handle.write(text)
-    print("bad input: wide slice in a die 20 um lower")
+    print("bad input: wide slice in a die 4.4 um lower")
 
     # The east slice of the top moved 4 um further east
     with open(layout_def("ldpc_dec", "ldpc_dec")) as handle:
