@@ -427,6 +427,76 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 3,419 (4.4 %)
      - 17
+   * - 19
+     - slice, ns
+     - frozen outline, repair stage on the routes, final, GDS; sign-off passes but for its record
+     - +27.4
+     - 0
+     - +23.3 / +5.2
+     - 0
+     - 0
+     - 6,085 (51.4 %)
+     - 19
+   * - 19
+     - slice, we
+     - frozen outline, repair stage on the routes, final, GDS
+     - +31.2
+     - 0
+     - +26.1 / +9.6
+     - 0
+     - 0
+     - 6,166 (52.0 %)
+     - 19
+   * - 19
+     - crossbar
+     - frozen outline, repair stage on the routes, final, GDS
+     - +78.8
+     - 0
+     - +30.0 / +6.8
+     - 0
+     - 0
+     - 3,150 (48.4 %)
+     - 19
+   * - top 19
+     - top
+     - frozen outlines, slice modules, final, GDS
+     - +2.9
+     - 0
+     - +28.0 / +11.1
+     - 0
+     - 0
+     - 3,295 (3.9 %)
+     - 20
+   * - top 20
+     - top
+     - setup repaired to 60 ps at global route; sign-off timing items
+     - +23.3
+     - 0
+     - +18.3 / +10.5
+     - 0
+     - 0
+     - 3,371 (4.0 %)
+     - 20
+   * - 20
+     - crossbar
+     - spans end at the far corners, final, GDS
+     - +46.7
+     - 0
+     - +31.5 / +7.1
+     - 0
+     - 0
+     - 3,150 (48.3 %)
+     - 21
+   * - top 21
+     - top
+     - channels of 10 um, final, GDS
+     - +84.6
+     - 0
+     - +23.2 / +9.8
+     - 0
+     - 0
+     - 3,406 (4.0 %)
+     - 21
 
 Other records
 -------------
@@ -457,3 +527,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``top-function-2.rst``
      - mutants of the top after the load unit's rewrite
      - 29 of 30 and 17 of 20 caught, four survivors
+   * - ``18-error-floor.rst``
+     - the error floor in the model, base and rules within the formats
+     - the floor stays; no rule corrects a wrong LLR of 31 in a column of one check row
