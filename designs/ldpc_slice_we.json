@@ -52,7 +52,6 @@
       "+test=offset",
       "+test=code_params",
       "+test=low_snr",
-      "+test=single_error",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=4",
       "+test=core_reset +seed=2",

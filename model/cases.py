@@ -287,13 +287,13 @@ def define_cases():
         Segment(Settings(True, 6, pre_log2=12, gain=255), schedule, rows,
                 [Burst([7.0, 7.0], magnitudes=[7, 1] * 9 + [7, 7])]),
     ]
-    cases["low_snr"] = [
-        Segment(Settings(True, 12, **working), schedule, rows, [Burst([3.0, 3.6, 3.0], 3.3)]),
-    ]
     cases["single_error"] = [
         Segment(Settings(True, 12, **working), schedule, rows,
                 [Burst([Word(None, errors=[SINGLE_ERROR_POSITION]), Word(None)])]),
     ]
+    cases["low_snr"] = [
+        Segment(Settings(True, 12, **working), schedule, rows, [Burst([3.0, 3.6, 3.0], 3.3)]),
+    ] + cases["single_error"]
     cases["mixed"] = [
         Segment(Settings(True, 8), schedule, rows, [
             Burst([Word(12.0, clear=True), 10.0], idle=4),
@@ -368,7 +368,8 @@ README_LINES = {
     "code_params": "at MAX_ITER 6, P = 0 and S = 0 with a 16-sample preamble, then P = 512 and S = 256 with PRE_LOG2 12 "
                    "and LLR_GAIN 20, then PRE_LOG2 12 and LLR_GAIN 255 with a preamble of magnitudes 7 and 1, "
                    "whose product LLR_GAIN S1 reaches bit 22",
-    "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations",
+    "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations, "
+               "then the single_error burst as a second segment",
     "single_error": "a noise-free burst whose first codeword carries one wrong sample at level -7 (LLR -31) in "
                     "column 68, which has one check row and is never corrected, then a clean codeword",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
