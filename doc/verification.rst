@@ -63,7 +63,7 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - P = S = 0 with a 16-sample preamble, P = 512 and S = 256 with PRE_LOG2 12, and a preamble whose product LLR_GAIN x S1 reaches bit 22.
    * - ``test=low_snr``
      - ``low_snr``
-     - Codewords that fail after 12 iterations.
+     - Codewords that fail after 12 iterations, then the ``single_error`` burst: a noise-free codeword with one sample at LLR -31 in column 68, the test matrix's column of one check row, which fails after 12 iterations with every data bit right (design review, R15), and a clean one. ``+test=single_error`` runs that burst alone. The sign-off allows 12 runs, so it is not a run of its own.
    * - ``test=backpressure +seed=1`` and ``+seed=4``
      - ``mixed``
      - Random gaps in the input and random stalls of ``dec_ready``.
