@@ -233,6 +233,9 @@ module ldpc_dec_tb;
   logic [31:0] shadow_code;
   logic [31:0] shadow_offset;
 
+  // Replay after an AXI reset: the case's OFFSET writes are left out
+  bit skip_offset_writes;
+
   // counter expectations: DECODED counts deliveries after base, base somewhere in the range
   int count_base_min;
   int count_base_max;
@@ -411,6 +414,12 @@ module ldpc_dec_tb;
       if (replace_control && i == count - 1) begin
         data = control;
       end
+      if (skip_offset_writes && address == ADDR_OFFSET) begin
+        if ((data & MASK_OFFSET) != RESET_OFFSET) begin
+          fail($sformatf("segment %0d writes OFFSET %0d, so it cannot be replayed on the reset value", segment, data));
+        end
+        continue;
+      end
       write_checked(address, data, 4'hF, RESP_OKAY);
       record_write(address, data);
     end
@@ -420,6 +429,9 @@ module ldpc_dec_tb;
     for (int i = count; i < reg_count[segment]; i++) begin
       if (deferred_count == MAX_SEGMENTS) begin
         fail($sformatf("segment %0d defers more than %0d writes", segment, MAX_SEGMENTS));
+      end
+      if (skip_offset_writes) begin
+        fail($sformatf("segment %0d defers a write, so it cannot be replayed on the reset value of OFFSET", segment));
       end
       deferred_beat[deferred_count] = int'(reg_words[(first + i) * 2][31:16]);
       deferred_address[deferred_count] = reg_words[(first + i) * 2][15:0];
@@ -893,6 +905,47 @@ module ldpc_dec_tb;
     note("RUN set again");
   endtask
 
+  // OFFSET back at its reset value in every slice after a quiet AXI reset. Only slice 0
+  // answers reads, so the other slices show it only in the codewords that follow.
+  task automatic offset_reset_replay();
+    bit restarted;
+    wait_idle();
+    write_checked(ADDR_OFFSET, 32'd7, 4'hF, RESP_OKAY);
+    read_checked(ADDR_OFFSET, 32'd7, RESP_OKAY);
+    note("OFFSET at 7 ahead of a quiet AXI reset");
+
+    @(posedge axi_clk);
+    #(DRIVE_DELAY);
+    axi_rst_n = 1'b0;
+    repeat (16) @(posedge axi_clk);
+    #(DRIVE_DELAY);
+    axi_rst_n = 1'b1;
+    @(negedge clk);
+    count_base_min = u_mon.delivered;
+    count_base_max = u_mon.delivered;
+    failed_base_min = u_mon.delivered_failed;
+    failed_base_max = u_mon.delivered_failed;
+    reset_shadows();
+    read_checked(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
+    check_counters();
+
+    // Write the other words of the slice window at one address bit each, which OFFSET must ignore
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      write_checked(ADDR_OFFSET + 16'(4 << bit_index), 32'hFFFF_FFFF, 4'hF, RESP_OKAY);
+      read_checked(ADDR_OFFSET + 16'(4 << bit_index), 32'd0, RESP_OKAY);
+    end
+    read_checked(ADDR_OFFSET, RESET_OFFSET, RESP_OKAY);
+    note("OFFSET read 1 after the AXI reset and after writes to the other slice words");
+
+    // Replay a case written with OFFSET at its reset value. Its noisy codewords decode
+    // differently when any one slice still closes with offset 7.
+    load_case("early_term");
+    note("early_term replayed after the AXI reset without its OFFSET writes");
+    skip_offset_writes = 1'b1;
+    play_case(INJECT_NONE, restarted);
+    skip_offset_writes = 1'b0;
+  endtask
+
   // A schedule entry whose value no other register can return
   function automatic int schedule_entry_to_read();
     logic [15:0] address;
@@ -933,6 +986,14 @@ module ldpc_dec_tb;
     if (restarted) begin
       play_case(INJECT_NONE, restarted);
     end
+    finish_run();
+  endtask
+
+  task automatic run_axi_reset();
+    bit restarted;
+    load_case("mixed");
+    play_case(INJECT_AXI_RESET, restarted);
+    offset_reset_replay();
     finish_run();
   endtask
 
@@ -1443,6 +1504,7 @@ module ldpc_dec_tb;
     seed = 1;
     deferred_count = 0;
     deferred_left = 0;
+    skip_offset_writes = 1'b0;
     count_base_min = 0;
     count_base_max = 0;
     failed_base_min = 0;
@@ -1494,7 +1556,7 @@ module ldpc_dec_tb;
       "axi_reset": begin
         u_rx.set_gaps(seed, 100, 0, 1);
         u_mon.set_stalls(seed, 100, 0, 1);
-        run_replay("mixed", INJECT_AXI_RESET);
+        run_axi_reset();
       end
       "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
