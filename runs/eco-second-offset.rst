@@ -106,7 +106,7 @@ Sign-off items
    PASS  rtl          7 of 7 items passed, 367 s
    PASS  clocks       10 of 10 items passed, 734 s
 
-Its figures: cells_added 70, cells_moved 0, cells_removed 12, cells_resized 0, nets_rerouted 293; setup slack +34.8 ps at SS, hold +19.8 ps at SS and +5.4 ps at FF; clock skew 28.2 ps. The goal on added and moved cells passed at 70 of 200 with the placement items; a later run without them ended goals in an error on the locked die-area goal, which needs the placement figures. Before the exceptions were listed, frozen failed on exactly the twelve swept gates (placement) and the eight new flip-flops (clock tree), and pins, pin order and outline passed.
+Its figures: cells_added 70, cells_moved 0, cells_removed 12, cells_resized 0, nets_rerouted 293; setup slack +34.8 ps at SS, hold +19.8 ps at SS and +5.4 ps at FF; clock skew 28.2 ps. The goal on added and moved cells passed at 70 of 200 with the placement items; a later run without them ended goals in an error on the locked die-area goal, which needs the placement figures. Before the exceptions were listed, frozen failed on exactly the twelve swept gates (placement) and the eight new flip-flops (clock tree), and pins, pin order and outline passed. A copy of the configuration with the goal's bound at 50 fails it (``eco_cells: 70 (at most 50)``).
 
 The tall layout, on c0c365f, in three runs because the first was stopped from outside after its frozen and equivalence items:
 
