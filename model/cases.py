@@ -55,13 +55,15 @@ class Word:
     Punctured positions start at LLR 0, so a codeword can pass its first
     iteration only when their bits are 0. `clear` makes them 0. The samples of
     the codeword positions in `errors` are mirrored about zero, so a sample at
-    level +7 arrives at level -7.
+    level +7 arrives at level -7. Those in `weak` take the weakest level of the
+    wrong sign, -1 for a 0 bit and +1 for a 1 bit.
     """
 
-    def __init__(self, snr, clear=False, errors=()):
+    def __init__(self, snr, clear=False, errors=(), weak=()):
         self.snr = snr
         self.clear = clear
         self.errors = list(errors)
+        self.weak = list(weak)
 
 
 class Burst:
@@ -120,12 +122,15 @@ def codeword_codes(rng, rows, settings, word):
     places = sent_positions(settings.puncture, settings.shorten)
     codes = channel.slice_samples(channel.transmit(rng, bits[places], word.snr))
 
-    # mirror the samples of the wrong positions
-    for position in word.errors:
+    # mirror the samples of the wrong positions, or move them just across zero
+    for position in word.errors + word.weak:
         sample = int(np.searchsorted(places, position))
         if sample == len(places) or places[sample] != position:
             raise ValueError(f"position {position} carries no sample")
-        codes[sample] = 7 - codes[sample]
+        if position in word.weak:
+            codes[sample] = 3 if codes[sample] >= 4 else 4
+        else:
+            codes[sample] = 7 - codes[sample]
     return codes
 
 
@@ -240,9 +245,21 @@ def expected_output(registers, writes, rx, table_function=None, decoder_class=De
 # Column 68 is the last staircase column, in one check row only
 SINGLE_ERROR_POSITION = 68 * BLOCK + 100
 
+# Odd rows of column 68, every fourth lane, so that each slice holds some of them
+LAST_BEAT_POSITIONS = [68 * BLOCK + row for row in range(1, BLOCK, 8)]
+
 def test_schedule():
     rows = test_matrix()
     return rows, generate(rows)
+
+
+def column_last(schedule, column):
+    """The schedule with the layer that ends in `column` moved to the end."""
+    ending = [i for i, layer in enumerate(schedule.layers) if layer[-1][0] == column]
+    if not ending:
+        raise ValueError(f"no layer ends in column {column}")
+    order = [i for i in range(len(schedule.layers)) if i != ending[0]] + [ending[0]]
+    return Schedule([schedule.layers[i] for i in order])
 
 
 def define_cases():
@@ -293,7 +310,11 @@ def define_cases():
     ]
     cases["low_snr"] = [
         Segment(Settings(True, 12, **working), schedule, rows, [Burst([3.0, 3.6, 3.0], 3.3)]),
-    ] + cases["single_error"]
+    ] + cases["single_error"] + [
+        # Column 68 last in the iteration, its odd rows corrected by the last write-back beat
+        Segment(Settings(True, 12, **working), column_last(schedule, 68), rows,
+                [Burst([Word(None, weak=LAST_BEAT_POSITIONS)], 4.25)]),
+    ]
     cases["mixed"] = [
         Segment(Settings(True, 8), schedule, rows, [
             Burst([Word(12.0, clear=True), 10.0], idle=4),
@@ -369,7 +390,9 @@ README_LINES = {
                    "and LLR_GAIN 20, then PRE_LOG2 12 and LLR_GAIN 255 with a preamble of magnitudes 7 and 1, "
                    "whose product LLR_GAIN S1 reaches bit 22",
     "low_snr": "three codewords at low SNR under early termination, at least one failing after 12 iterations, "
-               "then the single_error burst as a second segment",
+               "then the single_error burst as a second segment; then, with the layer that ends in column 68 "
+               "moved last, a noise-free codeword with 32 odd rows of column 68 just across zero, which the "
+               "last write-back beat of the first iteration corrects",
     "single_error": "a noise-free burst whose first codeword carries one wrong sample at level -7 (LLR -31) in "
                     "column 68, which has one check row and is never corrected, then a clean codeword",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
