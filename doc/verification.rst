@@ -63,7 +63,7 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - P = S = 0 with a 16-sample preamble, P = 512 and S = 256 with PRE_LOG2 12, and a preamble whose product LLR_GAIN x S1 reaches bit 22.
    * - ``test=low_snr``
      - ``low_snr``
-     - Codewords that fail after 12 iterations, then the ``single_error`` burst: a noise-free codeword with one sample at LLR -31 in column 68, the test matrix's column of one check row, which fails after 12 iterations with every data bit right (design review, R15), and a clean one. ``+test=single_error`` runs that burst alone. The sign-off allows 12 runs, so it is not a run of its own.
+     - Codewords that fail after 12 iterations, then the ``single_error`` burst: a noise-free codeword with one sample at LLR -31 in column 68, the test matrix's column of one check row, which fails after 12 iterations with every data bit right (design review, R15), and a clean one. ``+test=single_error`` runs that burst alone. The sign-off allows 12 runs, so it is not a run of its own. A third segment corrects column 68 on the last write-back beat of an iteration (section Slice mutants).
    * - ``test=backpressure +seed=1`` and ``+seed=4``
      - ``mixed``
      - Random gaps in the input and random stalls of ``dec_ready``.
@@ -71,8 +71,8 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - ``mixed``
      - A core reset about 500 beats into a codeword with a read in flight, a second reset timed against a read that the core has just answered, a third reset with an access in its first cycle, the rest of the cut burst, then the whole case again.
    * - ``test=axi_reset +seed=3``
-     - ``mixed``
-     - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0.
+     - ``mixed``, then ``early_term``
+     - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0. Then ``OFFSET`` at 7, a quiet AXI reset, writes to the other slice words, and ``early_term`` without its ``OFFSET`` writes (section Slice mutants).
    * - ``test=registers``
      - ``early_term``
      - The register map, strobes, DECERR, the MAX_ITER clamps, schedule writes refused and taken while codewords arrive, and faulty schedules.
@@ -218,6 +218,74 @@ Four mutants of the top survive the mutant check (``signoff run signoff/ldpc_dec
      - The mutant sets ``sizes_valid`` while the check runs and leaves it one cycle late when a fault shows in the last step. A codeword can start only once the issue queue holds the first entry, which the schedule memory delivers at least four cycles after the check ends, and by then the check's result has reached ``sizes_valid``. A faulty schedule written with RUN at 1 during the check, the case that would show it, starts no codeword with the mutant either.
    * - ``ldpc_core_access``, the carry into ``DECODED[31:16]`` stuck at 0
      - It shows after 65,536 deliveries. A codeword takes at least 1,104 front-end beats, so that is over 72 million cycles against about 350,000 for all twelve runs, and the counter has no preset.
+
+Slice mutants
+~~~~~~~~~~~~~
+
+The slices are tested where they stand, through the top's testbench, so a slice mutant counts only when it reaches the decoder's ports. Two facts of the top limit what a slice can show there. Only slice 0 answers register reads, so the ``OFFSET`` of slices 1 to 3 shows only in the codewords that they decode. A slice's ``inv_chk`` reaches the slices through the crossbar, and they use it only with a write-back beat. The slice's command inputs come from the controller alone, which keeps to the command rules of the microarchitecture. The top's draw mutates one slice instance. The draws of ``ldpc_slice_ns`` and ``ldpc_slice_we`` mutate that layout's module, which is slices 0 and 2 or slices 1 and 3.
+
+You run each draw with ``signoff run CONFIG --only mutants -j 4 --out DIR`` for ``signoff/ldpc_dec.toml``, ``signoff/ldpc_slice_ns.toml`` and ``signoff/ldpc_slice_we.toml``. The mutant list of each draw is in ``DIR/mutants/mutants.csv``, and the numbers below are its numbers for the default seed.
+
+.. list-table:: Surviving slice mutants by draw
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - Top, over all modules
+     - 4 of 30, all in the slices (6, 13, 24, 30)
+     - 1 of 30 (13, equivalent within the interface)
+   * - North and south slice, over all modules
+     - 0 of 30
+     - 0 of 30
+   * - North and south slice, control logic
+     - 5 of 20 (96, 98, 102, 105, 107)
+     - 5 of 20, none observable at the top's ports (96, 98, 102, 105, 107)
+   * - East and west slice, over all modules
+     - 1 of 30 (9)
+     - 0 of 30
+   * - East and west slice, control logic
+     - 5 of 20 (96, 98, 102, 105, 107)
+     - 5 of 20, as for the north and south slice
+
+The top's control draw leaves three survivors, all outside the slices (section Mutants that no run catches).
+
+The slice window is checked in ``test=axi_reset``. After the case, the run writes 7 to ``OFFSET``, applies an AXI reset of 16 cycles with no access in flight, and reads ``OFFSET`` back as 1. It then writes all ones to the slice words at 0x0104, 0x0108, 0x0110, 0x0120, 0x0140 and 0x0180, one address bit each, reads each back as 0 and ``OFFSET`` as 1 again. Finally it replays ``early_term`` with its ``OFFSET`` writes left out, which is right only when every slice holds 1. The testbench fails when a replayed segment writes ``OFFSET`` with another value or defers a write. A slice that closes with offset 7 while the others use 1 changes the second codeword of ``early_term`` (5 iterations, passed): it takes 8 to 10 iterations with one such slice, and fails after 12 with two.
+
+.. list-table:: Slice survivors
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Reason
+     - Result
+   * - Top 30 (slice 3) and east-west 9: ``config_reset_n`` or ``config_port_n`` stuck at 1
+     - The slice keeps its ``OFFSET`` through an AXI reset. Every case writes ``OFFSET`` with 1, its reset value, so no run reached a slice whose value differed before the reset. Slice 0 answers the read after the reset, so a mutant in slices 1 to 3 showed nowhere.
+     - Caught by ``test=axi_reset``: the replay fails at codeword 1 of ``early_term``, with status 0x1A for the expected 0x15 in the top's draw and 0x0C (failed after 12 iterations) in the east and west draw.
+   * - Top 24 (slice 2): ``address == 6'd0`` stuck at 1 in the ``OFFSET`` write
+     - Every write to the slice window reaches ``OFFSET``. ``test=registers`` writes word 1 of the window, but every later segment writes ``OFFSET`` again, and slice 2 never answers a read.
+     - Caught by ``test=axi_reset``: the write to 0x0104 sets ``OFFSET`` of slice 2 to 7, and the replay fails at codeword 1 of ``early_term`` (status 0x18 for the expected 0x15).
+   * - Top 6 (slice 0): ``write_back_u6`` inverted in ``st_hd_change``
+     - The flag drops changes at write-back beats and repeats the change flags of the last beat in idle cycles, since the crossbar holds ``inv_chk`` after a beat. A change on a beat followed by an idle cycle still arrives, one cycle late. With early termination the next iteration starts only after the decision, so a change on the last beat of an iteration lasts into the next one, which then cannot pass. No case changed a bit on the last beat of an iteration before a passing one, nor did 18 more codewords at 3.0 to 4.0 dB.
+     - Caught by the third segment of ``test=low_snr`` (status 0x13 for the expected 0x12). The layer that ends in column 68 is moved last, and 32 odd rows of column 68 arrive just across zero (LLR 2). The last beat of the first iteration, half 1 of column 68, corrects them in every slice, and the second iteration passes.
+   * - Top 13 (slice 2): ``valid[0]`` stuck at 1 in ``layer_start_c0``
+     - Equivalent at the top's ports. The controller loads ``cmd_rd_layer_start`` and ``cmd_rd_valid`` at the same issue and clears the layer start at the next edge, in phase 1. Phase is held at 1 in reset, so the flag is also 0 out of reset. ``layer_start[0]`` at 1 therefore implies ``valid[0]`` at 1.
+     - Equivalent within the interface.
+   * - Slice draws 96: reset value of ``step`` in the check-state unit at 1
+     - Equivalent at the slice's ports. ``step`` is read only while ``active`` is 1 (by ``write_step``, ``memory_read`` and the next ``active``), or by the state memory's address and the fill address in cycles with no read or write. ``active`` leaves its reset only at a layer start, which also loads ``step`` with 0.
+     - Equivalent.
+   * - Slice draws 98: ``edge_load_c3`` stuck at 1 as the load of ``sign_c4``
+     - Equivalent at the slice's ports. ``sign_c4`` is used only through ``addend_c5`` and ``carry_c5``, which take 0 in the first iteration, and only a beat valid in c5 and c6 reaches the search, the FIFO and the edge memory. Such a beat had ``edge_load_c3`` at 1 in the cycle before, since ``valid`` and ``first_iter`` are shifted alike. Other cycles change only the memories' write-data pins while idle.
+     - Equivalent.
+   * - Slice draws 102: ``read_c6 && !half_c6`` stuck at 1 as the load of ``half0_sign``
+     - Equivalent within the interface. ``half0_sign`` is written to the edge memory only with a half-1 beat in c6. The controller sends half 1 in the cycle after half 0 of the same circulant, so the register holds half 0's signs then in both designs.
+     - Equivalent within the interface.
+   * - Slice draws 105: ``active`` stuck at 0 as the condition of its own update
+     - Equivalent within the interface. ``active`` stays 1 after the first layer start and ``step`` wraps every 32 cycles, so the unit repeats the reads of the next layer's old state and the write of a pending closed layer. The controller starts layers at least 32 cycles apart, so the first lap always completes as in the design. The repeated reads then load the same words into the buffer of the next layer, since only the previous layer's words are written. The pending bit of that buffer is set again only by the next layer's close, which follows the next layer start. The mutant costs power only.
+     - Equivalent within the interface.
+   * - Slice draws 107: ``write_back_u1`` stuck at 1 as the load of lane 11's ``carry_u2``
+     - The slice's ``inv_chk`` changes in cycles without a write-back beat, which the slice layout's own ports show. In the top, the crossbar passes ``inv_chk`` to ``inv_vn``, and the receiving slice uses it only with ``write_back_u6``. In a write-back cycle the register holds the same value in both designs.
+     - Not observable at the top's ports. Only a testbench of the slice alone could catch it.
 
 Outputs and accesses after reset
 --------------------------------
