@@ -13,13 +13,18 @@ ECO_SIGNOFF = cd $(ECO_SRC) && signoff run
 $(ECO_SRC)/patched.sha: FORCE
 	$(call stamp,$(ECO_PATCH),$(shell git rev-parse HEAD^{tree}))
 
+# The copy is made beside the old one and takes its place only once the patch applies,
+# so that a patch that no longer fits leaves the last good copy in place.
 $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 	@echo "eco: patched copy of $$(git rev-parse --short HEAD) in $(ECO_SRC)"
-	@find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name patched.sha -exec rm -rf {} +
-	git archive HEAD | tar -x -C $(ECO_SRC)
-	cd $(ECO_SRC) && git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
-	ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
+	rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
+	git archive HEAD | tar -x -C $(ECO_DIR)/src.new
+	cd $(ECO_DIR)/src.new && git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
+	ln -sfn $(abspath $(BUILD)) $(ECO_DIR)/src.new/build
 	ln -sfn $(abspath ../shared) $(ECO_DIR)/shared
+	cp $(ECO_SRC)/patched.sha $(ECO_DIR)/src.new/
+	rm -rf $(ECO_DIR)/src.old && mv $(ECO_SRC) $(ECO_DIR)/src.old && mv $(ECO_DIR)/src.new $(ECO_SRC)
+	rm -rf $(ECO_DIR)/src.old
 	@touch $@
 
 .PHONY: eco-src
