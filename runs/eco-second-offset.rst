@@ -30,8 +30,8 @@ Tests
      - BENCH FAIL at codeword 0
    * - the patched model with the flag taken from a layer's last entry, against the case files
      - ``make model`` fails on three points
-   * - lock, design, bench, coverage and mutants of the top with the ECO slices (``make eco-bench``, on f2c5354 with the patch's first version)
-     - all pass: the twelve runs, lines 99.33 % and branches 98.63 %, mutants 29 of 30 and 17 of 20, the second-offset run passing under the mutant check's Verilator build
+   * - lock, design, bench, coverage and mutants of the top with the ECO slices (``make eco-bench``, on 5c064d6)
+     - all pass: the twelve runs, lines 99.33 % and branches 98.77 %, mutants 30 of 30 and 17 of 20, the second-offset run passing under the mutant check's Verilator build
    * - the base's testbench and cases on the ECO's RTL (``make eco-base-bench``)
      - design passes, and 11 of the 12 runs; ``test=offset`` fails
 
