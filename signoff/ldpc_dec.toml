@@ -38,10 +38,10 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, which also feeds the first slice of each chain from the top's own head flops instead of the scan_in port; with scan_en at 0 a slice's scan_in reaches no register"
 
 # Hardened partitions, with the views and GDS that the partitions' layout flow writes.
 # The slice is hardened in two layouts, each a module of its own.
