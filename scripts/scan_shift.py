@@ -370,7 +370,7 @@ def main():
     modules = {}
     for path in netlists:
         modules.update(netlist.read(path))
-    module = modules[level]
+    module = modules[layout]
     if level == "ldpc_dec":
         partition_ports = {name: modules[name].ports for name in layouts.PARTITIONS}
         top_report = {}
