@@ -497,6 +497,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 3,406 (4.0 %)
      - 21
+   * - 22
+     - every level
+     - clean make signoff of commit 4d030da to GDS and the whole sign-off of each level; every flow figure equals runs 19 (slices), 20 (crossbar) and top 21
+     - as before
+     - 0
+     - as before
+     - 0
+     - 0
+     - as before
+     - 22
 
 Other records
 -------------

@@ -1,6 +1,43 @@
 Own checks of the layouts
 =========================
 
+On the frozen outlines
+----------------------
+
+``make signoff`` ran the own checks after the top's sign-off in the clean clone of record 22 (commit f37d8d2, layouts of commit 4d030da). The scan shift check crashed on both slices there: it looked up the netlist's module under the level's name, which each slice layout no longer has. With that fixed (commit 79b0dfd), both slices pass on the same layouts in the working checkout, whose flow figures equal the clone's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Verdict
+   * - scan shift
+     - crossbar 4 chains, 3,440 flip-flops; top 16 chains, 44,336 flip-flops; each slice 8 chains, 9,070 flip-flops (working checkout); every bit out after exactly its chain's length
+     - pass
+   * - reset, RTL and gates
+     - 1,800 cycles after three resets (both, core, AXI), 0 unknown values, 12 accesses answered OKAY with the data written
+     - pass
+   * - flat timing
+     - setup +32.2 ps at SS; hold +23.2 ps at SS and +9.3 ps at FF; shift mode hold +9.5 ps at FF
+     - pass
+   * - utilization
+     - 51.3 % (wide), 52.0 % (tall), 48.3 % (crossbar), within two points of 52 % and 48 %
+     - pass
+   * - SLVT share
+     - 7.6 %, 7.0 %, 0.7 %, top 14.7 %, against 28 %
+     - pass
+   * - channels
+     - eight channels of 9.98 to 10.05 um, against 12 um
+     - pass
+   * - clock skew at the flip-flops
+     - wide slice 29.7 / 29.0 ps, tall slice 33.7 / 36.0 ps, crossbar 7.2 / 7.3 ps (SS / FF), top clk 36.5 / 26.7 ps, axi_clk 5.0 / 8.1 ps, against 30 ps
+     - fail (tall slice, top at SS)
+
+Each check failed on its bad input in the working checkout (``make own-checks-bad``): two flops of chain 3 swapped (20 mismatches), ``axi_rst_n`` never asserted, every access sent to an unmapped address (12 of 12 answered DECERR), the wide slice's parasitics on the tall copy, the wide slice in a die 4.4 um lower (which the earlier tolerance of six points passed), the crossbar in SLVT alone, the east slice 4 um further east, and one of the crossbar's clock leaves on a slow buffer. The floorplan check now holds each slice to the crossbar's pins on the facing edge, and fails on a north slice moved 60 um west (record 21).
+
+The sections below are the first pass's figures.
+
 The sign-off command does not flush the scan chains, look for unknown outputs after reset, time the hierarchy flat, or measure the floorplan's targets and the clock trees against their bounds. The project's own checks do, one make target each (``scripts/checks.mk``). This record gives their figures on the databases of today's re-made partitions and the first routed top, and what each check does on a bad input.
 
 The checks ran with the scripts of commit 1529a71, on these databases:
