@@ -112,23 +112,23 @@ $(HANDOFF_DIR_$(1))/$(2)/$(2)_%.lib: FORCE | handoff-check-$(1)
 	$$(call handoff_copy,$(HANDOFF_ABSTRACT_$(1)_$(2))/$(2)_$$*.lib)
 endef
 
-# The top writes its own, the LEF in one session and the Liberty in one a corner, with
-# the revision's partition views
+# The top writes its own with the partitions' abstract script, the LEF in one session
+# and the Liberty in one a corner, with the revision's partition views
 define handoff_top
 handoff_top_env_$(1) = cd $(CURDIR) && env LEVEL=$(call level_of,$(2)) LAYOUT=$(2) RESULTS=$(HANDOFF_DB_$(1)_$(2)) \
     FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR_HOOKS=tools/layout.tcl \
     SDC=constraints/$(call level_of,$(2)).func.sdc BLOCK_LEFS="$(call handoff_block_lefs,$(1))" \
-    BLOCK_LIBS="$(call handoff_block_libs,$(1))" HANDOFF_OUT=$(HANDOFF_DIR_$(1))/$(2) HANDOFF_WORK=$(HANDOFF_WORK)/$(1)/$(2)
+    BLOCK_LIBS="$(call handoff_block_libs,$(1))" ABSTRACT_OUT=$(HANDOFF_DIR_$(1))/$(2)
 
-$(HANDOFF_DIR_$(1))/$(2)/$(2).lef: $(HANDOFF_WORK)/$(1)/$(2)/layout.sha scripts/handoff_views.tcl
+$(HANDOFF_DIR_$(1))/$(2)/$(2).lef: $(HANDOFF_WORK)/$(1)/$(2)/layout.sha flow/common/abstract.tcl
 	@echo "handoff: LEF abstract of $(2)"
-	$$(handoff_top_env_$(1)) VIEW=lef $$(PNR_RUN) scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/$(2)/view_lef.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/$(1)/$(2)/view_lef.log; exit 1; }
+	$$(handoff_top_env_$(1)) ABSTRACT=lef $$(PNR_RUN) flow/common/abstract.tcl > $(HANDOFF_WORK)/$(1)/$(2)/view_lef.log 2>&1 \
+	    || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(1)/$(2)/view_lef.log; exit 1; }
 
-$(HANDOFF_DIR_$(1))/$(2)/$(2)_%.lib: $(HANDOFF_WORK)/$(1)/$(2)/layout.sha scripts/handoff_views.tcl
+$(HANDOFF_DIR_$(1))/$(2)/$(2)_%.lib: $(HANDOFF_WORK)/$(1)/$(2)/layout.sha flow/common/abstract.tcl
 	@echo "handoff: timing model of $(2) at $$*"
-	$$(handoff_top_env_$(1)) VIEW=lib CORNER=$$* $$(PNR_RUN) scripts/handoff_views.tcl \
-	    > $(HANDOFF_WORK)/$(1)/$(2)/view_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/$(2)/view_$$*.log; exit 1; }
+	$$(handoff_top_env_$(1)) ABSTRACT=$$* CORNER=$$* $$(PNR_RUN) flow/common/abstract.tcl \
+	    > $(HANDOFF_WORK)/$(1)/$(2)/view_$$*.log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF_WORK)/$(1)/$(2)/view_$$*.log; exit 1; }
 endef
 
 # A whole revision: $(1) revision
