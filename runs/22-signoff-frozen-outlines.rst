@@ -1,7 +1,7 @@
 Whole sign-off on the frozen outlines
 =====================================
 
-``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` ran on a clean clone of commit 4d030da, with an empty build folder and an empty HOME. It made every level from synthesis to GDS and ran the whole sign-off of the crossbar and both slice layouts, each SIGNOFF PASS. The first attempt at the top's sign-off failed equivalence and the RTL comparison and was stopped (below). The top was then signed off in the same clone on commit f37d8d2, whose changes after 4d030da touch no layout: the top's sign-off configuration, the testbench and test cases (section Slice mutants of the verification document), the ECO's files and documents. The clone stood outside the project's folder, so the lock items read N/A there; ``signoff lock`` passes in the working checkout.
+``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` ran on a clean clone of commit 4d030da, with an empty build folder and an empty HOME. It made every level from synthesis to GDS and ran the whole sign-off of the crossbar and both slice layouts, each SIGNOFF PASS. The first attempt at the top's sign-off failed equivalence and the RTL comparison and was stopped (below). The top was then signed off in the same clone on commit f37d8d2, whose changes after 4d030da touch no layout: the top's sign-off configuration, the testbench and test cases (section Slice mutants of the verification document), the ECO's files and documents. Two earlier starts of the same command were stopped by hand: the first because the crossbar's spans still left 15.2 um between slices (record 21), the second because CI on the same commit failed the design item on a thirteenth bench run, ``test=single_error``, where the sign-off allows twelve (``bench/runs: 13 runs (at most 12)``); that burst became the second segment of ``test=low_snr``. The clone stood outside the project's folder, so the lock items read N/A there; ``signoff lock`` passes in the working checkout.
 
 .. list-table:: Sign-off figures of the partitions (commit 4d030da)
    :header-rows: 1

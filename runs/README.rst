@@ -540,3 +540,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``18-error-floor.rst``
      - the error floor in the model, base and rules within the formats
      - the floor stays; no rule corrects a wrong LLR of 31 in a column of one check row
+   * - ``eco-second-offset.rst``
+     - the second-offset ECO: patch, tests, and the ECO on both routed slice layouts with their sign-off items
+     - 72 and 59 cells added, none moved; the items run pass; no whole sign-off of the ECO revision yet
