@@ -98,7 +98,7 @@ def main():
     # Netlists
     netlists = [layouts.write_netlist("ldpc_dec", db, out)]
     for partition in layouts.PARTITIONS:
-        netlists.append(layouts.write_netlist(partition, part_dbs[partition], out, module_name=partition))
+        netlists.append(layouts.write_netlist(partition, part_dbs[partition], out))
     top = netlist.read(netlists[0])["ldpc_dec"]
     copies = sorted((name, master) for name, (master, pins) in top.instances.items() if master in layouts.PARTITIONS)
     overrides = dict(entry.split("=", 1) for entry in arguments.spef)

@@ -1,7 +1,6 @@
 # Layouts, their databases and netlists
 import datetime
 import os
-import re
 import shlex
 import subprocess
 
@@ -60,8 +59,8 @@ def run_pnr(script, environment, log):
     return result.returncode
 
 
-def write_netlist(layout, db, out_dir, module_name=None):
-    """Write the netlist of a database, renaming its module where the top knows it by its layout."""
+def write_netlist(layout, db, out_dir):
+    """Write the netlist of a database; its module bears the layout's name."""
     os.makedirs(out_dir, exist_ok=True)
     path = os.path.join(out_dir, "%s.v" % layout)
     log = os.path.join(out_dir, "%s.netlist.log" % layout)
@@ -69,12 +68,6 @@ def write_netlist(layout, db, out_dir, module_name=None):
                    {"NETLIST_DB": db, "NETLIST_OUT": path}, log)
     if code or not os.path.exists(path):
         raise RuntimeError("could not write the netlist of %s (see %s)" % (db, log))
-    if module_name:
-        with open(path) as handle:
-            text = handle.read()
-        text, count = re.subn(r"^module\s+\w+\s*\(", "module %s (" % module_name, text, count=1, flags=re.M)
-        with open(path, "w") as handle:
-            handle.write(text)
     return path
 
 

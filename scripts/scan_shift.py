@@ -353,8 +353,7 @@ def main():
     netlists = [layouts.write_netlist(layout, db, out)]
     if level == "ldpc_dec":
         for partition in layouts.PARTITIONS:
-            netlists.append(layouts.write_netlist(partition, layouts.database(partition, "final")[0], out,
-                                                  module_name=partition))
+            netlists.append(layouts.write_netlist(partition, layouts.database(partition, "final")[0], out))
     print("  netlists written: %s" % ", ".join(os.path.relpath(path, layouts.ROOT) for path in netlists))
     models = os.path.join(out, "cells.v")
     command = [sys.executable, os.path.join(layouts.ROOT, "scripts", "cell_models.py"), "--out", models]
