@@ -69,12 +69,18 @@ def main():
                         help="INSTANCE=FILE puts another parasitics file on a partition copy (a bad input)")
     parser.add_argument("--no-views", action="store_true", help="skip the run through the partitions' views")
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side, one thread each")
-    parser.add_argument("--out", help="work folder (default build/checks/flat_timing)")
+    parser.add_argument("--out", help="work folder (default build/checks/flat_timing, "
+                                      "build/checks/eco/flat_timing for the ECO)")
+    parser.add_argument("--revision", choices=layouts.REVISIONS, default="base",
+                        help="eco reads the ECO's slice layouts, with the base's crossbar and top")
     arguments = parser.parse_args()
+    layouts.use_revision(arguments.revision)
 
-    out = os.path.abspath(arguments.out or os.path.join(layouts.OUT, "flat_timing"))
+    out = os.path.abspath(arguments.out or layouts.out_dir("flat_timing"))
     os.makedirs(out, exist_ok=True)
     print("flat timing: ldpc_dec with every partition, commit %s" % layouts.git_commit())
+    if layouts.revision != "base":
+        print("  revision: " + layouts.describe_revision())
     faults = []
 
     # Databases

@@ -11,6 +11,10 @@ PLATFORM = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_H
                                                           "platforms", "asap7")
 PARTITIONS = ["ldpc_slice_ns", "ldpc_slice_we", "ldpc_xbar"]
 LAYOUTS = PARTITIONS + ["ldpc_dec"]
+# Layouts that the ECO re-made; the rest of its revision is the base's
+ECO_LAYOUTS = ["ldpc_slice_ns", "ldpc_slice_we"]
+REVISIONS = ["base", "eco"]
+revision = "base"
 SRAM_MODELS = sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))
                      if name.endswith(".v"))
 
@@ -19,8 +23,26 @@ def level_of(layout):
     return "ldpc_slice" if layout.startswith("ldpc_slice_") else layout
 
 
-def layout_dir(layout):
+def use_revision(name):
+    global revision
+    revision = name
+
+
+def layout_dir(layout, of_revision=None):
+    if (of_revision or revision) == "eco" and layout in ECO_LAYOUTS:
+        return os.path.join(BUILD, "eco", layout)
     return os.path.join(BUILD, level_of(layout), layout)
+
+
+def out_dir(*parts):
+    """Work folder of a check, under eco/ for the ECO revision."""
+    return os.path.join(OUT, *(["eco"] if revision == "eco" else []) + list(parts))
+
+
+def describe_revision():
+    if revision == "base":
+        return "base"
+    return "%s (%s from build/eco, every other layout the base's)" % (revision, ", ".join(ECO_LAYOUTS))
 
 
 def stamp(path):

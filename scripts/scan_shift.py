@@ -25,9 +25,9 @@ def swap_flops(report, chain, first, second):
     print("  swapped positions %d and %d of chain %d in the order read from the report" % (first, second, chain))
 
 
-def read_report(layout):
+def read_report(layout, of_revision=None):
     """Chains of a layout as its scan stage listed them, from scan_in to scan_out."""
-    path = os.path.join(layouts.layout_dir(layout), "reports", "scan_chains.rpt")
+    path = os.path.join(layouts.layout_dir(layout, of_revision), "reports", "scan_chains.rpt")
     chains = {}
     with open(path) as handle:
         for line in handle:
@@ -39,6 +39,40 @@ def read_report(layout):
                 raise ValueError("%s: chain %s skips to position %s" % (path, chain, position))
             members.append(name.strip())
     return path, chains
+
+
+def revise_top_report(top_report, masters, base_reports, reports, faults):
+    """The top's report with each partition segment as the partition's report of this revision lists it."""
+    revised = {}
+    replaced = 0
+    for index, entries in top_report.items():
+        members = []
+        position = 0
+        while position < len(entries):
+            instance = entries[position].rpartition("/")[0]
+            if not instance:
+                members.append(entries[position])
+                position += 1
+                continue
+            segment = []
+            while position < len(entries) and entries[position].startswith(instance + "/"):
+                segment.append(entries[position][len(instance) + 1:])
+                position += 1
+            master = masters.get(instance)
+            chain = next((number for number, names in base_reports.get(master, {}).items() if names == segment), None)
+            if chain is None:
+                faults.append("chain %d of the top's report: the %d flops of %s match no chain of the base's %s"
+                              % (index, len(segment), instance, master))
+                members += ["%s/%s" % (instance, name) for name in segment]
+                continue
+            if reports[master][chain] != segment:
+                replaced += 1
+                print("  top chain %d: %s chain %d, %d flops in the base, %d in %s"
+                      % (index, instance, chain, len(segment), len(reports[master][chain]), layouts.revision))
+            members += ["%s/%s" % (instance, name) for name in reports[master][chain]]
+        revised[index] = members
+    print("  the top's report: %d partition segments taken from the %s reports" % (replaced, layouts.revision))
+    return revised
 
 
 def case_values(level):
@@ -312,15 +346,21 @@ def main():
     parser.add_argument("--layout", required=True, choices=layouts.LAYOUTS)
     parser.add_argument("--stage", help="database to read (final or place); default final, else place")
     parser.add_argument("--swap", help="CHAIN:P:Q swaps two flops in the order read from the report")
-    parser.add_argument("--out", help="work folder (default build/checks/scan/LAYOUT)")
+    parser.add_argument("--out", help="work folder (default build/checks/scan/LAYOUT, "
+                                      "build/checks/eco/scan/LAYOUT for the ECO)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--revision", choices=layouts.REVISIONS, default="base",
+                        help="eco reads the ECO's slice layouts, with the base's crossbar and top")
     arguments = parser.parse_args()
+    layouts.use_revision(arguments.revision)
 
     layout = arguments.layout
     level = layouts.level_of(layout)
-    out = os.path.abspath(arguments.out or os.path.join(layouts.OUT, "scan", layout))
+    out = os.path.abspath(arguments.out or layouts.out_dir("scan", layout))
     os.makedirs(out, exist_ok=True)
     print("scan shift: %s at %g MHz, commit %s" % (layout, 1000 / PERIOD_NS, layouts.git_commit()))
+    if layouts.revision != "base":
+        print("  revision: " + layouts.describe_revision())
 
     # Databases and chain reports
     db, stage = layouts.database(layout, arguments.stage)
@@ -380,6 +420,14 @@ def main():
                                                          len(top_report), layouts.stamp(top_report_path)))
             if os.path.getmtime(top_report_path) > os.path.getmtime(db):
                 faults.append("the top's chain report is newer than %s" % os.path.basename(db))
+
+            # Take the re-made partitions' segments from their own reports, because the top's
+            # report was written against the base's partitions
+            if layouts.revision != "base":
+                masters = {name: master for name, (master, pins) in module.instances.items()
+                           if master in layouts.PARTITIONS}
+                base_reports = {partition: read_report(partition, "base")[1] for partition in layouts.PARTITIONS}
+                top_report = revise_top_report(top_report, masters, base_reports, reports, faults)
         if swap:
             swap_flops(top_report or reports[layouts.PARTITIONS[0]], *swap)
         chains, trace_faults, missing = top_chains(module, partition_ports, reports)
