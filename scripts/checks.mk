@@ -102,3 +102,37 @@ own-checks:
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 own-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad layout-targets-bad clock-skew-bad
+
+# The scan shift and flat timing on the ECO revision: the ECO's slice layouts from
+# build/eco, the base's crossbar and top
+ECO_CHECK_LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_dec
+define scan_shift_eco_rule
+.PHONY: scan-shift-eco-$(1)
+scan-shift-eco-$(1):
+	$$(CHECKS_ENV) $$(PYTHON) scripts/scan_shift.py --revision eco --layout $(1) $(if $(filter ldpc_dec,$(1)),$$(if $$(TOP_STAGE),--stage $$(TOP_STAGE)))
+endef
+$(foreach layout,$(ECO_CHECK_LAYOUTS),$(eval $(call scan_shift_eco_rule,$(layout))))
+
+.PHONY: scan-shift-eco scan-shift-eco-bad flat-timing-eco flat-timing-eco-bad
+scan-shift-eco: $(addprefix scan-shift-eco-,$(ECO_CHECK_LAYOUTS))
+
+scan-shift-eco-bad:
+	$(call expect_fail,scan-shift-eco-bad,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --revision eco --layout ldpc_slice_ns \
+	    --swap 3:10:753 --out $(CHECKS)/eco/bad/scan,the ECO's new flop at position 753 of chain 3 swapped with position 10)
+
+flat-timing-eco:
+	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --revision eco --jobs $(FLAT_JOBS) \
+	    $(if $(TOP_STAGE),--stage $(TOP_STAGE))
+
+flat-timing-eco-bad:
+	$(call expect_fail,flat-timing-eco-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
+	    --revision eco --corners SS --modes func --no-views --out $(CHECKS)/eco/bad/flat_timing \
+	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice)
+
+.PHONY: own-checks-eco own-checks-eco-bad
+own-checks-eco:
+	@failed=0; for check in scan-shift-eco flat-timing-eco; do \
+	    echo "own check: $$check"; $(MAKE) -k --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; echo "own checks, ECO revision: $$failed failed"; [ $$failed -eq 0 ]
+
+own-checks-eco-bad: scan-shift-eco-bad flat-timing-eco-bad
