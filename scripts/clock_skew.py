@@ -35,13 +35,13 @@ def macro_libraries(layout, corner):
     return files
 
 
-def session(layout, corner, db, out):
+def session(layout, corner, db, spef, out):
     level = layouts.level_of(layout)
     log = os.path.join(out, "%s_%s.log" % (layout, corner))
     code = layouts.run_pnr(os.path.join(layouts.ROOT, "scripts", "clock_skew.tcl"), {
         "SKEW_CORNER": corner, "SKEW_DB": db, "SKEW_LIBS": " ".join(macro_libraries(layout, corner)),
         "SKEW_SDC": os.path.join(layouts.ROOT, "constraints", "%s.func.sdc" % level),
-        "SKEW_SPEF": os.path.join(layouts.layout_dir(layout), "final.spef")}, log)
+        "SKEW_SPEF": spef}, log)
     with open(log) as handle:
         text = handle.read()
     return layout, corner, code, text, log
@@ -60,7 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay and skew of the routed layouts.")
     parser.add_argument("--layout", action="append", choices=layouts.LAYOUTS)
     parser.add_argument("--corners", default="SS,FF")
-    parser.add_argument("--db", action="append", default=[], help="LAYOUT=FILE reads another routed database")
+    parser.add_argument("--db", action="append", default=[],
+                        help="LAYOUT=FILE reads another routed database, with the final.spef beside it")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", help="work folder (default build/checks/clock_skew)")
     arguments = parser.parse_args()
@@ -78,13 +79,19 @@ def main():
             print("  %s: %s" % (layout, "no database" if not db else layouts.describe(layout, db, stage)
                                 + ": no clock tree, not measured"))
             continue
-        print("  " + layouts.describe(layout, db, stage))
+        # The parasitics beside the database: another database never takes the base's
+        spef = os.path.join(os.path.dirname(db), "final.spef")
+        if not os.path.exists(spef):
+            faults.append("%s: no parasitics %s beside the database" % (layout, os.path.relpath(spef, layouts.ROOT)))
+            print("  %s: no parasitics beside %s, not measured" % (layout, db))
+            continue
+        print("  " + layouts.describe(layout, db, stage) + ", parasitics " + os.path.relpath(spef, layouts.ROOT))
         for corner in arguments.corners.split(","):
-            jobs.append((layout, corner, db))
+            jobs.append((layout, corner, db, spef))
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(session, layout, corner, db, out) for layout, corner, db in jobs]
+        futures = [pool.submit(session, layout, corner, db, spef, out) for layout, corner, db, spef in jobs]
         for future in concurrent.futures.as_completed(futures):
             layout, corner, code, text, log = future.result()
             figures = parse(text)
@@ -94,7 +101,7 @@ def main():
 
     print("\n  %-14s %-8s %-6s %-6s %6s %18s %9s %7s" % ("layout", "clock", "corner", "sinks", "count",
                                                          "insertion (ps)", "skew (ps)", "limit"))
-    for layout, corner, db in jobs:
+    for layout, corner, db, spef in jobs:
         limit = float(settings_of(layouts.level_of(layout)).get("clock_max_skew", 0) or 0)
         for (clock, kind), (sinks, low, high, skew) in sorted(results.get((layout, corner), {}).items()):
             if kind == "flop":
