@@ -88,20 +88,38 @@ clock-skew:
 
 clock-skew-bad:
 	@mkdir -p $(CHECKS)/bad
-	BAD_SOURCE=build/ldpc_xbar/ldpc_xbar/final.odb BAD_OUT=$(CHECKS)/bad/ldpc_xbar_slow_leaf.odb \
+	@mkdir -p $(CHECKS)/bad/slow_leaf
+	BAD_SOURCE=build/ldpc_xbar/ldpc_xbar/final.odb BAD_OUT=$(CHECKS)/bad/slow_leaf/final.odb \
 	    $(PNR_RUN) tests/unit/check_slow_clock_leaf.tcl > $(CHECKS)/bad/slow_leaf.log 2>&1
 	@grep "^bad input" $(CHECKS)/bad/slow_leaf.log
+	@# The wires are the crossbar's, so are its parasitics
+	cp build/ldpc_xbar/ldpc_xbar/final.spef $(CHECKS)/bad/slow_leaf/final.spef
 	$(call expect_fail,clock-skew-bad,$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py --layout ldpc_xbar \
-	    --db ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_slow_leaf.odb --out $(CHECKS)/bad/clock_skew,one clock leaf of the crossbar on a slow buffer)
+	    --db ldpc_xbar=$(CHECKS)/bad/slow_leaf/final.odb --out $(CHECKS)/bad/clock_skew,one clock leaf of the crossbar on a slow buffer)
+
+# Static drop of the top with each partition's current spread over the vias on its
+# supply pins, where the sign-off's drop item puts it on one node; it reads the whole
+# runs' power (the top's instance table, each partition's own figure)
+IR_ESTIMATE = PNR_RUN="$(PNR_RUN)" $(PYTHON) scripts/ir_estimate.py
+.PHONY: ir-estimate ir-estimate-bad ir-estimate-eco
+ir-estimate:
+	$(IR_ESTIMATE)
+
+ir-estimate-bad:
+	$(call expect_fail,ir-estimate-bad,$(IR_ESTIMATE) --model point --out $(CHECKS)/bad/ir_estimate,each partition's current on the one via array nearest its centre)
+
+ir-estimate-eco:
+	$(IR_ESTIMATE) --run build/signoff/ldpc_dec_eco --partition-run ldpc_slice_ns=build/signoff/ldpc_slice_ns_eco \
+	    --partition-run ldpc_slice_we=build/signoff/ldpc_slice_we_eco --out $(CHECKS)/eco/ir_estimate
 
 # Every own check, and every check on its bad input
 .PHONY: own-checks own-checks-bad
 own-checks:
-	@failed=0; for check in scan-shift reset-x flat-timing layout-utilization layout-slvt layout-channels clock-skew; do \
+	@failed=0; for check in scan-shift reset-x flat-timing layout-utilization layout-slvt layout-channels clock-skew ir-estimate; do \
 	    echo "own check: $$check"; $(MAKE) -k --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-own-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad layout-targets-bad clock-skew-bad
+own-checks-bad: scan-shift-bad reset-x-bad flat-timing-bad layout-targets-bad clock-skew-bad ir-estimate-bad
 
 # The scan shift and flat timing on the ECO revision: the ECO's slice layouts from
 # build/eco, the base's crossbar and top
@@ -131,7 +149,7 @@ flat-timing-eco-bad:
 
 .PHONY: own-checks-eco own-checks-eco-bad
 own-checks-eco:
-	@failed=0; for check in scan-shift-eco flat-timing-eco; do \
+	@failed=0; for check in scan-shift-eco flat-timing-eco ir-estimate-eco; do \
 	    echo "own check: $$check"; $(MAKE) -k --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; echo "own checks, ECO revision: $$failed failed"; [ $$failed -eq 0 ]
 
