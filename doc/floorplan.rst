@@ -171,9 +171,9 @@ Power
 
 Each partition has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um every 5.4 um. The slice has its M5 straps every 2.7 um, which brings its static drop under the budget. The M6 straps are the partition's supply pins. Every SRAM has a macro grid of its own M5 straps (every 2.16 um) that joins its M4 rails to the M6 straps. Rows end one row short of each macro's keep-out, so no row is left in the gap between two stacked SRAMs, where no strap reaches it.
 
-The top adds M7 straps (0.544 um every 10.8 um), which join the partitions' M6 pins through a macro grid, and M8 and M9 straps (1.6 um every 25 um, VDD and VSS alternating). The vias from M6 to M7 and from M8 to M9 are set to cut pitches of 0.078 um and 0.114 um to keep the via spacing rules. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um for them.
+The top adds M7 straps (0.544 um every 10.8 um), which join the partitions' M6 pins through a macro grid, and M8 and M9 straps (1.6 um every 12.5 um for each rail, VDD and VSS alternating every 6.25 um). At 25 um the partitions' current, about 160 mA a slice, dropped 1.86 % in the top's M7 to M9 grid before the slice's own 0.36 %, over the top's 2 % share; at 12.5 um the project's own estimate of the spread load (``make ir-estimate``) gives 0.96 % in all at the north slice (run record Top supply grid). M7 carries the top's signals and keeps its pitch. The vias from M6 to M7 and from M8 to M9 are set to cut pitches of 0.078 um and 0.114 um to keep the via spacing rules. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm/um for them.
 
-The M9 straps are fed from the chip's bump array. The assumed array has a pitch of 50 um with VDD and VSS in alternate columns, so each M9 strap lies under one bump column and each rail has a bump every 50 um along its straps. The static IR-drop budget is 1 % of the supply in each partition and 2 % in the top.
+The M9 straps are fed from the chip's bump array. The assumed array has a pitch of 50 um with VDD and VSS in alternate columns, so a few of each rail's M9 straps lie under a bump column of that rail and have a bump every 50 um along them; the M8 straps spread the current to the straps between. The sign-off and the own estimate both feed every M9 strap along its length, so neither counts that spread. The static IR-drop budget is 1 % of the supply in each partition and 2 % in the top.
 
 .. list-table:: Static drop of the placed partitions, fed at their M6 pins
    :header-rows: 1

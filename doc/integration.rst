@@ -73,9 +73,9 @@ The ``scan_in`` bits stand in two groups, each beside the slices that its chains
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps. Each strap is 1.6 um wide and runs the full height of the die, from y = 1.07 to 359.92 um. ``VDD`` straps are centred at x = 19.58 + 25k um and ``VSS`` straps at x = 7.08 + 25k um, for k = 0 to 19, so the two alternate every 12.5 um. The chip must land its supply on every M9 strap, and no other layer carries a supply pin.
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps. Each strap is 1.6 um wide and runs the full height of the die, from y = 1.07 to 359.92 um. ``VDD`` straps are centred at x = 13.33 + 12.5k um and ``VSS`` straps at x = 7.08 + 12.5k um, for k = 0 to 39, so the two alternate every 6.25 um. The chip must land its supply on every M9 strap, and no other layer carries a supply pin.
 
-The top's grid was sized for a bump array of 50 um pitch with ``VDD`` and ``VSS`` in alternate columns (floorplan document, section Power). The static IR-drop budget is 3 % of the supply on each rail, from the bumps down to each cell. The top's grid takes 2 % of it and each partition's own grid 1 %. Drop before the bumps is the chip's. The sign-off analysis feeds each M9 strap along its whole length rather than at bumps, so its figure for the top leaves out the spread from the bumps into the straps. Check the drop again with the chip's real bumps.
+The top's grid was sized for a bump array of 50 um pitch with ``VDD`` and ``VSS`` in alternate columns (floorplan document, section Power); each bump column lies over one M9 strap of its rail. The static IR-drop budget is 3 % of the supply on each rail, from the bumps down to each cell. The top's grid takes 2 % of it and each partition's own grid 1 %. Drop before the bumps is the chip's. The sign-off analysis feeds each M9 strap along its whole length rather than at bumps, so its figure for the top leaves out the spread from the bumps into the straps. Check the drop again with the chip's real bumps.
 
 Control port and start-up
 -------------------------
