@@ -221,11 +221,27 @@ signoff-layouts:
 	$(MAKE) --no-print-directory $(foreach p,ldpc_xbar ldpc_slice_ns ldpc_slice_we,signoff-files-$(p) abstract-$(p))
 	$(MAKE) --no-print-directory signoff-files-ldpc_dec
 
-signoff: signoff-layouts
-	@failed=0; for run in $(PARTITION_RUNS) signoff/ldpc_dec.toml; do \
+# The ECO revision's layouts: the ECO on each slice's routed database, its views, and
+# the top's GDS with the ECO slices (eco/eco.mk); they start from the base's layouts
+.PHONY: signoff-eco-layouts
+signoff-eco-layouts: signoff-layouts
+	$(MAKE) --no-print-directory $(foreach p,$(ECO_LAYOUTS),eco-layout-$(p) eco-views-$(p)) eco-top-gds
+
+# Both revisions: the base's partitions, the ECO's slices (from the patched copy), the
+# base's top, the top with the ECO slices, then the own checks of each revision
+ECO_PARTITION_RUNS := signoff/ldpc_slice_ns_eco.toml signoff/ldpc_slice_we_eco.toml
+signoff: signoff-layouts signoff-eco-layouts
+	@failed=0; for run in $(PARTITION_RUNS); do \
 	    echo "signoff: $$run"; signoff run $$run $(SIGNOFF_FLAGS) || failed=1; \
 	done; \
+	for run in $(ECO_PARTITION_RUNS); do \
+	    echo "signoff: $$run (ECO revision)"; (cd $(ECO_SRC) && signoff run $$run $(SIGNOFF_FLAGS)) || failed=1; \
+	done; \
+	echo "signoff: signoff/ldpc_dec.toml"; signoff run signoff/ldpc_dec.toml $(SIGNOFF_FLAGS) || failed=1; \
+	echo "signoff: signoff/ldpc_dec_eco.toml (ECO revision)"; \
+	(cd $(ECO_SRC) && signoff run signoff/ldpc_dec_eco.toml $(SIGNOFF_FLAGS)) || failed=1; \
 	echo "signoff: the project's own checks"; $(MAKE) --no-print-directory own-checks || failed=1; \
+	echo "signoff: the project's own checks on the ECO revision"; $(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	[ $$failed -eq 0 ]
 
 .PHONY: help
@@ -243,7 +259,7 @@ help:
 	@echo "equiv              equivalence of the placed slice (ns) with its RTL"
 	@echo "ci                 every check of continuous integration, timed"
 	@echo "ci-floorplan       floorplan check of the slice (ns) after global placement"
-	@echo "signoff            every layout to GDS, the whole sign-off of every level, then the own checks"
+	@echo "signoff            both revisions' layouts to GDS, the whole sign-off of every level of each, then the own checks"
 	@echo "floorplan-LAYOUT   floorplan, pins, macros, grid and scan swap of one layout"
 	@echo "gpl-LAYOUT         the same, then global placement"
 	@echo "place-LAYOUT       the same, then repair, detailed placement, the floorplan check and a picture"

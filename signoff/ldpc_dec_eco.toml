@@ -51,10 +51,10 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, which also feeds the first slice of each chain from the top's own head flops instead of the scan_in port; with scan_en at 0 a slice's scan_in reaches no register"
 
 # Hardened partitions: the slices' views and GDS from their ECO layouts, the crossbar's
 # from the base
@@ -62,6 +62,8 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 name = "ldpc_slice_ns"
 lef = "build/eco/ldpc_slice_ns/abstract/ldpc_slice_ns.lef"
 gds = "build/eco/ldpc_slice_ns/final.gds"
+# the ECO layout's own whole run, for the power and the check of levels
+report = "build/signoff/ldpc_slice_ns_eco/report.json"
 
 [macro.lib]
 SS = "build/eco/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib"
@@ -72,6 +74,8 @@ FF = "build/eco/ldpc_slice_ns/abstract/ldpc_slice_ns_FF.lib"
 name = "ldpc_slice_we"
 lef = "build/eco/ldpc_slice_we/abstract/ldpc_slice_we.lef"
 gds = "build/eco/ldpc_slice_we/final.gds"
+# the ECO layout's own whole run, for the power and the check of levels
+report = "build/signoff/ldpc_slice_we_eco/report.json"
 
 [macro.lib]
 SS = "build/eco/ldpc_slice_we/abstract/ldpc_slice_we_SS.lib"
