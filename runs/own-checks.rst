@@ -366,3 +366,170 @@ Open points
 - The flat timing reads only the slow and fast corners and checks neither transition nor capacitance limits, which the sign-off judges.
 - The reset check makes no access, so ``bresp`` and ``rresp`` are checked only if a response appears.
 - The scan shift simulation uses the four-state simulator alone; Verilator, which needs models without UDPs, was not tried.
+
+ECO revision
+------------
+
+The ECO revision of the decoder differs from the base in its two slice layouts alone, which the ECO rebuilt from the base's routed databases (run record "Second offset: patch and ECO of both slice layouts"). Its new flip-flops join existing scan chains, and its port ``cmd_rd_row_flag``, unread in the base, now feeds a register. The scan shift and the flat timing read that revision when you give them ``--revision eco``. The slice layouts' databases, parasitics, chain reports and views then come from ``build/eco/LAYOUT/``, and the crossbar and the top stay the base's. Without the option both checks read the base exactly as before, and ``make scan-shift-ldpc_slice_ns`` gives the same lines before and after the change (the commit in the first line aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make own-checks-eco``
+     - ``scan-shift-eco``, ``flat-timing-eco`` and the static drop estimate of the ECO revision, and counts the failures
+   * - ``make scan-shift-eco``
+     - the scan shift of both ECO slice layouts and of the top with them
+   * - ``make flat-timing-eco``
+     - the flat timing of the top with both ECO slices
+   * - ``make own-checks-eco-bad``
+     - ``scan-shift-eco-bad`` and ``flat-timing-eco-bad``
+
+The top's chain report was written against the base's slices, so at the top the check replaces each slice segment of that report with the same chain from the ECO layout's own report. A segment is replaced only if it equals a chain of the base's report, and any other segment is a fault. Six segments were replaced, and the chains traced through the netlists then agree with the report.
+
+``make own-checks-eco THREADS=4`` ran on 2026-12-20 with the scripts of commit 910e7b4, before the static drop estimate joined it, on these databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Database, parasitics and chain report
+     - Written (UTC)
+   * - ``ldpc_slice_ns``
+     - ``build/eco/ldpc_slice_ns/``, ``final.odb``, ``final.spef``, ``reports/scan_chains.rpt``, views in ``abstract/``
+     - 16:04:19, 16:04:22, 16:04:10
+   * - ``ldpc_slice_we``
+     - ``build/eco/ldpc_slice_we/``, the same files
+     - 16:04:16, 16:04:19, 16:04:10
+   * - ``ldpc_xbar``
+     - ``build/ldpc_xbar/ldpc_xbar/``, the base's
+     - 11:35:32, 11:35:34, 11:34:28
+   * - ``ldpc_dec``
+     - ``build/ldpc_dec/ldpc_dec/``, the base's, routed
+     - 16:26:04, 16:26:07, 16:24:02
+
+Scan shift
+~~~~~~~~~~
+
+Every chain passes on the ECO revision. The wide slice's eight new flip-flops all join chain 3, and the tall slice's join chain 3 (one) and chain 4 (seven). At the top, chains 3, 4, 11 and 12 pass through those slice chains and grow by the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Chains
+     - Flip-flops per chain
+     - Flip-flops
+     - Verdict
+   * - slice, ``ns``
+     - 8
+     - 1,142 for chain 3, else 1,133 or 1,134 as in the base
+     - 9,078
+     - pass
+   * - slice, ``we``
+     - 8
+     - 1,135 for chain 3 and 1,141 for chain 4, else as in the base
+     - 9,078
+     - pass
+   * - top with the ECO slices
+     - 16
+     - 2,661 (chain 3), 2,658 (chains 4 and 12), 3,139 (chain 11), else as in the base
+     - 44,368
+     - pass
+
+Flat timing
+~~~~~~~~~~~
+
+The flat timing fails on the ECO revision in the functional mode at SS, on setup alone:
+
+.. list-table:: Worst slack and TNS (ps), ECO revision against the base on the same top
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Flat, ECO
+     - Through the views, ECO
+     - Flat, base
+     - Through the views, base
+   * - func
+     - setup, SS
+     - -658.2 (TNS -795.1)
+     - -678.4 (TNS -837.4)
+     - +32.2
+     - +99.3
+   * - func
+     - hold, SS
+     - +22.8
+     - +25.3
+     - +23.3
+     - +25.3
+   * - func
+     - hold, FF
+     - +9.3
+     - +11.4
+     - +9.3
+     - +11.4
+   * - shift
+     - setup, SS
+     - +4,320.3
+     - +4,320.3
+     - +4,320.3
+     - +4,320.3
+   * - shift
+     - hold, SS
+     - +24.8
+     - +39.0
+     - +24.8
+     - +39.0
+   * - shift
+     - hold, FF
+     - +9.5
+     - +14.6
+     - +9.5
+     - +14.6
+
+The base's figures come from the same script without ``--revision`` on the same databases, written to ``build/checks/eco/base_flat_timing``, and the base passes there. Three paths fail on the ECO revision. All three start at the top's register ``u_controller.u_issue.cmd_rd_row_flag`` and end at the ECO's new register ``u_core.u_command.row_flag`` of a slice copy: -658.2 ps into ``g_slice[2]``, -100.9 ps into ``g_slice[3]`` and -36.1 ps into ``g_slice[1]``. The copy ``g_slice[0]`` meets it. The top's net to the far slice runs through an inverter and 12 buffers and reaches the slice's pin 1,295 ps after the launching clock edge, in a period of 941.2 ps:
+
+.. code-block:: text
+
+    525.44 ^ u_controller.u_issue.cmd_rd_row_flag$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    615.49 v u_controller.u_issue.cmd_rd_row_flag$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    697.34 ^ _16602_/Y (INVx1_ASAP7_75t_R)
+    ...
+   1820.16 ^ load_slew5870/Y (BUFx3_ASAP7_75t_R)
+   1951.43 ^ g_slice[2].g_ns.u_slice/eco_port_buffer_cmd_rd_row_flag/Y (BUFx4_ASAP7_75t_R)
+   2013.48 ^ g_slice[2].g_ns.u_slice/u_core.u_command.row_flag$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   1355.33   data required time
+   -658.16   slack (VIOLATED)
+
+The cause lies at the top. In the base's timing views of both slices ``cmd_rd_row_flag`` is an input with no timing arc (0.005 fF), so the top's layout never timed this net and only repaired its slew and load. The ECO's views give the pin setup and hold arcs to ``clk`` and 15.0 fF, and the slices' own constraints budget 564.7 ps for it, as for every input from the top. The ECO slices pass their own setup, but the top with them does not. The ECO's LEF files are identical to the base's (section "Sign-off items" of the ECO's record), but its timing views are not, so the top's layout must have its timing repaired on this net before the top with the ECO slices can pass. The design and the ECO were left as they are.
+
+The worst hold at SS in the functional mode drops by 0.5 ps to +22.8 ps, inside a wide copy (``write_back_half[1]`` to the scan input of ``closed_state[1][3][1]``). Every other figure equals the base's. The drivers without parasitics are as in the base (30 in each wide copy, 28 in each tall one, 26 at the top).
+
+A first run with the same scripts (as local changes on commit f464d85) read the top of 11:38:16, which another run then replaced. It failed in the same way: -670.7 ps flat (TNS -890.0) and -691.5 ps through the views, on the same three paths (-670.7, -110.0 and -109.3 ps), where the base's run on that top had given +32.2 ps. Its other figures equalled that base run's, and the scan shift gave the same chains on that top.
+
+Checks on bad inputs
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - How the check fails
+   * - ``make scan-shift-eco-bad``
+     - the ECO's new flip-flop at position 753 of the wide slice's chain 3 (``codeword_flag_offset[0]``) swapped with position 10 in the order read from the report
+     - 14 mismatches on chain 3 (``chain 3: flop at 753 holds 0 after 1143 edges, 1 expected``)
+   * - ``make flat-timing-eco-bad``
+     - the ECO wide slice's parasitics read onto the tall copy ``g_slice[1]``, functional mode at SS alone
+     - 62,110 drivers of ``g_slice[1]`` and 516 of the crossbar without parasitics, against a limit of 100 a copy, and hold -12.3 ps at SS
+
+Both ran on the first run's databases (the top of 11:38:16). The flat bad case also reports the setup failure above (-670.7 ps), which the good input has too, so its verdict rests on the parasitics and on hold.
+
+Not checked
+~~~~~~~~~~~
+
+- The reset check, the floorplan targets and the clock skew were not run on the ECO revision, nor was the static drop estimate that ``make own-checks-eco`` now also runs.
+- The top's own layout was not re-timed with the ECO slices' views, and no top-level repair was tried.
+- The scan shift writes each slice's netlist from its ECO database and does not read the ECO's ``final.v``.
