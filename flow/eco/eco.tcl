@@ -432,6 +432,68 @@ if {$hold_slack < 0} {
     route_changes 2
 }
 
+# N-well taps: the base leaves the window's rows empty, so a run of new cells there
+# that abuts no cell outside the window has an n-well that reaches no tap. A gap of one
+# site, too narrow for a tap, is filled so that the runs on either side join; then a tap
+# cell abuts each run that still touches nothing outside the window. Neither has a
+# signal pin or needs routing.
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_width [$tap_master getWidth]
+set gap_master [$db findMaster FILLERxp5_ASAP7_75t_R]
+set gap_width [$gap_master getWidth]
+set taps 0
+set gaps 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y0 [$row_box yMin]
+    set row_y1 [$row_box yMax]
+    if {$row_y1 <= $window_y0 || $row_y0 >= $window_y1} continue
+    # Occupied stretches of the row across the window; the cells beyond its edges anchor,
+    # up to the last whole site outside each edge
+    set origin [lindex [$row getOrigin] 0]
+    set site [[$row getSite] getWidth]
+    set edge_x0 [expr {$origin + (($window_x0 - $origin) / $site) * $site}]
+    set edge_x1 [expr {$origin + (($window_x1 - $origin + $site - 1) / $site) * $site}]
+    set cells [list [list [expr {$edge_x0 - $tap_width}] $edge_x0 1] [list $edge_x1 [expr {$edge_x1 + $tap_width}] 1]]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMin] != $row_y0 || [$box xMax] <= $window_x0 || [$box xMin] >= $window_x1} continue
+        lappend cells [list [$box xMin] [$box xMax] 0]
+    }
+    set runs {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x0 x1 anchored
+        set gap [expr {[llength $runs] ? $x0 - [lindex $runs end 1] : $tap_width}]
+        if {$gap < $tap_width} {
+            # Fill a gap too narrow for a tap, site by site, and join the runs
+            for {set x [lindex $runs end 1]} {$x + $gap_width <= $x0} {incr x $gap_width} {
+                set filler [odb::dbInst_create $block $gap_master eco_gap_$gaps]
+                $filler setOrient [$row getOrient]
+                $filler setLocation $x $row_y0
+                $filler setPlacementStatus PLACED
+                incr gaps
+            }
+            lset runs end 1 [expr {max([lindex $runs end 1], $x1)}]
+            lset runs end 2 [expr {[lindex $runs end 2] || $anchored}]
+        } else {
+            lappend runs [list $x0 $x1 $anchored]
+        }
+    }
+    foreach run $runs {
+        lassign $run x0 x1 anchored
+        if {$anchored} continue
+        # Runs stand at least a tap's width apart, so the site before this one is free
+        set tap [odb::dbInst_create $block $tap_master eco_tap_$taps]
+        $tap setOrient [$row getOrient]
+        $tap setLocation [expr {$x0 - $tap_width}] $row_y0
+        $tap setPlacementStatus PLACED
+        lappend new_cells $tap
+        incr taps
+    }
+}
+global_connect
+puts "eco: $taps tap cells beside runs of new cells, $gaps one-site gaps filled"
+
 check_placement
 check_supplies
 check_port_buffers
