@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Bounds that a level sets on nets its views leave untimed
+if {[llength [info procs bound_reserved_inputs]]} { bound_reserved_inputs }
 
 # Repair hold at SS and FF, and setup at SS, on extracted parasitics. The margin
 # covers what the estimates of global routing missed on the paths between the clocks.

@@ -46,3 +46,37 @@ set fill_cells {}
 foreach flavour {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# Inputs of the slices that the base design leaves unread and the ECO revision reads
+# (the row flag of the command bus): the base slices' views give them no timing arc, so
+# repair would leave their nets untimed, and the top would miss setup with the ECO
+# slices. The flow bounds each such net by the budget of the slices' command inputs,
+# 60 % of the period after the clock reaches the slice's clk pin (constraints document,
+# Partition port budgets), from the tree's latencies when it is built.
+set reserved_slice_inputs {cmd_rd_row_flag}
+set reserved_input_budget 0.6
+proc bound_reserved_inputs {} {
+    set period [get_property [get_clocks clk] period]
+    set bounded 0
+    foreach inst [get_cells g_slice*] {
+        if {![string match ldpc_slice_* [get_property $inst ref_name]]} continue
+        set clock_pin ""
+        set inputs {}
+        foreach pin [get_pins -of_objects $inst] {
+            set name [get_property $pin lib_pin_name]
+            if {$name eq "clk"} { set clock_pin $pin }
+            if {$name in $::reserved_slice_inputs} { lappend inputs $pin }
+        }
+        if {$clock_pin eq "" || [llength $inputs] != [llength $::reserved_slice_inputs]} {
+            error "reserved inputs: [get_full_name $inst] lacks its clk pin or one of $::reserved_slice_inputs"
+        }
+        set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+        set latency [expr {$built ? [get_property $clock_pin arrival_max_rise] : 0.0}]
+        foreach pin $inputs {
+            set_max_delay [expr {$latency + $::reserved_input_budget * $period}] -to $pin
+            incr bounded
+        }
+    }
+    if {$bounded != 4 * [llength $::reserved_slice_inputs]} { error "reserved inputs: $bounded pins bounded" }
+    puts "reserved inputs: $bounded slice pins bounded to [expr {$::reserved_input_budget * $period}] ps after their clock"
+}

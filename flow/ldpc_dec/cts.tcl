@@ -111,6 +111,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $results/reports/cts_clock_before_repair.rpt
+bound_reserved_inputs
 
 # Setup at the slow corner, then hold at the slow and fast ones
 repair_timing -setup -skip_last_gasp

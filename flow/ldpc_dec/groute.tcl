@@ -22,6 +22,7 @@ report_overflow $results/reports/groute_congestion.rpt
 # margin, because the control-port crossings, long chains of hold cells, read about
 # 40 ps worse once routed than the estimate here gives.
 estimate_parasitics -global_routing
+bound_reserved_inputs
 repair_timing -setup -setup_margin $groute_setup_margin -skip_last_gasp
 repair_hold $hold_margin
 

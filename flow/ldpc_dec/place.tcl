@@ -28,3 +28,6 @@ foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+
     }
 }
 puts "span nets: $freed freed for repair of their slew"
+
+# Bound the nets to the slices' reserved inputs before the repair
+bound_reserved_inputs

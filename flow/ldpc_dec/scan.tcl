@@ -349,6 +349,7 @@ puts "scan: [llength $order] tail flops, [expr {2 * $chains}] at the ports, in $
 # scan wires; then repair setup, since the heads and tails make new paths
 buffer_bare_ports $port_buffer
 estimate_parasitics -placement
+bound_reserved_inputs
 repair_design
 repair_timing -setup -skip_last_gasp
 detailed_placement
