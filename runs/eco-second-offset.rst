@@ -141,12 +141,19 @@ On commit c0c365f, with the register still at 0x0108, the wide layout's configur
 
 The views of both ECO layouts (``make eco-views-LAYOUT``) give LEF files identical to the base's, so the top needs no new abstract, and ``make eco-top-gds`` merged the top's GDS with the ECO slices (2,980,886 instances, as many as the base's merge). The top's configuration with the ECO slices, ``signoff/ldpc_dec_eco.toml``, is a draft: its items were not run on the merged GDS.
 
+Taps, the top's row-flag net and the whole sign-off
+---------------------------------------------------
+
+On commit b274226 the first whole sign-off of the wide ECO slice failed LVS alone: ``wells: 3 n-wells reach no tap (fill every row)`` at (63.6, 22.4), (61.4, 24.0) and (63.1, 24.5) um, inside the window. The base leaves the window's rows empty, so a run of new cells there that abuts no cell outside the window has an n-well of its own. The ECO script now fills a gap of one site between two runs, which is too narrow for a tap, and puts a tap cell against each run that still touches nothing outside the window (commit a00d3a0): 8 taps and 1 filler in the wide slice, 6 taps and 2 fillers in the tall one. The window's edges are taken to the last whole site, since the tall slice's window does not end on its row's site grid (the first try there stopped on a cell off the grid, DPL-0006). The sign-off counts neither taps nor fillers among the cells added (72 and 59, as before), and its LVS then passes.
+
+The project's own flat timing of the ECO revision (section ECO revision of the own checks' record) failed setup by 658.2 ps on the top's net from ``u_controller.u_issue.cmd_rd_row_flag`` to the ECO's new ``row_flag`` register of the south slice. The base slices leave ``cmd_rd_row_flag`` unread, so their views give the pin no timing arc, and the top's repair never timed the net (1,295 ps from the launching clock edge). The top's layout flow now holds that net to the slices' budget for command inputs, 60 % of the period after the clock reaches the slice's pin, from placement to the repair on the routed database (commit fe9caff). The rebuilt top meets setup at +48.6 ps in its own report, and the flat timing of the ECO revision then passes: +32.0 ps setup at SS flat (+48.6 through the views), +22.8 and +9.3 ps hold at SS and FF. The top's own layout is the same in both revisions, so this is a change of the base's top, made before either revision is released.
+
+Both ECO slice layouts were then signed off whole from the patched copy of commit fe9caff, SIGNOFF PASS, and the top with them after the base's top (run record Whole sign-off of both revisions).
+
 Not done or not checked
 -----------------------
 
-* No whole sign-off of either ECO slice or of the top with them. The top's levels item needs the whole slice runs first.
-* Gate simulation, DRC, LVS, drop, power, antenna and the crossing check were not run on the ECO layouts.
-* The kept window was left without fill, as the base leaves it: its free sites would take more fill cells than the ECO may add.
+* The kept window is left without fill, as the base leaves it, apart from the taps and one-site fillers above.
 * The frozen exceptions name the swept gates as the present base layouts have them. A base laid out again can name them otherwise, and frozen then fails until the list follows.
-* The new flip-flops join the chains that pass the window, so the chains are no longer within one flip-flop of each other. In the wide layout all eight join chain 3 (1,134 to 1,142 flip-flops); in the tall layout chain 3 gains one and chain 4 seven. Every stage inverts, so the outputs of the tall layout's chains 3 and 4 change polarity. ``build/eco/LAYOUT/reports/scan_chains.rpt`` holds the new order, and the project's own scan check has not been run on it.
+* The new flip-flops join the chains that pass the window, so the chains are no longer within one flip-flop of each other. In the wide layout all eight join chain 3 (1,134 to 1,142 flip-flops); in the tall layout chain 3 gains one and chain 4 seven. Every stage inverts, so the outputs of the tall layout's chains 3 and 4 change polarity. ``build/eco/LAYOUT/reports/scan_chains.rpt`` holds the new order, and the project's own scan check passes on it (``make scan-shift-eco``).
 
