@@ -12,9 +12,11 @@ synth = "build/ldpc_dec/synth/ldpc_dec.v"
 def = "build/ldpc_dec/final/ldpc_dec.def"
 gds = "build/eco/ldpc_dec/final.gds"
 
-# The top's own layout stays as the base routed it: netlist, cells, wires, pins and clock tree
+# The top's own layout stays as the base routed it: netlist, cells, wires, pins and clock
+# tree. The start is the routed database that the base's layout flow wrote; the files
+# above are the copy of it that the base's sign-off reads.
 [frozen]
-start = "build/ldpc_dec/final/ldpc_dec.def"
+start = "build/ldpc_dec/ldpc_dec/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # The second-offset run, which the design description has no room for
