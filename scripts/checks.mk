@@ -147,10 +147,21 @@ flat-timing-eco-bad:
 	    --revision eco --corners SS --modes func --no-views --out $(CHECKS)/eco/bad/flat_timing \
 	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice)
 
+# The ECO revision keeps the top's own layout as the base routed it: the DEF that the
+# ECO top's sign-off reads is the base flow's routed DEF, byte for byte
+ECO_TOP_DEF := build/ldpc_dec/final/ldpc_dec.def
+.PHONY: eco-top-frozen eco-top-frozen-bad
+eco-top-frozen:
+	cmp build/ldpc_dec/ldpc_dec/final.def $(ECO_TOP_DEF)
+	@echo "eco top frozen: PASS, $(ECO_TOP_DEF) is the base's routed DEF byte for byte"
+
+eco-top-frozen-bad:
+	$(call expect_fail,eco-top-frozen-bad,cmp -s build/ldpc_dec/ldpc_dec/route.def $(ECO_TOP_DEF),the base top's DEF before its repair and fill)
+
 .PHONY: own-checks-eco own-checks-eco-bad
 own-checks-eco:
-	@failed=0; for check in scan-shift-eco flat-timing-eco ir-estimate-eco; do \
+	@failed=0; for check in scan-shift-eco flat-timing-eco ir-estimate-eco eco-top-frozen; do \
 	    echo "own check: $$check"; $(MAKE) -k --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; echo "own checks, ECO revision: $$failed failed"; [ $$failed -eq 0 ]
 
-own-checks-eco-bad: scan-shift-eco-bad flat-timing-eco-bad
+own-checks-eco-bad: scan-shift-eco-bad flat-timing-eco-bad eco-top-frozen-bad
