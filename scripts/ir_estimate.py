@@ -200,7 +200,8 @@ def solve(network, sources, loads, volts):
         rz = rz_new
     else:
         raise SystemExit("ir_estimate: the solver did not converge in 20000 steps")
-    # Unknowns on floating islands would read 0: a node with current and no path is an error
+    # A load on an island with no path to a source leaves the system singular, and the
+    # loop above then ends without converging, which is an error
     return x, step + 1
 
 
@@ -243,7 +244,8 @@ def main():
             run = runs.get(master, os.path.join(layouts.BUILD, "signoff", master))
             milliwatts, own_drop, verdict = run_power(run)
             partitions[name] = (master, box, milliwatts / 1000.0, own_drop, run, verdict)
-    if len(partitions) != 6 - 1:
+    # Four slices and the crossbar
+    if len(partitions) != 5:
         raise SystemExit("ir_estimate: %d partitions found, 5 expected" % len(partitions))
     srams = {name: (master, box, powers.get(name)) for name, master, *box in grid["block"]
              if master not in layouts.PARTITIONS}
