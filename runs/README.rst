@@ -507,6 +507,36 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - as before
      - 22
+   * - top 24
+     - top
+     - M8 and M9 straps every 12.5 um, final, GDS
+     - +99.0
+     - 0
+     - +25.3 / +11.4
+     - 0
+     - 0
+     - 
+     - 24
+   * - top 25
+     - top
+     - net to the slices' row-flag pin bounded from placement on, final, GDS
+     - +48.6
+     - 0
+     - +26.5 / +10.2
+     - 0
+     - 0
+     - 3,354 (4.0 %)
+     - 25
+   * - eco 25
+     - both ECO slices
+     - tap cells beside the ECO's new cells, final, GDS
+     - +27.4 (wide), +31.2 (tall)
+     - 0
+     - +22.9 / +5.2 (wide), +26.1 / +9.6 (tall)
+     - 
+     - 0
+     - 
+     - ECO, 25
 
 Other records
 -------------
@@ -542,4 +572,13 @@ These records decided something outside the partitions' layout flow. Their figur
      - the floor stays; no rule corrects a wrong LLR of 31 in a column of one check row
    * - ``eco-second-offset.rst``
      - the second-offset ECO: patch, tests, and the ECO on both routed slice layouts with their sign-off items
-     - 72 and 59 cells added, none moved; the items run pass; no whole sign-off of the ECO revision yet
+     - 72 and 59 cells added, none moved; tap cells beside the new cells; both ECO slices SIGNOFF PASS in record 25
+   * - ``23-clock-skew-attempts.rst``
+     - two clock tree attempts on the tall slice, in ``build/exp/skew``
+     - neither meets the 30 ps bound (routed 40.0 / 37.6 ps against the base's 33.7 / 36.0); the skew stays pending
+   * - ``24-top-supply-grid.rst``
+     - the own estimate of the top's drop with the partitions' current spread, and grid variants
+     - M8 and M9 every 12.5 um: 1.08 % worst against 2.22 % before; the sign-off's item reads 5.2 % with its single node
+   * - ``25-signoff-both-revisions.rst``
+     - the whole sign-off of all seven configurations, one at a time
+     - see the record

@@ -1,6 +1,41 @@
 Own checks of the layouts
 =========================
 
+Both revisions, commit fe9caff
+------------------------------
+
+The own checks ran one at a time in the working checkout on commit fe9caff (``build/exp/run_own.sh`` calling each make target, two threads), on the layouts of record 25: the base partitions of record 22, the top of 17:12 with the new M8 and M9 grid and the bounded row-flag net, and the ECO slices of 16:58. The drop estimates ran after the tops' whole sign-off runs, whose power they read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO revision
+   * - scan shift, every chain
+     - PASS: 36 chains; the top's 16 chains hold 44,336 flip-flops
+     - PASS (``scan-shift-eco``): ECO wide slice chain 3 of 1,142, tall slice chains 3 and 4 of 1,135 and 1,141
+   * - unknown outputs and AXI responses after reset
+     - PASS: 1,800 cycles, 0 unknown, 12 accesses OKAY
+     - not run
+   * - flat timing, setup SS / hold SS / hold FF (functional)
+     - PASS: +32.2 / +23.3 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+     - PASS: +32.0 / +22.8 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+   * - utilization, SLVT share, channels
+     - PASS: 51.3 / 52.0 / 48.3 %; SLVT 7.6 / 7.0 / 0.7 / 11.2 %; channels 9.98 to 10.05 um
+     - not run (the ECO changes no outline)
+   * - clock skew at the flip-flops
+     - FAIL: tall slice 33.7 ps at SS and 36.0 ps at FF, the top's clk 35.2 ps at SS (bound 30 ps); wide slice 29.7 ps, crossbar 7.2 ps
+     - not run
+   * - static drop estimate, spread loads (``ir-estimate``)
+     - PASS: 1.08 % worst (schedule SRAM, VSS); north slice 0.96 % with its own 0.36 %; top cells 0.61 %
+     - PASS (``ir-estimate-eco``, from the ECO runs' power): the same figures, 1.08 % worst
+   * - the top's own layout kept (``eco-top-frozen``)
+     - 
+     - PASS: the ECO top's DEF is the base flow's routed DEF byte for byte; it fails on the base top's DEF before repair and fill
+
+``make ir-estimate-bad`` fails as it must: with each partition's current on the one via array nearest its centre the estimate reads 64.1 %. ``make clock-skew-bad`` still fails (319.1 ps at SS) now that the slow-leaf database carries its own parasitics; the check used to read the base layout's parasitics for any database given with ``--db``.
+
 On the frozen outlines
 ----------------------
 
@@ -530,6 +565,6 @@ Both ran on the first run's databases (the top of 11:38:16). The flat bad case a
 Not checked
 ~~~~~~~~~~~
 
-- The reset check, the floorplan targets and the clock skew were not run on the ECO revision, nor was the static drop estimate that ``make own-checks-eco`` now also runs.
-- The top's own layout was not re-timed with the ECO slices' views, and no top-level repair was tried.
+- The reset check, the floorplan targets and the clock skew were not run on the ECO revision. The static drop estimate of the ECO revision is in record 25.
+- The top's own layout was not re-timed here. Since then its flow bounds the row-flag net (commit fe9caff), and the flat timing of the ECO revision passes (section Both revisions, commit fe9caff).
 - The scan shift writes each slice's netlist from its ECO database and does not read the ECO's ``final.v``.
