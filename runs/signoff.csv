@@ -1,18 +1,32 @@
 name,figure,value
 ldpc_dec,bench_cycles_per_codeword,2306
 ldpc_dec,bench_cycles_per_iteration,567
-ldpc_dec,cell_area_um2,3405.92
+ldpc_dec,cell_area_um2,3354.39
 ldpc_dec,core_area_um2,180573
 ldpc_dec,die_area_um2,182439
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.00965
+ldpc_dec,hold_slack_ns,0.009818
 ldpc_dec,period_ns,0.9412
-ldpc_dec,power_mw,431.921
-ldpc_dec,setup_slack_ns,0.075673
+ldpc_dec,power_mw,431.825
+ldpc_dec,setup_slack_ns,0.052416
 ldpc_dec,synth_cells,12664
 ldpc_dec,timed_endpoints,28414
-ldpc_dec,wire_length_um,403806
+ldpc_dec,wire_length_um,399230
+ldpc_dec_eco,bench_cycles_per_codeword,2306
+ldpc_dec_eco,bench_cycles_per_iteration,567
+ldpc_dec_eco,cell_area_um2,3354.39
+ldpc_dec_eco,core_area_um2,180573
+ldpc_dec_eco,die_area_um2,182439
+ldpc_dec_eco,excepted_endpoints,0
+ldpc_dec_eco,exceptions,2
+ldpc_dec_eco,hold_slack_ns,0.009818
+ldpc_dec_eco,period_ns,0.9412
+ldpc_dec_eco,power_mw,431.887
+ldpc_dec_eco,setup_slack_ns,0.052416
+ldpc_dec_eco,synth_cells,12664
+ldpc_dec_eco,timed_endpoints,28422
+ldpc_dec_eco,wire_length_um,399230
 ldpc_slice_ns,bench_cycles_per_codeword,2306
 ldpc_slice_ns,bench_cycles_per_iteration,567
 ldpc_slice_ns,cell_area_um2,6085.43
@@ -27,6 +41,21 @@ ldpc_slice_ns,setup_slack_ns,0.034895
 ldpc_slice_ns,synth_cells,24686
 ldpc_slice_ns,timed_endpoints,41606
 ldpc_slice_ns,wire_length_um,435458
+ldpc_slice_ns_eco,bench_cycles_per_codeword,2306
+ldpc_slice_ns_eco,bench_cycles_per_iteration,567
+ldpc_slice_ns_eco,cell_area_um2,6092.15
+ldpc_slice_ns_eco,core_area_um2,21966.6
+ldpc_slice_ns_eco,die_area_um2,22334
+ldpc_slice_ns_eco,eco_cells,72
+ldpc_slice_ns_eco,excepted_endpoints,0
+ldpc_slice_ns_eco,exceptions,2
+ldpc_slice_ns_eco,hold_slack_ns,0.006621
+ldpc_slice_ns_eco,period_ns,0.9412
+ldpc_slice_ns_eco,power_mw,101.56
+ldpc_slice_ns_eco,setup_slack_ns,0.034763
+ldpc_slice_ns_eco,synth_cells,25028
+ldpc_slice_ns_eco,timed_endpoints,41638
+ldpc_slice_ns_eco,wire_length_um,436392
 ldpc_slice_we,bench_cycles_per_codeword,2306
 ldpc_slice_we,bench_cycles_per_iteration,567
 ldpc_slice_we,cell_area_um2,6166.09
@@ -41,6 +70,21 @@ ldpc_slice_we,setup_slack_ns,0.024714
 ldpc_slice_we,synth_cells,24686
 ldpc_slice_we,timed_endpoints,41606
 ldpc_slice_we,wire_length_um,476283
+ldpc_slice_we_eco,bench_cycles_per_codeword,2306
+ldpc_slice_we_eco,bench_cycles_per_iteration,567
+ldpc_slice_we_eco,cell_area_um2,6172.06
+ldpc_slice_we_eco,core_area_um2,21986.2
+ldpc_slice_we_eco,die_area_um2,22325.9
+ldpc_slice_we_eco,eco_cells,59
+ldpc_slice_we_eco,excepted_endpoints,0
+ldpc_slice_we_eco,exceptions,2
+ldpc_slice_we_eco,hold_slack_ns,0.009169
+ldpc_slice_we_eco,period_ns,0.9412
+ldpc_slice_we_eco,power_mw,101.709
+ldpc_slice_we_eco,setup_slack_ns,0.025777
+ldpc_slice_we_eco,synth_cells,25028
+ldpc_slice_we_eco,timed_endpoints,41638
+ldpc_slice_we_eco,wire_length_um,478301
 ldpc_xbar,bench_cycles_per_codeword,2306
 ldpc_xbar,bench_cycles_per_iteration,567
 ldpc_xbar,cell_area_um2,3149.53
