@@ -85,6 +85,7 @@ proc attach {inst pin net} {
 
 # A net of the cone as the layout has it: a new net, a register's output or a port
 set cone_nets {}
+set port_buffers {}
 proc resolve {reference} {
     lassign $reference kind name pin
     switch $kind {
@@ -109,6 +110,7 @@ proc resolve {reference} {
             set loads [$net getITerms]
             if {[llength $loads] == 0} {
                 set buffer [new_cell $::port_buffer eco_port_buffer_$name]
+                lappend ::port_buffers [list $buffer $name]
                 attach $buffer A $net
                 attach $buffer Y [odb::dbNet_create $::block eco_port_net_$name]
                 $buffer setDoNotTouch 1
@@ -265,6 +267,93 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
+
+# A new port buffer stands at its pin, as the flow's own port buffers do: the top's net
+# then ends at one buffer's input, and the wire to the window is the slice's own. It
+# takes the nearest stretch of fill cells, on a row within reach of the pin, that is
+# wide enough and holds no other cell; the sites of the removed fill cells that it
+# leaves free take one-site fill cells of the same flavour.
+set port_reach [expr {20 * $dbu}]
+set refills 0
+foreach entry $port_buffers {
+    lassign $entry buffer name
+    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+    # Cells near the pin, by row: fill cells may give way, any other cell stays
+    set near {}
+    foreach inst [$block getInsts] {
+        if {$inst eq $buffer} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $pin_x - $port_reach || [$box xMin] > $pin_x + $port_reach} continue
+        if {[$box yMax] < $pin_y - $port_reach || [$box yMin] > $pin_y + $port_reach} continue
+        lappend near [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] \
+            [string match FILLER* [[$inst getMaster] getName]] $inst]
+    }
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        set distance_y [expr {abs(($row_y + [$row_box yMax]) / 2 - $pin_y)}]
+        if {$distance_y > $port_reach} continue
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        # Gaps between the cells that stay, within reach of the pin and the row
+        set from [expr {max([$row_box xMin], $pin_x - $port_reach)}]
+        set to [expr {min([$row_box xMax], $pin_x + $port_reach)}]
+        set stays {}
+        foreach cell $near {
+            lassign $cell x0 x1 y0 y1 fill
+            if {!$fill && $y0 < [$row_box yMax] && $y1 > $row_y} { lappend stays $cell }
+        }
+        set edge $from
+        foreach cell [concat [lsort -integer -index 0 $stays] [list [list $to $to]]] {
+            lassign $cell x0 x1
+            set gap_x0 [expr {$origin + (($edge - $origin + $site - 1) / $site) * $site}]
+            set gap_x1 [expr {min($x0, $to)}]
+            if {$gap_x1 - $gap_x0 >= $width} {
+                set x [expr {$pin_x - $width / 2}]
+                set x [expr {$origin + (($x - $origin) / $site) * $site}]
+                set x [expr {min(max($x, $gap_x0), $origin + (($gap_x1 - $width - $origin) / $site) * $site)}]
+                set cost [expr {abs($x + $width / 2 - $pin_x) + $distance_y}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $row] }
+            }
+            set edge [expr {max($edge, $x1)}]
+        }
+    }
+    if {$best eq ""} { error "eco: no room for the buffer of port $name within reach of its pin" }
+    lassign $best cost x row
+    set row_y [[$row getBBox] yMin]
+    # Remove the fill cells under the buffer and fill the sites it leaves free
+    set site [[$row getSite] getWidth]
+    set removed 0
+    foreach cell $near {
+        lassign $cell x0 x1 y0 y1 fill inst
+        if {!$fill || $y0 != $row_y || $x1 <= $x || $x0 >= $x + $width} continue
+        set flavour [lindex [split [[$inst getMaster] getName] _] end]
+        odb::dbInst_destroy $inst
+        incr removed
+        set one_site [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
+        for {set fx $x0} {$fx + $site <= $x1} {incr fx $site} {
+            if {$fx + $site > $x && $fx < $x + $width} continue
+            set filler [odb::dbInst_create $block $one_site eco_refill_$refills]
+            $filler setOrient [$row getOrient]
+            $filler setLocation $fx $row_y
+            $filler setPlacementStatus PLACED
+            incr refills
+        }
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: buffer of port %s at %.2f %.2f, %.2f um from its pin, in place of %d fill cells" $name \
+        [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}] $removed]
+}
+if {[llength $port_buffers]} {
+    check_placement
+    puts "eco: $refills one-site fill cells beside the port buffers"
+}
 
 # Clocks of the other new registers: the leaf of the nearest register on a free clock
 set free_flops {}
