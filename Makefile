@@ -228,7 +228,9 @@ signoff-eco-layouts: signoff-layouts
 	$(MAKE) --no-print-directory $(foreach p,$(ECO_LAYOUTS),eco-layout-$(p) eco-views-$(p)) eco-top-gds
 
 # Both revisions: the base's partitions, the ECO's slices (from the patched copy), the
-# base's top, the top with the ECO slices, then the own checks of each revision
+# crossbar's layout again from the patched copy, whose RTL it is part of (its own
+# folder, which the ECO top's check of levels reads), the base's top, the top with the
+# ECO slices, then the own checks of each revision
 ECO_PARTITION_RUNS := signoff/ldpc_slice_ns_eco.toml signoff/ldpc_slice_we_eco.toml
 signoff: signoff-layouts signoff-eco-layouts
 	@failed=0; for run in $(PARTITION_RUNS); do \
@@ -237,6 +239,8 @@ signoff: signoff-layouts signoff-eco-layouts
 	for run in $(ECO_PARTITION_RUNS); do \
 	    echo "signoff: $$run (ECO revision)"; (cd $(ECO_SRC) && signoff run $$run $(SIGNOFF_FLAGS)) || failed=1; \
 	done; \
+	echo "signoff: signoff/ldpc_xbar.toml (ECO revision)"; \
+	(cd $(ECO_SRC) && signoff run signoff/ldpc_xbar.toml --out build/signoff/ldpc_xbar_eco $(SIGNOFF_FLAGS)) || failed=1; \
 	echo "signoff: signoff/ldpc_dec.toml"; signoff run signoff/ldpc_dec.toml $(SIGNOFF_FLAGS) || failed=1; \
 	echo "signoff: signoff/ldpc_dec_eco.toml (ECO revision)"; \
 	(cd $(ECO_SRC) && signoff run signoff/ldpc_dec_eco.toml $(SIGNOFF_FLAGS)) || failed=1; \

@@ -88,6 +88,8 @@ FF = "build/eco/ldpc_slice_we/abstract/ldpc_slice_we_FF.lib"
 name = "ldpc_xbar"
 lef = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar.lef"
 gds = "build/ldpc_xbar/final/ldpc_xbar.gds"
+# the base layout's whole run made from the patched copy, whose RTL it is part of
+report = "build/signoff/ldpc_xbar_eco/report.json"
 
 [macro.lib]
 SS = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib"
