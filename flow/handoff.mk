@@ -32,8 +32,9 @@ HANDOFF_MAKE_base ?= $(foreach level,$(HANDOFF_PARTITIONS),build/$(level)/final/
     $(HANDOFF_ABSTRACT_base_$(level))/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ABSTRACT_base_$(level))/$(level)_$(corner).lib))
 HANDOFF_HINT_base := make signoff-layouts builds the layouts
 
-# ECO revision: new slice layouts, the base's crossbar, and the base's top with the
-# ECO slices in its GDS and views. Its layouts are made by eco/eco.mk alone.
+# ECO revision: new slice layouts, the base's crossbar (with its run made from the
+# patched copy), and the base's top with the ECO slices in its GDS and views. Its
+# layouts are made by eco/eco.mk alone.
 HANDOFF_DIR_eco := $(HANDOFF_ROOT)/eco
 HANDOFF_ECO_BUILD ?= build/eco
 $(foreach level,ldpc_slice_ns ldpc_slice_we,$(eval HANDOFF_DB_eco_$(level) ?= $(HANDOFF_ECO_BUILD)/$(level)))
@@ -43,7 +44,7 @@ $(foreach level,ldpc_slice_ns ldpc_slice_we,$(eval HANDOFF_SIGNOFF_eco_$(level) 
 HANDOFF_DB_eco_ldpc_xbar ?= $(HANDOFF_DB_base_ldpc_xbar)
 HANDOFF_GDS_eco_ldpc_xbar ?= $(HANDOFF_GDS_base_ldpc_xbar)
 HANDOFF_ABSTRACT_eco_ldpc_xbar ?= $(HANDOFF_ABSTRACT_base_ldpc_xbar)
-HANDOFF_SIGNOFF_eco_ldpc_xbar ?= $(HANDOFF_SIGNOFF_base_ldpc_xbar)
+HANDOFF_SIGNOFF_eco_ldpc_xbar ?= build/signoff/ldpc_xbar_eco
 HANDOFF_DB_eco_ldpc_dec ?= $(HANDOFF_DB_base_ldpc_dec)
 HANDOFF_GDS_eco_ldpc_dec ?= $(HANDOFF_ECO_BUILD)/ldpc_dec/final.gds
 HANDOFF_SIGNOFF_eco_ldpc_dec ?= build/signoff/ldpc_dec_eco
