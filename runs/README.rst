@@ -537,6 +537,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 
      - ECO, 25
+   * - eco 26
+     - both ECO slices
+     - the ECO's port buffer at its pin, final, GDS
+     - +27.4 (wide), +31.2 (tall)
+     - 0
+     - +22.9 / +5.2 (wide), +26.1 / +9.6 (tall)
+     - 
+     - 0
+     - 
+     - 26
 
 Other records
 -------------
@@ -582,3 +592,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``25-signoff-both-revisions.rst``
      - the whole sign-off of all seven configurations, one at a time
      - see the record
+   * - ``26-eco-port-buffer-and-release-runs.rst``
+     - the ECO revision's configurations again after the port buffer moved to its pin, the crossbar's run from the patched copy, and release runs of the partitions
+     - the ECO slices and the crossbar SIGNOFF PASS; the top with the ECO slices SIGNOFF OPEN on 'tool:' rows alone; see the record for the release runs

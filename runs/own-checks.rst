@@ -1,6 +1,27 @@
 Own checks of the layouts
 =========================
 
+ECO port buffer, commit 07a1221
+-------------------------------
+
+After the ECO's port buffer moved to its pin (record 26), the ECO revision's own checks ran again in the working checkout on commit 07a1221 (two threads), on the ECO slices of 21:59 and 22:00 and the base's top and crossbar of record 25. The drop estimate ran after the ECO top's whole sign-off run, whose power it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO revision
+   * - scan shift, every chain (``scan-shift-eco``)
+     - PASS: wide slice chain 3 of 1,142, tall slice chains 3 and 4 of 1,135 and 1,141; the top's 16 chains hold 44,368 flip-flops
+   * - flat timing, setup SS / hold SS / hold FF (``flat-timing-eco``, functional)
+     - PASS: +32.0 / +22.8 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views; shift mode +4,347.8 / +24.8 / +9.5 ps flat
+   * - static drop estimate, spread loads (``ir-estimate-eco``)
+     - PASS: 1.08 % worst; north slice 0.96 % with its own 0.36 %; top cells 0.61 % on VDD
+   * - the top's own layout kept (``eco-top-frozen``)
+     - PASS: the ECO top's DEF is the base flow's routed DEF byte for byte
+
+Every figure equals that of the section below. The bad inputs of the ECO checks (``make own-checks-eco-bad``) ran on the same layouts, and each check fails on its bad input as it must: the scan shift with 14 mismatches on the wide slice's chain 3, the flat timing with 62,107 drivers of ``g_slice[1]`` without parasitics and hold -12.3 ps at SS, and the frozen stand-in on the base top's DEF before repair and fill.
+
 Both revisions, commit fe9caff
 ------------------------------
 

@@ -22,7 +22,7 @@ ldpc_dec_eco,excepted_endpoints,0
 ldpc_dec_eco,exceptions,2
 ldpc_dec_eco,hold_slack_ns,0.009818
 ldpc_dec_eco,period_ns,0.9412
-ldpc_dec_eco,power_mw,431.887
+ldpc_dec_eco,power_mw,431.888
 ldpc_dec_eco,setup_slack_ns,0.052416
 ldpc_dec_eco,synth_cells,12664
 ldpc_dec_eco,timed_endpoints,28422
@@ -43,19 +43,19 @@ ldpc_slice_ns,timed_endpoints,41606
 ldpc_slice_ns,wire_length_um,435458
 ldpc_slice_ns_eco,bench_cycles_per_codeword,2306
 ldpc_slice_ns_eco,bench_cycles_per_iteration,567
-ldpc_slice_ns_eco,cell_area_um2,6092.15
+ldpc_slice_ns_eco,cell_area_um2,6092.06
 ldpc_slice_ns_eco,core_area_um2,21966.6
 ldpc_slice_ns_eco,die_area_um2,22334
-ldpc_slice_ns_eco,eco_cells,72
+ldpc_slice_ns_eco,eco_cells,70
 ldpc_slice_ns_eco,excepted_endpoints,0
 ldpc_slice_ns_eco,exceptions,2
-ldpc_slice_ns_eco,hold_slack_ns,0.006621
+ldpc_slice_ns_eco,hold_slack_ns,0.005992
 ldpc_slice_ns_eco,period_ns,0.9412
 ldpc_slice_ns_eco,power_mw,101.56
-ldpc_slice_ns_eco,setup_slack_ns,0.034763
+ldpc_slice_ns_eco,setup_slack_ns,0.034674
 ldpc_slice_ns_eco,synth_cells,25028
 ldpc_slice_ns_eco,timed_endpoints,41638
-ldpc_slice_ns_eco,wire_length_um,436392
+ldpc_slice_ns_eco,wire_length_um,436378
 ldpc_slice_we,bench_cycles_per_codeword,2306
 ldpc_slice_we,bench_cycles_per_iteration,567
 ldpc_slice_we,cell_area_um2,6166.09
@@ -80,11 +80,11 @@ ldpc_slice_we_eco,excepted_endpoints,0
 ldpc_slice_we_eco,exceptions,2
 ldpc_slice_we_eco,hold_slack_ns,0.009169
 ldpc_slice_we_eco,period_ns,0.9412
-ldpc_slice_we_eco,power_mw,101.709
-ldpc_slice_we_eco,setup_slack_ns,0.025777
+ldpc_slice_we_eco,power_mw,101.71
+ldpc_slice_we_eco,setup_slack_ns,0.025711
 ldpc_slice_we_eco,synth_cells,25028
 ldpc_slice_we_eco,timed_endpoints,41638
-ldpc_slice_we_eco,wire_length_um,478301
+ldpc_slice_we_eco,wire_length_um,478304
 ldpc_xbar,bench_cycles_per_codeword,2306
 ldpc_xbar,bench_cycles_per_iteration,567
 ldpc_xbar,cell_area_um2,3149.53
