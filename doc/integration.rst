@@ -206,4 +206,4 @@ ECO revision
 
 The ECO revision adds ``FLAG_OFFSET`` at 0x010C in the slice window (RW, bits 2:0, reset value 1). A layer whose first schedule entry has ROW_FLAG set is closed with ``FLAG_OFFSET`` in place of ``OFFSET``. The ECO's interface document gives the details. With no layer flagged it decodes as the base, but a schedule written for the base with ROW_FLAG set decodes differently unless ``FLAG_OFFSET`` equals ``OFFSET``. After an AXI reset, 0x010C reads 1 in the ECO revision and 0 in the base, so software can tell them apart.
 
-The change is made in the two slice layouts alone. The outline, pins, power grid, macro placement, clock tree, crossbar and the top's own layout stay as in the base, so the block's LEF and netlist are the same. Its GDS and timing models differ through the slices. The row flag reaches every slice in both revisions; only the ECO's slices read it, and the base's layout already holds the top's net to it within the slices' input budget, so the same top meets timing with either revision's slices. The ECO's eight new flip-flops in each slice join that slice's existing chains, so some chains are longer than in the table above. The ECO layouts' chain reports give the lengths.
+The change is made in the two slice layouts alone. The outline, pins, power grid, macro placement, clock tree, crossbar and the top's own layout stay as in the base, so the block's LEF and netlist are the same. Its GDS and timing models differ through the slices. The row flag reaches every slice in both revisions; only the ECO's slices read it, through a buffer at the pin as every other input has, so the pin loads the top's net with one buffer's input (0.63 fF in the wide layout, 0.67 fF in the tall one, at SS) where the base's unread pin loads it with 0.01 fF. The base's layout already holds the top's net to it within the slices' input budget, so the same top meets timing with either revision's slices. The ECO's eight new flip-flops in each slice join that slice's existing chains, so some chains are longer than in the table above. The ECO layouts' chain reports give the lengths.
