@@ -80,7 +80,7 @@ FORCE:
 # Synthesis
 define synth_top
 $(call synth_dir,$(1))/inputs.sha: FORCE
-	$$(call stamp,$$(SYNTH_FILES_$(1)) $$(SYNTH_MACROS_$(1)) constraints/$(call level_of,$(1)).func.sdc tools/synth.tcl,$$(SYNTH_RUN) $$(RESETS_$(1)))
+	$$(call stamp,$$(SYNTH_FILES_$(1)) $$(SYNTH_MACROS_$(1)) constraints/$(call level_of,$(1)).func.sdc tools/synth.tcl,$$(SYNTH_STAMP) $$(RESETS_$(1)))
 
 $(call synth_dir,$(1))/$(1).v: $(call synth_dir,$(1))/inputs.sha | $$(KIT_LIBS)
 	@echo "synthesis: $(1)"
@@ -139,7 +139,7 @@ PLATFORM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
 
 $(EQUIV_DIR)/inputs.sha: FORCE
-	$(call stamp,$(EQUIV_DEF) $(RTL_ldpc_slice) $(call synth_dir,$(EQUIV_LAYOUT))/$(EQUIV_LAYOUT).v tools/equiv.sh tools/remove_port.py,$(EQUIV_RUN))
+	$(call stamp,$(EQUIV_DEF) $(RTL_ldpc_slice) $(call synth_dir,$(EQUIV_LAYOUT))/$(EQUIV_LAYOUT).v tools/equiv.sh tools/remove_port.py,$(EQUIV_STAMP))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha | $(KIT_LIBS)
 	@rm -f $@
