@@ -9,9 +9,9 @@ ECO_SIGNOFF = cd $(ECO_SRC) && signoff run
 
 # Patched copy: the committed files with the patch applied. Its build folder is a link
 # to this one, so that its configurations name the same paths from either root, and the
-# checkout's neighbours are linked beside it, where the lock check looks. Its table of
-# recorded sign-off figures is the checkout's, so that a recorded ECO run lands beside
-# the base's.
+# checkout's neighbours that hold a lock folder are linked beside it, where the lock
+# check looks. Its table of recorded sign-off figures is the checkout's, so that a
+# recorded ECO run lands beside the base's.
 $(ECO_SRC)/patched.sha: FORCE
 	$(call stamp,$(ECO_PATCH),$(shell git rev-parse HEAD^{tree}))
 
@@ -24,7 +24,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 	cd $(ECO_DIR)/src.new && git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
 	ln -sfn $(abspath $(BUILD)) $(ECO_DIR)/src.new/build
 	ln -sfn $(abspath runs/signoff.csv) $(ECO_DIR)/src.new/runs/signoff.csv
-	for entry in $(filter-out $(CURDIR),$(wildcard $(abspath ..)/*)); do ln -sfn $$entry $(ECO_DIR)/; done
+	for entry in $(patsubst %/lock,%,$(filter-out $(CURDIR)/lock,$(wildcard $(abspath ..)/*/lock))); do ln -sfn $$entry $(ECO_DIR)/; done
 	cp $(ECO_SRC)/patched.sha $(ECO_DIR)/src.new/
 	rm -rf $(ECO_DIR)/src.old && mv $(ECO_SRC) $(ECO_DIR)/src.old && mv $(ECO_DIR)/src.new $(ECO_SRC)
 	rm -rf $(ECO_DIR)/src.old
