@@ -106,3 +106,39 @@ The top with the ECO slices:
    SIGNOFF OPEN ldpc_dec_eco (not signed off): 28 passed; open: frozen, ir; not applicable: antenna, rebuilt, faults, record
 
 The electrical item passes at every corner and mode: the worst slew is 288.4 ps at ``g_slice[1].g_we.u_slice/inv_vn[154]`` against 291.1 ps, the same pin as in the base. The levels item reads both ECO slices' runs above and the crossbar's run from the patched copy, each PASS. The two 'tool:' rows were tried again with signoff 1.6d, the same version as in record 25, and give the same results: the frozen item refuses a start whose content is the final layout's, and the drop puts each slice's current on one node. The base top was not run again; its layout and its run are those of record 25.
+
+Release runs
+------------
+
+``signoff run --release`` then ran whole on the configurations whose figures stand in ``runs/signoff.csv``, each alone with ``-j 10``: the base partitions in the checkout (commit f18fee8 for the crossbar and 9eb0288 for the slices; the commits made during the tall slice's run touch only documents, the stamps and make includes; every layout unchanged since record 25) and the ECO slices from the patched copy of commit 07a1221, into folders of their own (``build/signoff/LAYOUT_eco_release``), so that the ECO top's check of levels keeps reading the recorded runs.
+
+.. code-block:: text
+
+   22:05-22:16  ldpc_xbar                      SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   22:57-23:10  ldpc_xbar (patched copy)       SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   00:25-00:40  ldpc_slice_ns                  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   00:40-00:57  ldpc_slice_we                  SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   00:57-01:15  ldpc_slice_ns_eco              SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   01:15-01:33  ldpc_slice_we_eco              SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release run adds the record item, which compares the main figures with ``runs/signoff.csv``, and judges the mutant draws by the design's own bench alone. Neither top ran with ``--release``: a release allows nothing open, and both tops keep their 'tool:' rows. The base slices' release runs replaced their record-25 runs in ``build/signoff/LAYOUT`` with the same figures; the base top's check of levels was not run again on them.
+
+Hand-off views and own checks
+-----------------------------
+
+``make handoff-base HANDOFF_MAKE_base=`` and ``make handoff-eco`` built every view of both revisions, 248 files each with their ``MANIFEST.txt``, on commits 07a1221 and 9eb0288 (each manifest notes the documents then changed in the work tree). The base's make was told to make nothing first, because in this checkout make would remake every partition's last two stages for the date of the shared repair script (commit fe9caff), whose content those stages did not use; the partitions' layouts and sign-off runs are the ones handed off. The hand-off of the base read the slices' record-25 runs, which the release runs above later replaced with runs of the same figures.
+
+The ECO revision's own checks (scan shift, flat timing, drop estimate and the frozen stand-in) pass with the figures of record 25, and fail on their bad inputs (own checks' record, section ECO port buffer).
+
+Other changes
+-------------
+
+* The stamps of synthesis and of the equivalence run record their commands without the thread count (commits ef2a84e and 7d37528), so that a make with another ``THREADS`` does not synthesize again. In a build folder stamped before, the next make synthesizes once more.
+* The ECO's patched copy now links beside it only the checkout's neighbours that hold a lock folder, where the lock check looks.
+
+Not done
+--------
+
+* No clean ``make signoff``. The eight sign-off runs alone took 4.3 hours in records 25 and 26; the whole make with synthesis, layouts and own checks was estimated, not measured, at over six hours.
+* No release run of either top, and no ``v1.0`` tag.
+* The base top was not signed off again; its record-25 run stands (SIGNOFF OPEN on its drop alone).
