@@ -126,7 +126,7 @@ A release run adds the record item, which compares the main figures with ``runs/
 Hand-off views and own checks
 -----------------------------
 
-``make handoff-base HANDOFF_MAKE_base=`` and ``make handoff-eco`` built every view of both revisions, 248 files each with their ``MANIFEST.txt``, on commits 07a1221 and 9eb0288 (each manifest notes the documents then changed in the work tree). The base's make was told to make nothing first, because in this checkout make would remake every partition's last two stages for the date of the shared repair script (commit fe9caff), whose content those stages did not use; the partitions' layouts and sign-off runs are the ones handed off. The hand-off of the base read the slices' record-25 runs, which the release runs above later replaced with runs of the same figures.
+``make handoff-base HANDOFF_MAKE_base=`` and ``make handoff-eco`` built every view of both revisions, 248 files each with their ``MANIFEST.txt``, first on commits 07a1221 and 9eb0288 (each manifest noted the documents then changed in the work tree). The base's make was told to make nothing first, because in this checkout make would remake every partition's last two stages for the date of the shared repair script (commit fe9caff), whose content those stages did not use; the partitions' layouts and sign-off runs are the ones handed off. Both were made again at 01:35 on commit 2d03754 with a clean work tree: the views were left as they were, and the base's reports and manifest now come from the slices' release runs above, which had replaced their record-25 runs with runs of the same figures. ``grep -v '^#' MANIFEST.txt | sha256sum -c`` passes in both folders.
 
 The ECO revision's own checks (scan shift, flat timing, drop estimate and the frozen stand-in) pass with the figures of record 25, and fail on their bad inputs (own checks' record, section ECO port buffer).
 
