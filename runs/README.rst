@@ -582,7 +582,7 @@ These records decided something outside the partitions' layout flow. Their figur
      - the floor stays; no rule corrects a wrong LLR of 31 in a column of one check row
    * - ``eco-second-offset.rst``
      - the second-offset ECO: patch, tests, and the ECO on both routed slice layouts with their sign-off items
-     - 72 and 59 cells added, none moved; tap cells beside the new cells; both ECO slices SIGNOFF PASS in record 25
+     - 72 and 59 cells added, none moved; tap cells beside the new cells; both ECO slices SIGNOFF PASS in record 25; with the port buffer at its pin, 70 and 59 in record 26
    * - ``23-clock-skew-attempts.rst``
      - two clock tree attempts on the tall slice, in ``build/exp/skew``
      - neither meets the 30 ps bound (routed 40.0 / 37.6 ps against the base's 33.7 / 36.0); the skew stays pending

@@ -150,6 +150,8 @@ The project's own flat timing of the ECO revision (section ECO revision of the o
 
 Both ECO slice layouts were then signed off whole from the patched copy of commit fe9caff, SIGNOFF PASS, and the top with them after the base's top (run record Whole sign-off of both revisions).
 
+The top with the ECO slices then failed its electrical item on the slew at the tall slices' ``cmd_rd_row_flag`` pin: the script had placed the new port buffer in the window, so the wire from the pin to the window, 80 um in the wide layout and 168 um in the tall one, was the top's load (36.3 fF in the tall view). The buffer now takes the nearest stretch of fill cells within 20 um of its pin (commit 69d7975), the ECO adds 70 cells in the wide layout and 59 in the tall one, and the top with the ECO slices passes the item (run record ECO port buffer, the ECO revision signed off again, and release runs).
+
 Not done or not checked
 -----------------------
 
