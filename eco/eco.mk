@@ -16,12 +16,16 @@ $(ECO_SRC)/patched.sha: FORCE
 	$(call stamp,$(ECO_PATCH),$(shell git rev-parse HEAD^{tree}))
 
 # The copy is made beside the old one and takes its place only once the patch applies,
-# so that a patch that no longer fits leaves the last good copy in place.
+# so that a patch that no longer fits leaves the last good copy in place. Git must not
+# take the copy for part of the checkout: where the build folder lies inside it, git
+# apply would skip every path outside the copy's own folder, that is the whole patch,
+# and report no error. The reverse check shows that every hunk is in place.
 $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 	@echo "eco: patched copy of $$(git rev-parse --short HEAD) in $(ECO_SRC)"
 	rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
 	git archive HEAD | tar -x -C $(ECO_DIR)/src.new
-	cd $(ECO_DIR)/src.new && git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
+	cd $(ECO_DIR)/src.new && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_DIR)) git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
+	cd $(ECO_DIR)/src.new && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_DIR)) git apply --check -R $(abspath $(ECO_PATCH))
 	ln -sfn $(abspath $(BUILD)) $(ECO_DIR)/src.new/build
 	ln -sfn $(abspath runs/signoff.csv) $(ECO_DIR)/src.new/runs/signoff.csv
 	for entry in $(patsubst %/lock,%,$(filter-out $(CURDIR)/lock,$(wildcard $(abspath ..)/*/lock))); do ln -sfn $$entry $(ECO_DIR)/; done
