@@ -4,9 +4,9 @@ THREADS ?= 4
 
 # Synthesis
 SYNTH := gatesyn
-SYNTH_RUN = $(SYNTH) tools/synth.tcl -threads $(THREADS)
 # The command as a stage's stamp records it: the thread count leaves the result alone
 SYNTH_STAMP = $(SYNTH) tools/synth.tcl
+SYNTH_RUN = $(SYNTH_STAMP) -threads $(THREADS)
 
 # Place and route; the flow passes its script and log
 PNR := laypnr
@@ -18,8 +18,8 @@ SIM_RUN = $(SIM) sim
 
 # Equivalence checking of a netlist against the RTL
 EQUIV := eqcheck
-EQUIV_RUN = bash tools/equiv.sh -threads $(THREADS)
 EQUIV_STAMP = bash tools/equiv.sh
+EQUIV_RUN = $(EQUIV_STAMP) -threads $(THREADS)
 
 # Netlist of a placed design, written from its DEF
 DEF_NETLIST_RUN = $(PNR_RUN) tools/def_netlist.tcl
