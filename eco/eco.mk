@@ -24,8 +24,8 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.sha
 	@echo "eco: patched copy of $$(git rev-parse --short HEAD) in $(ECO_SRC)"
 	rm -rf $(ECO_DIR)/src.new && mkdir -p $(ECO_DIR)/src.new
 	git archive HEAD | tar -x -C $(ECO_DIR)/src.new
-	cd $(ECO_DIR)/src.new && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_DIR)) git apply --whitespace=nowarn $(abspath $(ECO_PATCH))
-	cd $(ECO_DIR)/src.new && GIT_CEILING_DIRECTORIES=$(abspath $(ECO_DIR)) git apply --check -R $(abspath $(ECO_PATCH))
+	cd $(ECO_DIR)/src.new && export GIT_CEILING_DIRECTORIES=$(abspath $(ECO_DIR)) && \
+	    git apply --whitespace=nowarn $(abspath $(ECO_PATCH)) && git apply --check -R $(abspath $(ECO_PATCH))
 	ln -sfn $(abspath $(BUILD)) $(ECO_DIR)/src.new/build
 	ln -sfn $(abspath runs/signoff.csv) $(ECO_DIR)/src.new/runs/signoff.csv
 	for entry in $(patsubst %/lock,%,$(filter-out $(CURDIR)/lock,$(wildcard $(abspath ..)/*/lock))); do ln -sfn $$entry $(ECO_DIR)/; done
