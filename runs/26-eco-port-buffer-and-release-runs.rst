@@ -135,7 +135,7 @@ A clean build of both revisions' layouts
 
 To time a clean ``make signoff`` short of its sign-off runs, a clean clone of commit 5a0b361 in ``/var/cache`` with an empty build folder of its own ran ``make signoff-layouts THREADS=8`` (synthesis, every layout to GDS and the partitions' views) in 10.9 minutes, from 02:01, and then ``make signoff-eco-layouts THREADS=8``.
 
-The ECO's layouts failed there at once: ``cones.tcl, 64 cones: no register matches *u_command.row_flag$*``. The patched copy's synthesis had read the base RTL (24,686 cells, not 25,028). In that clone the build folder is a plain folder inside the checkout, so ``git apply``, run in the copy, took the copy for a subfolder of the checkout and skipped every path of the patch, with no error; in the working checkout the build folder is a link to a folder outside it, which hid this. ``eco/eco.mk`` now keeps git from looking above the ECO's folder, and checks with a reverse apply that every hunk is in place (commit a334425). With that change in the clone, the ECO synthesis gave 25,028 cells, and both ECO layouts, their views and the top's GDS with them took 2.7 minutes.
+The ECO's layouts failed there at once: ``cones.tcl, 64 cones: no register matches *u_command.row_flag$*``. The patched copy's synthesis had read the base RTL (24,686 cells, not 25,028). In that clone the build folder is a plain folder inside the checkout, so ``git apply``, run in the copy, took the copy for a subfolder of the checkout and skipped every path of the patch, with no error; in the working checkout the build folder is a link to a folder outside it, which hid this. ``eco/eco.mk`` now keeps git from looking above the ECO's folder, and checks with a reverse apply that every hunk is in place (commit a334425). On an unpatched copy that check fails (``doc/interface.rst: patch does not apply``), as it must. With that change in the clone, the ECO synthesis gave 25,028 cells, and both ECO layouts, their views and the top's GDS with them took 2.7 minutes.
 
 Every routed DEF of the clean clone equals the one signed off here and in record 25, byte for byte: both slice layouts, the crossbar, the top and both ECO slices. The GDS files differ in their bytes; that difference was not analysed. The sign-off runs themselves were not made in the clone; their durations in records 25 and 26 add up to 4.3 hours, so a clean ``make signoff`` of both revisions takes about 4.5 hours with its own checks still to come.
 

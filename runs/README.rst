@@ -594,4 +594,4 @@ These records decided something outside the partitions' layout flow. Their figur
      - see the record
    * - ``26-eco-port-buffer-and-release-runs.rst``
      - the ECO revision's configurations again after the port buffer moved to its pin, the crossbar's run from the patched copy, and release runs of the partitions
-     - the ECO slices and the crossbar SIGNOFF PASS; the top with the ECO slices SIGNOFF OPEN on 'tool:' rows alone; see the record for the release runs
+     - the ECO slices and the crossbar SIGNOFF PASS; the top with the ECO slices SIGNOFF OPEN on 'tool:' rows alone; release runs of the five partition configurations PASS; a clean clone failed the ECO's layouts (its patch did not apply there) until the fix, then made every layout with each routed DEF equal to the signed-off one
