@@ -45,10 +45,14 @@ reason = "scan flops are swapped in and stitched by the layout flow, which also 
 
 # Hardened partitions, with the views and GDS that the partitions' layout flow writes.
 # The slice is hardened in two layouts, each a module of its own.
+# Each names its own whole run, read for its power and the check of levels: the
+# crossbar's run from the ECO's patched copy has the same name, and without the
+# path the check may read that one.
 [[macro]]
 name = "ldpc_slice_ns"
 lef = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns.lef"
 gds = "build/ldpc_slice_ns/final/ldpc_slice_ns.gds"
+report = "build/signoff/ldpc_slice_ns/report.json"
 
 [macro.lib]
 SS = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_SS.lib"
@@ -59,6 +63,7 @@ FF = "build/ldpc_slice/ldpc_slice_ns/abstract/ldpc_slice_ns_FF.lib"
 name = "ldpc_slice_we"
 lef = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we.lef"
 gds = "build/ldpc_slice_we/final/ldpc_slice_we.gds"
+report = "build/signoff/ldpc_slice_we/report.json"
 
 [macro.lib]
 SS = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_SS.lib"
@@ -69,6 +74,7 @@ FF = "build/ldpc_slice/ldpc_slice_we/abstract/ldpc_slice_we_FF.lib"
 name = "ldpc_xbar"
 lef = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar.lef"
 gds = "build/ldpc_xbar/final/ldpc_xbar.gds"
+report = "build/signoff/ldpc_xbar/report.json"
 
 [macro.lib]
 SS = "build/ldpc_xbar/ldpc_xbar/abstract/ldpc_xbar_SS.lib"
