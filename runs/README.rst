@@ -547,6 +547,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - 
      - 26
+   * - 27
+     - every level of both revisions, in a fresh clone
+     - synthesis to GDS and views, from an empty build folder
+     - as run 22, top 25 and eco 26
+     - 0
+     - as run 22, top 25 and eco 26
+     - 0
+     - 0
+     - as run 22, top 25 and eco 26
+     - 27
 
 Other records
 -------------
@@ -595,3 +605,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``26-eco-port-buffer-and-release-runs.rst``
      - the ECO revision's configurations again after the port buffer moved to its pin, the crossbar's run from the patched copy, and release runs of the partitions
      - the ECO slices and the crossbar SIGNOFF PASS; the top with the ECO slices SIGNOFF OPEN on 'tool:' rows alone; release runs of the five partition configurations PASS; a clean clone failed the ECO's layouts (its patch did not apply there) until the fix, then made every layout with each routed DEF equal to the signed-off one
+   * - ``27-clean-make-signoff.rst``
+     - one clean ``make signoff`` of both revisions in a fresh clone of commit 2d2fc67
+     - every routed DEF and every recorded figure as in records 25 and 26; the partitions SIGNOFF PASS, the ECO top SIGNOFF OPEN on its 'tool:' rows, the base top SIGNOFF FAIL on its check of levels, which read the crossbar's run from the patched copy (configuration mended in commit 31e9bf2)
