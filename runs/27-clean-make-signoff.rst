@@ -52,22 +52,7 @@ Open on its two 'tool:' rows alone, as in record 26, and every other item passed
 Own checks
 ----------
 
-The make ran ``make own-checks`` and ``make own-checks-eco`` after the last sign-off run, with eight threads. Every figure equals that of records 25 and 26 (own checks' record, section Clean make signoff):
-
-.. code-block:: text
-
-   scan shift         PASS  slices 8 chains of 9,070 flip-flops each, crossbar 4 of 3,440, top 16 of 44,336
-   reset, unknowns    PASS  RTL and gates: 1,800 cycles after 3 resets, 0 unknown, 12 accesses OKAY
-   flat timing        PASS  +32.2 / +23.3 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
-   utilization        PASS  51.3 % / 52.0 % / 48.3 % against 52, 52 and 48 % +- 2
-   SLVT share         PASS  7.6 / 7.0 / 0.7 / 11.2 % against 28 %
-   channels           PASS  eight channels of 9.98 to 10.05 um
-   clock skew         FAIL  tall slice 33.7 ps at SS and 36.0 ps at FF, top clk 35.2 ps at SS, over 30 ps (pending)
-   drop estimate      PASS  1.08 % worst against 2 %
-   ECO scan shift     PASS  ECO slices 8 chains of 9,078 flip-flops each, top 16 of 44,368
-   ECO flat timing    PASS  +32.0 / +22.8 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
-   ECO drop estimate  PASS  1.08 % worst, from the ECO slices' runs
-   ECO top frozen     PASS  the ECO top's DEF is the base's routed DEF byte for byte
+The make ran ``make own-checks`` and ``make own-checks-eco`` after the last sign-off run, with eight threads. Every check passed with the figures of records 25 and 26 but the own clock-skew check, which failed with its pending figures (own checks' record, section Clean make signoff, for each check's figures).
 
 The make ended with an error, as it must with a failed run among them: the base top's levels and the own clock-skew check. The bad inputs of the own checks were not run in the clone.
 

@@ -4,7 +4,22 @@ Own checks of the layouts
 Clean make signoff, commit 2d2fc67
 ----------------------------------
 
-``make signoff`` ran ``make own-checks`` and ``make own-checks-eco`` in the fresh clone of record 27, after its eight sign-off runs, on the layouts that the make had just built (eight threads). Every check gave the figures of the two sections below: scan shift PASS (36 chains; the top's 16 hold 44,336 flip-flops, 44,368 in the ECO revision); reset PASS (1,800 cycles, 0 unknown, 12 accesses OKAY, RTL and gates); flat timing PASS (+32.2 / +23.3 / +9.3 ps, ECO revision +32.0 / +22.8 / +9.3 ps); utilization 51.3 / 52.0 / 48.3 %, SLVT 7.6 / 7.0 / 0.7 / 11.2 % and channels 9.98 to 10.05 um, each PASS; clock skew FAIL (tall slice 33.7 ps at SS and 36.0 ps at FF, the top's clk 35.2 ps at SS; pending); drop estimate PASS, 1.08 % in both revisions; the ECO top's frozen stand-in PASS. The bad inputs were not run in the clone.
+``make signoff`` ran ``make own-checks`` and ``make own-checks-eco`` in the fresh clone of record 27, after its eight sign-off runs, on the layouts that the make had just built (eight threads). Every figure equals that of the two sections below. The bad inputs were not run in the clone.
+
+.. code-block:: text
+
+   scan shift         PASS  slices 8 chains of 9,070 flip-flops each, crossbar 4 of 3,440, top 16 of 44,336
+   reset, unknowns    PASS  RTL and gates: 1,800 cycles after 3 resets, 0 unknown, 12 accesses OKAY
+   flat timing        PASS  +32.2 / +23.3 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+   utilization        PASS  51.3 % / 52.0 % / 48.3 % against 52, 52 and 48 % +- 2
+   SLVT share         PASS  7.6 / 7.0 / 0.7 / 11.2 % against 28 %
+   channels           PASS  eight channels of 9.98 to 10.05 um
+   clock skew         FAIL  tall slice 33.7 ps at SS and 36.0 ps at FF, top clk 35.2 ps at SS, over 30 ps (pending)
+   drop estimate      PASS  1.08 % worst against 2 %
+   ECO scan shift     PASS  ECO slices 8 chains of 9,078 flip-flops each, top 16 of 44,368
+   ECO flat timing    PASS  +32.0 / +22.8 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+   ECO drop estimate  PASS  1.08 % worst, from the ECO slices' runs
+   ECO top frozen     PASS  the ECO top's DEF is the base's routed DEF byte for byte
 
 ECO port buffer, commit 07a1221
 -------------------------------
