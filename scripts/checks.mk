@@ -7,11 +7,18 @@ CHECK_LAYOUTS := ldpc_slice_ns ldpc_slice_we ldpc_xbar ldpc_dec
 # The top's database: final once routed, else place; TOP_STAGE=cts reads another stage
 TOP_STAGE ?=
 
-# Run a check on a bad input: $(1) name, $(2) command, $(3) what is bad
+# Run a check on a bad input: $(1) name, $(2) command, $(3) what is bad, $(4) an
+# extended regular expression (no commas) for the fault that the bad input must give.
+# A check that stops without that fault, for a missing file or a crash, fails here too:
+# it did not judge the bad input.
 define expect_fail
 	@echo "== $(1): $(3)"
-	@if $(2); then echo "$(1): FAIL, the check passed on $(3)"; exit 1; \
-	else echo "$(1): PASS, the check failed on $(3), as it must"; fi
+	@mkdir -p $(CHECKS)/bad/logs
+	@status=0; { $(2); } > $(CHECKS)/bad/logs/$(1).log 2>&1 || status=$$?; cat $(CHECKS)/bad/logs/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1): FAIL, the check passed on $(3)"; exit 1; fi; \
+	fault=$$(grep -E -m1 -e '$(4)' $(CHECKS)/bad/logs/$(1).log); \
+	if [ -z "$$fault" ]; then echo "$(1): FAIL, the check stopped (exit $$status) without the fault that $(3) must give ($(4))"; exit 1; fi; \
+	echo "$(1): PASS, the check failed on $(3), as it must: $$fault"
 endef
 
 # Scan shift through every chain
@@ -27,7 +34,7 @@ scan-shift: $(addprefix scan-shift-,$(CHECK_LAYOUTS))
 
 scan-shift-bad:
 	$(call expect_fail,scan-shift-bad,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --layout ldpc_slice_ns \
-	    --swap 3:10:500 --out $(CHECKS)/bad/scan,two flops of chain 3 swapped in the report's order)
+	    --swap 3:10:500 --out $(CHECKS)/bad/scan,two flops of chain 3 swapped in the report's order,chain 3 scan_in.3. to scan_out.3.: [0-9]+ flops. [1-9][0-9]* mismatches. FAIL)
 
 # Control outputs known after reset, in the RTL and the synthesized netlists
 .PHONY: reset-x reset-x-rtl reset-x-gates reset-x-bad
@@ -41,9 +48,9 @@ reset-x-gates:
 
 reset-x-bad:
 	$(call expect_fail,reset-x-bad,$(CHECKS_ENV) $(PYTHON) scripts/reset_x.py --view rtl --skip-reset axi \
-	    --out $(CHECKS)/bad/reset_x,axi_rst_n never asserted)
+	    --out $(CHECKS)/bad/reset_x,axi_rst_n never asserted,[1-9][0-9]* unknown values)
 	$(call expect_fail,reset-x-unmapped-bad,$(CHECKS_ENV) $(PYTHON) scripts/reset_x.py --view rtl --unmapped-access \
-	    --out $(CHECKS)/bad/reset_x_unmapped,every access sent to an unmapped address)
+	    --out $(CHECKS)/bad/reset_x_unmapped,every access sent to an unmapped address,[1-9][0-9]* of [0-9]+ accesses not answered OKAY)
 
 # Flat timing of the whole hierarchy, setup at SS and hold at SS and FF in both modes,
 # each corner and mode in a session of its own
@@ -57,7 +64,7 @@ flat-timing:
 flat-timing-bad:
 	$(call expect_fail,flat-timing-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
 	    --corners SS --modes func --no-views --out $(CHECKS)/bad/flat_timing \
-	    --spef "g_slice[1].g_we.u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice)
+	    --spef "g_slice[1].g_we.u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,fault: flat_func_SS: [0-9]+ drivers of g_slice.1..g_we.u_slice without parasitics)
 
 # Utilization, SLVT share and channels, from the final DEFs (placed where not routed)
 .PHONY: layout-utilization layout-slvt layout-channels layout-targets-bad
@@ -73,11 +80,11 @@ layout-channels:
 layout-targets-bad:
 	$(PYTHON) tests/unit/check_bad_defs.py
 	$(call expect_fail,layout-utilization-bad,$(PYTHON) scripts/layout_targets.py --only utilization \
-	    --layout ldpc_slice_ns --def ldpc_slice_ns=$(CHECKS)/bad/ldpc_slice_ns_small_die.def,the wide slice in a die 4.4 um lower)
+	    --layout ldpc_slice_ns --def ldpc_slice_ns=$(CHECKS)/bad/ldpc_slice_ns_small_die.def,the wide slice in a die 4.4 um lower,fault: ldpc_slice_ns: utilization [0-9.]+ % is off the target)
 	$(call expect_fail,layout-slvt-bad,$(PYTHON) scripts/layout_targets.py --only slvt \
-	    --layout ldpc_xbar --def ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_all_slvt.def,the crossbar with every cell in SLVT)
+	    --layout ldpc_xbar --def ldpc_xbar=$(CHECKS)/bad/ldpc_xbar_all_slvt.def,the crossbar with every cell in SLVT,fault: ldpc_xbar: SLVT share [0-9.]+ % over)
 	$(call expect_fail,layout-channels-bad,$(PYTHON) scripts/layout_targets.py --only channels \
-	    --def ldpc_dec=$(CHECKS)/bad/ldpc_dec_wide_channel.def,the top with the east slice 4 um further east)
+	    --def ldpc_dec=$(CHECKS)/bad/ldpc_dec_wide_channel.def,the top with the east slice 4 um further east,fault: top: channel between)
 
 # Clock insertion delay and skew of each routed level at SS and FF
 .PHONY: clock-skew clock-skew-bad
@@ -95,7 +102,7 @@ clock-skew-bad:
 	@# The wires are the crossbar's, so are its parasitics
 	cp build/ldpc_xbar/ldpc_xbar/final.spef $(CHECKS)/bad/slow_leaf/final.spef
 	$(call expect_fail,clock-skew-bad,$(CHECKS_ENV) $(PYTHON) scripts/clock_skew.py --layout ldpc_xbar \
-	    --db ldpc_xbar=$(CHECKS)/bad/slow_leaf/final.odb --out $(CHECKS)/bad/clock_skew,one clock leaf of the crossbar on a slow buffer)
+	    --db ldpc_xbar=$(CHECKS)/bad/slow_leaf/final.odb --out $(CHECKS)/bad/clock_skew,one clock leaf of the crossbar on a slow buffer,fault: ldpc_xbar clk (SS|FF): skew [0-9.]+ ps at the flip-flops)
 
 # Static drop of the top with each partition's current spread over the vias on its
 # supply pins, where the sign-off's drop item puts it on one node; it reads the whole
@@ -106,7 +113,7 @@ ir-estimate:
 	$(IR_ESTIMATE)
 
 ir-estimate-bad:
-	$(call expect_fail,ir-estimate-bad,$(IR_ESTIMATE) --model point --out $(CHECKS)/bad/ir_estimate,each partition's current on the one via array nearest its centre)
+	$(call expect_fail,ir-estimate-bad,$(IR_ESTIMATE) --model point --out $(CHECKS)/bad/ir_estimate,each partition's current on the one via array nearest its centre,ir_estimate: FAIL. worst [0-9.]+ % of the supply)
 
 ir-estimate-eco:
 	$(IR_ESTIMATE) --run build/signoff/ldpc_dec_eco --partition-run ldpc_slice_ns=build/signoff/ldpc_slice_ns_eco \
@@ -136,7 +143,7 @@ scan-shift-eco: $(addprefix scan-shift-eco-,$(ECO_CHECK_LAYOUTS))
 
 scan-shift-eco-bad:
 	$(call expect_fail,scan-shift-eco-bad,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --revision eco --layout ldpc_slice_ns \
-	    --swap 3:10:753 --out $(CHECKS)/eco/bad/scan,the ECO's new flop at position 753 of chain 3 swapped with position 10)
+	    --swap 3:10:753 --out $(CHECKS)/eco/bad/scan,the ECO's new flop at position 753 of chain 3 swapped with position 10,chain 3 scan_in.3. to scan_out.3.: [0-9]+ flops. [1-9][0-9]* mismatches. FAIL)
 
 flat-timing-eco:
 	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --revision eco --jobs $(FLAT_JOBS) \
@@ -145,7 +152,7 @@ flat-timing-eco:
 flat-timing-eco-bad:
 	$(call expect_fail,flat-timing-eco-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
 	    --revision eco --corners SS --modes func --no-views --out $(CHECKS)/eco/bad/flat_timing \
-	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice)
+	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,fault: flat_func_SS: [0-9]+ drivers of g_slice.1..g_we.u_slice without parasitics)
 
 # The ECO revision keeps the top's own layout as the base routed it: the DEF that the
 # ECO top's sign-off reads is the base flow's routed DEF, byte for byte
@@ -156,7 +163,7 @@ eco-top-frozen:
 	@echo "eco top frozen: PASS, $(ECO_TOP_DEF) is the base's routed DEF byte for byte"
 
 eco-top-frozen-bad:
-	$(call expect_fail,eco-top-frozen-bad,cmp -s build/ldpc_dec/ldpc_dec/route.def $(ECO_TOP_DEF),the base top's DEF before its repair and fill)
+	$(call expect_fail,eco-top-frozen-bad,cmp build/ldpc_dec/ldpc_dec/route.def $(ECO_TOP_DEF),the base top's DEF before its repair and fill,differ: byte [0-9]+)
 
 .PHONY: own-checks-eco own-checks-eco-bad
 own-checks-eco:
