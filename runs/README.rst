@@ -557,6 +557,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - as run 22, top 25 and eco 26
      - 27
+   * - 28
+     - every level of both revisions, in a fresh clone of commit 118d110
+     - synthesis to GDS and views, from an empty build folder, on a new machine
+     - as run 27 (the release runs' figures as recorded)
+     - 0
+     - as run 27
+     - 0
+     - 0
+     - as run 27
+     - 28
 
 Other records
 -------------
@@ -608,3 +618,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``27-clean-make-signoff.rst``
      - one clean ``make signoff`` of both revisions in a fresh clone of commit 2d2fc67
      - every routed DEF and every recorded figure as in records 25 and 26; the partitions SIGNOFF PASS, the ECO top SIGNOFF OPEN on its 'tool:' rows, the base top SIGNOFF FAIL on its check of levels, which read the crossbar's run from the patched copy (configuration mended in commit 31e9bf2)
+   * - ``28-clean-make-signoff-release.rst``
+     - one clean ``make signoff`` of both revisions in a fresh clone of commit 118d110, with release runs
+     - release runs: the partitions, both ECO slices and the crossbar from the patched copy SIGNOFF PASS with every figure as recorded; the base top SIGNOFF FAIL on its drop alone, the pending 'tool:' row, with its check of levels passing; the make stopped before the ECO top's run, which was not made; own checks as in record 27, and a fault in the bad inputs' harness mended (commit e2a3bb7); the base's hand-off views; a first attempt on the earlier machine was cut off with it

@@ -1,6 +1,33 @@
 Own checks of the layouts
 =========================
 
+Release runs, commit 118d110
+----------------------------
+
+The own checks ran in the fresh clone of record 28 on the layouts that its ``make signoff`` had built, by hand beside the make's sign-off runs rather than after them, so that they ended within the session (four threads, then two for the bad inputs): ``make -k scan-shift reset-x flat-timing layout-utilization layout-slvt layout-channels clock-skew`` from 13:00, ``make -k scan-shift-eco flat-timing-eco eco-top-frozen`` from 13:42, and ``make own-checks-bad own-checks-eco-bad`` from 14:11. The drop estimate reads the top's whole sign-off run, so it ran after the base top's run (``make ir-estimate``); the ECO revision's estimate was not run, since the ECO top's release run was not made (record 28). Every figure equals that of the section below.
+
+.. code-block:: text
+
+   scan shift         PASS  slices 8 chains of 9,070 flip-flops each, crossbar 4 of 3,440, top 16 of 44,336
+   reset, unknowns    PASS  RTL and gates: 1,800 cycles after 3 resets, 0 unknown, 12 accesses OKAY
+   flat timing        PASS  +32.2 / +23.3 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+   utilization        PASS  51.3 % / 52.0 % / 48.3 % against 52, 52 and 48 % +- 2
+   SLVT share         PASS  7.6 / 7.0 / 0.7 / 11.2 % against 28 %
+   channels           PASS  eight channels of 9.98 to 10.05 um
+   clock skew         FAIL  tall slice 33.7 ps at SS and 36.0 ps at FF, top clk 35.2 ps at SS, over 30 ps (pending)
+   drop estimate      PASS  1.08 % worst against 2 %, after the base top's release run
+   ECO scan shift     PASS  ECO slices 8 chains of 9,078 flip-flops each, top 16 of 44,368
+   ECO flat timing    PASS  +32.0 / +22.8 / +9.3 ps flat, +48.6 / +26.5 / +10.2 ps through the views
+   ECO drop estimate  not run (no release run of the ECO top)
+   ECO top frozen     PASS  the ECO top's DEF is the base's routed DEF byte for byte
+
+Bad inputs, and a fault in their harness
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 14:11 the bad inputs ran with the harness of commit 118d110, and every one of the 13 reported that its check had failed as it must. One had not judged its input: the drop estimate's bad input (each partition's current on one via array) stopped at once with ``ir_estimate: no instance power table .../signoff/ldpc_dec/power/instances.tsv``, since the base top's run had not yet written its power, and the harness took any failing exit as the failure it wanted.
+
+Commit e2a3bb7 gives each bad input the fault that it must produce, as a pattern that the check's output must hold (the fault line of the layout and skew checks, the mismatch line of the scan shift, the verdict line of the drop estimate, the differing byte of the frozen stand-in), and fails a check that stops without it. In the working checkout with an empty build folder, ``make ir-estimate-bad`` and ``make eco-top-frozen-bad`` now fail, the first on ``no database`` (exit 1), the second on cmp's missing file (exit 2). In a clone of commit e2a3bb7 that read the build folder of record 28 (``make -k own-checks-bad own-checks-eco-bad``, from 14:54), 12 of the 13 bad inputs gave their fault, each quoted by the harness (20 and 14 scan mismatches in chain 3, 24,120 unknown values, 12 of 12 accesses not OKAY, 62,082 and 62,107 drivers without parasitics, 55.0 % utilization, 100 % SLVT, a 13.98 um channel, 319.1 ps of skew, a differing byte in the top's DEF), and the drop estimate's failed the harness, since the top's run was still missing. After that run, at 16:20, ``make ir-estimate-bad`` gave its fault: ``ir_estimate: FAIL, worst 64.14 % of the supply against 2.00 % (point loads)``.
+
 Clean make signoff, commit 2d2fc67
 ----------------------------------
 
