@@ -67,6 +67,8 @@ Stopped before the ECO top
 
 On this machine each top's run took over two hours, and the ECO top's would have ended after the time by which this record had to land. The make was therefore stopped (its process group) as the ECO top's run began, eight seconds in; that run, the ECO revision's drop estimate, which reads it, and the ECO revision's hand-off views, which need it, were not made on this commit. The ECO top's inputs on commit 118d110 are those of record 27, whose whole run of it was SIGNOFF OPEN on its two 'tool:' rows with every other item passing; a release run allows no open row, so it cannot pass while they stand.
 
+Of those two rows the frozen item was tried again alone, from the patched copy at 16:28: ``signoff run signoff/ldpc_dec_eco.toml --only frozen -j 4 --out build/signoff/ldpc_dec_eco_frozen`` stood OPEN on its 'tool:' row as before (``error run: frozen.start is the final layout itself``, 95 s), and its own stand-in, ``make eco-top-frozen``, passed in this clone (section Own checks). The drop item of the ECO top was not tried again: alone it needs the top's power first, about an hour here.
+
 Hand-off views of the base
 --------------------------
 
@@ -87,7 +89,7 @@ Running the bad inputs showed a fault in their harness: the drop estimate's bad 
 Not done
 --------
 
-* The ECO top's release run (``ldpc_dec_eco``), the ECO revision's drop estimate, and its hand-off views on this commit (those of record 26 stand, made from the same layouts).
+* The ECO top's release run (``ldpc_dec_eco``) and its drop item alone, the ECO revision's drop estimate, and its hand-off views on this commit (those of record 26 stand, made from the same layouts).
 * No comparison of this run's DEF and GDS files with those of records 25 to 27: those build folders were lost with the first machine. The release runs' item ``record`` holds the figures instead, and every figure printed equals the recorded one.
 * No run recorded anything (``--release`` and ``--record`` do not combine); ``runs/signoff.csv`` is unchanged.
 * The build folder of the clone stays in ``/var/cache/capricorn-rel``; it is not part of the project.
