@@ -67,7 +67,7 @@ Stopped before the ECO top
 
 On this machine each top's run took over two hours, and the ECO top's would have ended after the time by which this record had to land. The make was therefore stopped (its process group) as the ECO top's run began, eight seconds in; that run, the ECO revision's drop estimate, which reads it, and the ECO revision's hand-off views, which need it, were not made on this commit. The ECO top's inputs on commit 118d110 are those of record 27, whose whole run of it was SIGNOFF OPEN on its two 'tool:' rows with every other item passing; a release run allows no open row, so it cannot pass while they stand.
 
-Of those two rows the frozen item was tried again alone, from the patched copy at 16:28: ``signoff run signoff/ldpc_dec_eco.toml --only frozen -j 4 --out build/signoff/ldpc_dec_eco_frozen`` stood OPEN on its 'tool:' row as before (``error run: frozen.start is the final layout itself``, 95 s), and its own stand-in, ``make eco-top-frozen``, passed in this clone (section Own checks). The drop item of the ECO top was not tried again: alone it needs the top's power first, about an hour here.
+Of those two rows the frozen item was tried again alone, from the patched copy at 16:28: ``signoff run signoff/ldpc_dec_eco.toml --only frozen -j 4 --out build/signoff/ldpc_dec_eco_frozen`` stood OPEN on its 'tool:' row as before (``error run: frozen.start is the final layout itself``, 95 s), and its own stand-in, ``make eco-top-frozen``, passed in this clone (section Own checks). The drop item of the ECO top was not tried again: it reads the top's power, and in the base top's run the power item ended 82 minutes in and the drop item 28 minutes after it (the items' times in its report), longer than the time left.
 
 Hand-off views of the base
 --------------------------
