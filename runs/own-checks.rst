@@ -24,9 +24,9 @@ The own checks ran in the fresh clone of record 28 on the layouts that its ``mak
 Bad inputs, and a fault in their harness
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 14:11 the bad inputs ran with the harness of commit 118d110, and every one of the 13 reported that its check had failed as it must. One had not judged its input: the drop estimate's bad input (each partition's current on one via array) stopped at once with ``ir_estimate: no instance power table .../signoff/ldpc_dec/power/instances.tsv``, since the base top's run had not yet written its power, and the harness took any failing exit as the failure it wanted.
+At 14:11 the bad inputs ran with the harness of commit 118d110, and every one of the 12 reported that its check had failed as it must. One had not judged its input: the drop estimate's bad input (each partition's current on one via array) stopped at once with ``ir_estimate: no instance power table .../signoff/ldpc_dec/power/instances.tsv``, since the base top's run had not yet written its power, and the harness took any failing exit as the failure it wanted.
 
-Commit e2a3bb7 gives each bad input the fault that it must produce, as a pattern that the check's output must hold (the fault line of the layout and skew checks, the mismatch line of the scan shift, the verdict line of the drop estimate, the differing byte of the frozen stand-in), and fails a check that stops without it. In the working checkout with an empty build folder, ``make ir-estimate-bad`` and ``make eco-top-frozen-bad`` now fail, the first on ``no database`` (exit 1), the second on cmp's missing file (exit 2). In a clone of commit e2a3bb7 that read the build folder of record 28 (``make -k own-checks-bad own-checks-eco-bad``, from 14:54), 12 of the 13 bad inputs gave their fault, each quoted by the harness (20 and 14 scan mismatches in chain 3, 24,120 unknown values, 12 of 12 accesses not OKAY, 62,082 and 62,107 drivers without parasitics, 55.0 % utilization, 100 % SLVT, a 13.98 um channel, 319.1 ps of skew, a differing byte in the top's DEF), and the drop estimate's failed the harness, since the top's run was still missing. After that run, at 16:20, ``make ir-estimate-bad`` gave its fault: ``ir_estimate: FAIL, worst 64.14 % of the supply against 2.00 % (point loads)``.
+Commit e2a3bb7 gives each bad input the fault that it must produce, as a pattern that the check's output must hold (the fault line of the layout and skew checks, the mismatch line of the scan shift, the verdict line of the drop estimate, the differing byte of the frozen stand-in), and fails a check that stops without it. In the working checkout with an empty build folder, ``make ir-estimate-bad`` and ``make eco-top-frozen-bad`` now fail, the first on ``no database`` (exit 1), the second on cmp's missing file (exit 2). In a clone of commit e2a3bb7 that read the build folder of record 28 (``make -k own-checks-bad own-checks-eco-bad``, from 14:54), 11 of the 12 bad inputs gave their fault, each quoted by the harness (20 and 14 scan mismatches in chain 3, 24,120 unknown values, 12 of 12 accesses not OKAY, 62,082 and 62,107 drivers without parasitics, 55.0 % utilization, 100 % SLVT, a 13.98 um channel, 319.1 ps of skew, a differing byte in the top's DEF), and the drop estimate's failed the harness, since the top's run was still missing. After that run, at 16:20, ``make ir-estimate-bad`` gave its fault: ``ir_estimate: FAIL, worst 64.14 % of the supply against 2.00 % (point loads)``.
 
 Clean make signoff, commit 2d2fc67
 ----------------------------------
