@@ -48,6 +48,8 @@ Partitions
 
 Each ECO slice's frozen items (pins, pin order, outline, placement and clock tree) found no change against the base's routed database of this run.
 
+Mutants: the base slices catch 30 of 30 and 15 of 20 in control, as before, but each ECO slice catches 30 of 30 and only 14 of 20 in control (70 %, at the bar of 70 %), against 16 of 20 in records 25 to 27. A release run does not count an extra bench (the sign-off's guide, section on mutants), so the second-offset run (``test=second_offset``), the ECO's thirteenth run, was left out, and the ECO's own mutants 102 (``rtl/slice/ldpc_slice_config.sv:49``, ``u_core.u_config.write`` stuck at 1 in ``request && write`` for ``flag_offset``) and 106 (same line, ``address == 6'd3`` stuck at 0, so that ``FLAG_OFFSET`` is never written) survive in both. Their logs (``mutants/runs/102.log`` and ``106.log``) end in a passing ``test=low_snr``. In the twelve main runs the ECO's ``test=offset`` flags the odd layers of its third segment but leaves ``FLAG_OFFSET`` at its reset value, so a register that is never written decodes the same. The better test, in a main run of the ECO's patch, writes ``FLAG_OFFSET`` away from its reset value and reads it back after a read of the slice window; it is not written yet (section Not done). The other four survivors are the base's.
+
 The base top
 ------------
 
@@ -89,6 +91,7 @@ Running the bad inputs showed a fault in their harness: the drop estimate's bad 
 Not done
 --------
 
+* A main-run test for the ECO's mutants 102 and 106 (section Partitions).
 * The ECO top's release run (``ldpc_dec_eco``) and its drop item alone, the ECO revision's drop estimate, and its hand-off views on this commit (those of record 26 stand, made from the same layouts).
 * No comparison of this run's DEF and GDS files with those of records 25 to 27: those build folders were lost with the first machine. The release runs' item ``record`` holds the figures instead, and every figure printed equals the recorded one.
 * No run recorded anything (``--release`` and ``--record`` do not combine); ``runs/signoff.csv`` is unchanged.
