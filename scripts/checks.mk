@@ -21,6 +21,11 @@ define expect_fail
 	echo "$(1): PASS, the check failed on $(3), as it must: $$fault"
 endef
 
+# The faults that the scan shift and the flat timing must give on their bad inputs, in
+# both revisions: mismatches in the swapped chain, and the tall copy without parasitics
+SCAN_BAD_FAULT := chain 3 scan_in.3. to scan_out.3.: [0-9]+ flops. [1-9][0-9]* mismatches. FAIL
+FLAT_BAD_FAULT := fault: flat_func_SS: [0-9]+ drivers of g_slice.1..g_we.u_slice without parasitics
+
 # Scan shift through every chain
 define scan_shift_rule
 .PHONY: scan-shift-$(1)
@@ -34,7 +39,7 @@ scan-shift: $(addprefix scan-shift-,$(CHECK_LAYOUTS))
 
 scan-shift-bad:
 	$(call expect_fail,scan-shift-bad,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --layout ldpc_slice_ns \
-	    --swap 3:10:500 --out $(CHECKS)/bad/scan,two flops of chain 3 swapped in the report's order,chain 3 scan_in.3. to scan_out.3.: [0-9]+ flops. [1-9][0-9]* mismatches. FAIL)
+	    --swap 3:10:500 --out $(CHECKS)/bad/scan,two flops of chain 3 swapped in the report's order,$(SCAN_BAD_FAULT))
 
 # Control outputs known after reset, in the RTL and the synthesized netlists
 .PHONY: reset-x reset-x-rtl reset-x-gates reset-x-bad
@@ -64,7 +69,7 @@ flat-timing:
 flat-timing-bad:
 	$(call expect_fail,flat-timing-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
 	    --corners SS --modes func --no-views --out $(CHECKS)/bad/flat_timing \
-	    --spef "g_slice[1].g_we.u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,fault: flat_func_SS: [0-9]+ drivers of g_slice.1..g_we.u_slice without parasitics)
+	    --spef "g_slice[1].g_we.u_slice=build/ldpc_slice/ldpc_slice_ns/final.spef",the wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,$(FLAT_BAD_FAULT))
 
 # Utilization, SLVT share and channels, from the final DEFs (placed where not routed)
 .PHONY: layout-utilization layout-slvt layout-channels layout-targets-bad
@@ -143,7 +148,7 @@ scan-shift-eco: $(addprefix scan-shift-eco-,$(ECO_CHECK_LAYOUTS))
 
 scan-shift-eco-bad:
 	$(call expect_fail,scan-shift-eco-bad,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --revision eco --layout ldpc_slice_ns \
-	    --swap 3:10:753 --out $(CHECKS)/eco/bad/scan,the ECO's new flop at position 753 of chain 3 swapped with position 10,chain 3 scan_in.3. to scan_out.3.: [0-9]+ flops. [1-9][0-9]* mismatches. FAIL)
+	    --swap 3:10:753 --out $(CHECKS)/eco/bad/scan,the ECO's new flop at position 753 of chain 3 swapped with position 10,$(SCAN_BAD_FAULT))
 
 flat-timing-eco:
 	$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py --revision eco --jobs $(FLAT_JOBS) \
@@ -152,7 +157,7 @@ flat-timing-eco:
 flat-timing-eco-bad:
 	$(call expect_fail,flat-timing-eco-bad,$(CHECKS_ENV) STA_RUN="$(STA_RUN)" $(PYTHON) scripts/flat_timing.py \
 	    --revision eco --corners SS --modes func --no-views --out $(CHECKS)/eco/bad/flat_timing \
-	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,fault: flat_func_SS: [0-9]+ drivers of g_slice.1..g_we.u_slice without parasitics)
+	    --spef "g_slice[1].g_we.u_slice=build/eco/ldpc_slice_ns/final.spef",the ECO wide slice's parasitics on the tall copy g_slice[1].g_we.u_slice,$(FLAT_BAD_FAULT))
 
 # The ECO revision keeps the top's own layout as the base routed it: the DEF that the
 # ECO top's sign-off reads is the base flow's routed DEF, byte for byte
