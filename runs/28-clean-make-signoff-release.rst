@@ -91,7 +91,7 @@ Running the bad inputs showed a fault in their harness: the drop estimate's bad 
 Not done
 --------
 
-* A main-run test for the ECO's mutants 102 and 106 (section Partitions).
+* A main-run test for the ECO's mutants 102 and 106 (section Partitions); the miss stands in ``signoff/pending`` as ``eco-mutants-release``.
 * The ECO top's release run (``ldpc_dec_eco``) and its drop item alone, the ECO revision's drop estimate, and its hand-off views on this commit (those of record 26 stand, made from the same layouts).
 * No comparison of this run's DEF and GDS files with those of records 25 to 27: those build folders were lost with the first machine. The release runs' item ``record`` holds the figures instead, and every figure printed equals the recorded one.
 * No run recorded anything (``--release`` and ``--record`` do not combine); ``runs/signoff.csv`` is unchanged.
