@@ -135,7 +135,7 @@ The decoder runs layered offset min-sum over the 12 layers of the matrix, in the
 Control port
 ------------
 
-The AXI4-Lite slave port runs on ``axi_clk``. It has 16 address bits and 32 data bits. ``awprot`` and ``arprot`` are ignored. The port handles one access at a time. When a read and a write are both waiting, the write is taken first. Responses are OKAY (0), SLVERR (2) and DECERR (3).
+The AXI4-Lite slave port runs on ``axi_clk``. It has 16 address bits and 32 data bits. ``awprot`` and ``arprot`` are ignored. The port handles one access at a time. When a read and a write are both waiting, the write is taken first. A write is waiting from its address, and the port then waits for its data. Responses are OKAY (0), SLVERR (2) and DECERR (3).
 
 .. list-table::
    :header-rows: 1
@@ -185,22 +185,22 @@ Addresses are byte addresses. The low two address bits are ignored. An address o
      - ``CONTROL``
      - RW
      - 0x0000_00C2
-     - Bit 0 RUN: the decoder may start new codewords. Bit 1 ET_EN: early termination. Bits 7:4 MAX_ITER: iteration cap, taken as 1 when 0 and as 12 when above 12.
+     - Bit 0 RUN: the decoder may start new codewords. Bit 1 ET_EN: early termination. Bits 7:4 MAX_ITER: iteration cap, taken as 1 when 0 and as 12 when above 12. The field reads back as written.
    * - 0x0008
      - ``FRONT_END``
      - RW
      - 0x0000_0C09
-     - Bits 3:0 PRE_LOG2 (4 to 12; a smaller value is taken as 4 and a larger one as 12). Bits 15:8 LLR_GAIN.
+     - Bits 3:0 PRE_LOG2 (4 to 12; a smaller value is taken as 4 and a larger one as 12; the field reads back as written). Bits 15:8 LLR_GAIN.
    * - 0x000C
      - ``CODE``
      - RW
      - 0x0002_0010
-     - Bits 9:0 PUNCTURE, P/16. Bits 24:16 SHORTEN, S/64. The sum P + S must not exceed 14,592.
+     - Bits 9:0 PUNCTURE, P/16. Bits 24:16 SHORTEN, S/64. The sum P + S must not exceed 14,592. A codeword with K = 0 delivers no beat and is counted in neither ``DECODED`` nor ``FAILED``.
    * - 0x0010
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 BUSY: a codeword is being received, decoded or delivered. Bit 1 CORE_RESET: the core is in reset. Bit 2 DECODING: a codeword has started decoding and has not finished. Bit 3 SCHEDULE_FAULT: the last check of the schedule failed, and no codeword starts.
+     - Bit 0 BUSY: a preamble or a codeword is being received, or a codeword waits, is decoded or is delivered. Bit 1 CORE_RESET: the core is in reset. Bit 2 DECODING: a codeword has started decoding and has not finished. Bit 3 SCHEDULE_FAULT: the last check of the schedule failed, and no codeword starts.
    * - 0x0014
      - ``DECODED``
      - RO
@@ -222,7 +222,9 @@ Addresses are byte addresses. The low two address bits are ignored. An address o
      - none
      - 384 schedule entries, entry e at 0x1000 + 4e.
 
-``CONTROL``, ``FRONT_END`` and ``CODE`` are copied at the start of each codeword (``FRONT_END`` at each ``rx_sob``), so a write during a codeword takes effect from the next one. Clearing RUN lets the codeword in decode finish and starts no other. Codewords already received wait, and are decoded once RUN is set again.
+Reserved bits read as 0.
+
+``FRONT_END`` is copied when a beat with ``rx_sob`` is taken, ``CODE`` when a codeword's first beat is taken, and ET_EN and MAX_ITER, like ``OFFSET``, when the codeword starts decoding, so a write during a codeword takes effect from the next one. Clearing RUN lets the codeword in decode finish and starts no other. Codewords already received wait, and are decoded once RUN is set again.
 
 .. list-table:: Slice window
    :header-rows: 1
@@ -266,7 +268,7 @@ The schedule lists the circulants in processing order, layer by layer. It holds 
 
 To load a new schedule, clear RUN and wait until STATUS.DECODING reads 0. The codeword in decode finishes first, and codewords that arrive meanwhile are received and wait. A schedule write while RUN is 1 or DECODING is 1 answers SLVERR and changes nothing. Otherwise it is taken, whatever BUSY reads. Set RUN again once the last entry is written.
 
-The decoder checks the whole schedule after every schedule write that is taken and after each core reset: exactly 12 layer ends in the 384 entries, every layer of 2 to 32 entries, columns 0 to 68, and no column twice in a layer. The check takes about 150 cycles of ``clk``, during which no codeword starts and SCHEDULE_FAULT reads 0. If the check fails, SCHEDULE_FAULT reads 1 and no codeword starts until a later write gives a schedule that passes. After power-up the schedule memory holds no defined content, so SCHEDULE_FAULT usually reads 1 until the schedule is loaded.
+The decoder checks the whole schedule after every schedule write that is taken and after each core reset: 12 layer ends within the 384 entries (entries after the twelfth LAYER_END are not read), every layer of 2 to 32 entries, columns 0 to 68, no column twice in a layer, and every column 0 to 68 in at least one layer. The check reads one entry a cycle up to the twelfth LAYER_END and takes at most about 400 cycles of ``clk``, during which no codeword starts and SCHEDULE_FAULT reads 0. If the check fails, SCHEDULE_FAULT reads 1 and no codeword starts until a later write gives a schedule that passes. After power-up the schedule memory holds no defined content, so SCHEDULE_FAULT usually reads 1 until the schedule is loaded.
 
 Resets and accesses
 ~~~~~~~~~~~~~~~~~~~
@@ -277,15 +279,15 @@ Resets and accesses
    * - Event
      - Outcome
    * - Core reset alone
-     - The input, the decode and the output are cleared. Codewords in flight are lost. ``rx_ready`` and ``dec_valid`` are 0 during the reset. Every register keeps its value, the slice registers among them. After the reset the input waits for a ``rx_sob``.
+     - The input, the decode and the output are cleared. Codewords in flight are lost. ``rx_ready`` and ``dec_valid`` are 0 from the ``clk`` edge after the first one that samples ``rst_n`` low until the reset is released, and a transfer at that first edge completes. Every register keeps its value, the slice registers among them. After the reset the input waits for a ``rx_sob``.
    * - AXI reset alone
-     - The registers return to their reset values, the slice registers among them. A codeword in flight finishes with the copies taken at its start. An access in progress is dropped and gets no response. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0 during the reset.
+     - The registers return to their reset values, the slice registers among them. A codeword in flight finishes with the copies taken at its start. An access in progress is dropped and gets no response. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are 0 from the ``axi_clk`` edge after the first one that samples ``axi_rst_n`` low until the reset is released, and a transfer at that first edge completes.
    * - Access to ``STATUS``, ``DECODED``, ``FAILED``, the slice window or the schedule during a core reset
-     - The access waits, and completes normally once the core reset ends. ``STATUS`` is the exception: it answers at once, with CORE_RESET set.
+     - The access waits, and completes normally once the core reset ends. ``STATUS`` answers at once, with CORE_RESET set, unless another access is in progress, which it follows.
    * - Core reset that starts while such an access is in progress
-     - The access ends with SLVERR. A write may or may not have taken effect. An access that the core had answered before the reset reached the register unit completes normally, so an OKAY response can still follow the first ``clk`` edge with ``rst_n`` low by up to two cycles of ``axi_clk``.
+     - An access is in progress once its address has been taken and the core side is out of reset, which it is from the fourth ``clk`` edge after the one that samples ``rst_n`` high. An access that arrives earlier waits, and completes normally once the core side is out of reset. An access in progress ends with SLVERR. A write may or may not have taken effect. An access that the core had answered before the reset reached the register unit completes normally, so an OKAY response can still follow the first ``clk`` edge with ``rst_n`` low by up to two cycles of ``axi_clk``.
    * - Write to ``CONTROL``, ``FRONT_END`` or ``CODE`` during a codeword
-     - Takes effect from the next codeword (burst for ``FRONT_END``).
+     - Takes effect from the next codeword (burst for ``FRONT_END``). ``FRONT_END`` is copied when a beat with ``rx_sob`` is taken, ``CODE`` when a codeword's first beat is taken, and ET_EN and MAX_ITER when the codeword starts decoding.
    * - Write to ``OFFSET`` during a codeword
      - Takes effect from the next codeword.
    * - Schedule write while RUN or DECODING is 1

@@ -29,7 +29,7 @@ Writes during the output stream
 
 A write whose address line holds a beat number k in bits 31:16 is issued once output beat k of the segment (counted from 1) has been taken, and the segment ends only after its response. Such writes follow the segment's other writes, in increasing order of k.
 
-The model applies such a write from the codeword two places after the one that holds beat k. When beat k is taken, the codeword after the one being delivered is in decode and the next one has not started, so that codeword is the first to copy the new value. A case must make this hold, and only ``OFFSET`` may be written this way, because the other registers are copied when a codeword or burst is received, which the output stream does not pin down. The offset case makes it hold with codewords of four iterations and the input always valid: a codeword decodes for about 2,400 cycles, while the write reaches the slices within about 100.
+The model applies such a write from the codeword two places after the one that holds beat k. When beat k is taken, the codeword after the one being delivered is in decode and the next one has not started, so that codeword is the first to copy the new value. A case must make this hold, and only ``OFFSET`` may be written this way. ``FRONT_END`` and ``CODE`` are copied when a burst or codeword is received, which the output stream does not pin down. ET_EN and MAX_ITER of ``CONTROL`` are copied when a codeword starts decoding, as ``OFFSET`` is, but a case writes ``CONTROL`` only before its segment's input. The offset case makes it hold with codewords of four iterations and the input always valid: a codeword decodes for about 2,400 cycles, while the write reaches the slices within about 100.
 
 Runs
 ~~~~

@@ -196,8 +196,8 @@ def deferred_changes(writes, shorten):
 
     A write issued after output beat `beat` is taken while the codeword after the one
     being delivered decodes, so it applies from the codeword two places further on.
-    Only OFFSET writes can be deferred, since every other register is copied when a
-    codeword or burst is received rather than when it starts decoding.
+    Only OFFSET writes can be deferred. FRONT_END and CODE are copied when a burst or
+    codeword is received, and the cases write CONTROL only before a segment's input.
     """
     beats_per_codeword = (INFO_POSITIONS - shorten) // BEAT_BITS
     changes = {}
