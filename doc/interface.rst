@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - AXI4-Lite reset, active low, synchronous to ``axi_clk``.
 
-Both resets are sampled at the clock edge and spread inside the design by pipelined trees. A reset must be held low for at least 16 cycles of its own clock. The two resets are independent, and either can be asserted alone at any time.
+Both resets are sampled at the clock edge and spread inside the design by pipelined trees. ``rx_ready`` and ``dec_valid``, and ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``, are 0 from the clock edge after the first one that samples their reset low until the reset is released. A transfer at that first edge completes. A reset must be held low for at least 16 cycles of its own clock. The two resets are independent, and either can be asserted alone at any time.
 
 Soft samples in
 ---------------
