@@ -39,9 +39,10 @@ module ldpc_frontend (
   // input buffer of two beats; the head is a register of its own, so that the framing
   // decisions start from flops
   logic        head_valid;
-  logic [49:0] head;
+  logic [80:0] head;
   logic        spare_valid;
-  logic [49:0] spare;
+  logic [80:0] spare;
+  logic [80:0] arrival;
   logic        head_valid_next;
   logic        spare_valid_next;
   logic        push;
@@ -50,9 +51,17 @@ module ldpc_frontend (
   logic        head_sob;
   logic        head_eob;
   logic [47:0] head_data;
+  logic [3:0]  head_pre_log2;
+  logic [7:0]  head_gain;
+  logic [9:0]  head_puncture;
+  logic [8:0]  head_shorten;
 
+  // Each beat carries FRONT_END and CODE as they were when the port took it. A beat can
+  // wait at the head for a truncated codeword's fill or a table, and a register write or
+  // AXI reset in that time must not reach its burst or codeword.
+  assign arrival = {cfg_shorten, cfg_puncture, cfg_llr_gain, cfg_pre_log2, rx_eob, rx_sob, rx_data};
   assign push = rx_valid && rx_ready;
-  assign {head_eob, head_sob, head_data} = head;
+  assign {head_shorten, head_puncture, head_gain, head_pre_log2, head_eob, head_sob, head_data} = head;
   assign head_valid_next = pop ? spare_valid || push : head_valid || push;
   assign spare_valid_next = pop ? spare_valid && push : spare_valid || (head_valid && push);
 
@@ -70,10 +79,10 @@ module ldpc_frontend (
 
   always_ff @(posedge clk) begin
     if (pop || !head_valid) begin
-      head <= spare_valid ? spare : {rx_eob, rx_sob, rx_data};
+      head <= spare_valid ? spare : arrival;
     end
     if (push) begin
-      spare <= {rx_eob, rx_sob, rx_data};
+      spare <= arrival;
     end
   end
 
@@ -115,7 +124,7 @@ module ldpc_frontend (
   logic emit;
   logic close_burst;
 
-  assign preamble_beats = 9'd1 << (cfg_pre_log2 - 4'd4);
+  assign preamble_beats = 9'd1 << (head_pre_log2 - 4'd4);
   assign advance = !fe_valid || fe_ready;
   assign burst_start = head_valid && head_sob && (state == OUTSIDE || state == PREAMBLE || (state == BETWEEN && !table_pending));
   assign drop = head_valid && !head_sob && state == OUTSIDE;
@@ -160,11 +169,11 @@ module ldpc_frontend (
     end
   end
 
-  // copy FRONT_END at each burst start
+  // copy the rx_sob beat's FRONT_END at each burst start
   always_ff @(posedge clk) begin
     if (burst_start) begin
-      pre_log2 <= cfg_pre_log2;
-      gain <= cfg_llr_gain;
+      pre_log2 <= head_pre_log2;
+      gain <= head_gain;
       preamble_last <= preamble_beats[7:0] - 8'd1;
       preamble_count <= 8'd1;
     end else if (preamble_beat) begin
@@ -172,15 +181,15 @@ module ldpc_frontend (
     end
   end
 
-  // copy CODE at each codeword start; the beat kinds are registered one beat ahead
+  // copy the first beat's CODE at each codeword start; the beat kinds are registered one beat ahead
   always_ff @(posedge clk) begin
     if (open) begin
-      puncture_beats <= cfg_puncture;
-      shorten_start <= SHORTEN_END - {cfg_shorten, 2'b00};
-      shorten <= cfg_shorten;
+      puncture_beats <= head_puncture;
+      shorten_start <= SHORTEN_END - {head_shorten, 2'b00};
+      shorten <= head_shorten;
       position <= '0;
-      is_punctured <= cfg_puncture != 10'd0;
-      is_shortened <= cfg_shorten == 9'd228;
+      is_punctured <= head_puncture != 10'd0;
+      is_shortened <= head_shorten == 9'd228;
       is_last <= 1'b0;
       truncated <= 1'b0;
     end else if (emit) begin
