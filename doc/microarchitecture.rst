@@ -499,6 +499,6 @@ Schedule accesses from ``ldpc_core_access``. The controller arbitrates them agai
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. The front end takes ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture`` and ``cfg_shorten`` with every beat that its port accepts and carries them through its two-beat input buffer. A burst then uses the values that came with its ``rx_sob`` beat and a codeword those that came with its first beat, even where that beat waits in the buffer behind a truncated codeword's fill or the previous burst's table. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``, the last registered on arrival. ``STATUS.DECODING`` is set while either bank slot holds a codeword that has started and not ended, and the schedule unit refuses writes while it or RUN is 1. The pass that counts the layer sizes after each accepted write also checks the schedule, one cycle behind the parse, and ``STATUS.SCHEDULE_FAULT`` gives its result; codeword starts wait for a pass without a fault. The counters take ``out_delivered`` and ``out_passed`` a cycle after the output unit drives them.
+``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. The front end takes ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture`` and ``cfg_shorten`` with every beat that its port accepts and carries them through its two-beat input buffer. A burst then uses the values that came with its ``rx_sob`` beat and a codeword those that came with its first beat, even where that beat waits in the buffer behind a truncated codeword's fill or the previous burst's table. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``, the last registered on arrival. ``STATUS.DECODING`` is set while either bank slot holds a codeword that has started and not ended, and the schedule unit refuses writes while it or RUN is 1. The pass that counts the layer sizes after each accepted write also checks the schedule, one cycle behind the parse, and ``STATUS.SCHEDULE_FAULT`` gives its result. Codeword starts wait for a pass without a fault. The check fails a schedule in which some block column appears in no layer, because a slice writes the hard decisions of a column only from its write-back stream, and such a column would be delivered with whatever its buffer held. A record of the 69 columns is cleared at the start of the pass and set from the parse, a cycle ahead of the other conditions. Its AND is taken in registered groups of eight, so a column that only the last entry names still counts, and the result comes in the same cycle as that of the other conditions. The counters take ``out_delivered`` and ``out_passed`` a cycle after the output unit drives them.
 
 ``ldpc_core_access`` talks to ``ldpc_regs`` by a request held stable until a response toggle comes back, so neither side needs to know the phase of ``axi_clk``. It drives the slices' ``cfg_*`` ports and takes ``cfg_rdata`` of slice 0.

@@ -251,6 +251,40 @@ module ldpc_ctrl_schedule (
     check_unfinished <= last_iter && !(raw[15] && parse_layer == 4'd11);
   end
 
+  // Columns named in any layer. Set the record from the parse, a cycle ahead of the
+  // check, and register its AND in groups of eight, so that the last entry's column
+  // counts in the cycle that ends the check.
+  logic [68:0] covered;
+  logic [71:0] covered_next;
+  logic [8:0]  covered_groups;
+  logic        check_missing;
+
+  always_comb begin
+    covered_next = {3'b111, covered};
+    if (parse_step && scanning && raw[6:0] <= 7'd68) begin
+      covered_next[raw[6:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      covered <= '0;
+    end else begin
+      covered <= covered_next[68:0];
+    end
+  end
+
+  // The groups take no reset, to keep them off the restart net. After a restart they
+  // are stale for one cycle only, well before the pass parses its first entry.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 9; group++) begin
+      covered_groups[group] <= &covered_next[8 * group +: 8];
+    end
+  end
+
+  // A column in no layer
+  assign check_missing = !(&covered_groups);
+
   // A column above 68, a layer of one or of more than 32 entries, a column twice in a
   // layer, or fewer than 12 layer ends in the 384 entries
   assign check_now = check_step
@@ -273,8 +307,8 @@ module ldpc_ctrl_schedule (
         check_failed <= 1'b1;
       end
       if (check_last) begin
-        sizes_valid <= !(check_failed || check_now);
-        schedule_fault <= check_failed || check_now;
+        sizes_valid <= !(check_failed || check_now || check_missing);
+        schedule_fault <= check_failed || check_now || check_missing;
       end
     end
   end
