@@ -44,6 +44,15 @@ def check_schedule(schedule, name):
     expect(not any(words[ends[-1] + 1:]), f"{name}: entries after the last layer end")
     expect(Schedule.from_entries(words) == schedule, f"{name}: entries do not read back")
 
+    # Take column 0 out of every layer: the check must refuse the rest
+    pruned = Schedule([[entry for entry in layer if entry[0] != 0] for layer in schedule.layers])
+    try:
+        Schedule.from_entries(pruned.entries())
+        refusal = "none"
+    except ValueError as error:
+        refusal = str(error)
+    expect(refusal == "no layer names column 0", f"{name}: schedule without column 0 refused with {refusal}")
+
 
 def check_hazards(schedule):
     layers = columns_of(schedule)

@@ -81,6 +81,10 @@ class Schedule:
                 raise ValueError(f"layer {index} names a column twice")
             if max(columns) >= COLUMNS:
                 raise ValueError(f"layer {index} names column {max(columns)}")
+        named = {c for layer in self.layers for c, _, _ in layer}
+        missing = sorted(set(range(COLUMNS)) - named)
+        if missing:
+            raise ValueError(f"no layer names column {missing[0]}")
 
     def __eq__(self, other):
         return isinstance(other, Schedule) and self.layers == other.layers
