@@ -73,15 +73,17 @@ class Burst:
     ("eob", beats) ends it with rx_eob, ("sob", beats) leaves it open for the
     next burst's rx_sob. `idle` beats outside any burst follow it. `magnitudes`,
     when given, replaces the noisy preamble by these sample magnitudes in turn,
-    with random signs.
+    with random signs. `stream` names a random stream of the burst's own, so that
+    two segments can carry the same burst.
     """
 
-    def __init__(self, snrs, preamble_snr=None, cut=None, idle=0, magnitudes=None):
+    def __init__(self, snrs, preamble_snr=None, cut=None, idle=0, magnitudes=None, stream=None):
         self.words = [w if isinstance(w, Word) else Word(w) for w in snrs]
         self.preamble_snr = preamble_snr if preamble_snr is not None else self.words[0].snr
         self.cut = cut
         self.idle = idle
         self.magnitudes = magnitudes
+        self.stream = stream
 
 
 class Segment:
@@ -135,6 +137,8 @@ def codeword_codes(rng, rows, settings, word):
 
 
 def burst_beats(rng, rows, settings, burst):
+    if burst.stream is not None:
+        rng = channel.make_rng(burst.stream)
     length = 1 << pre_log2_used(settings.pre_log2)
     preamble = channel.slice_samples(channel.transmit(rng, channel.random_bits(rng, length),
                                                       burst.preamble_snr))
@@ -322,6 +326,21 @@ def define_cases():
             Burst([Word(12.0, clear=True), 9.0, Word(11.0, clear=True)]),
         ]),
     ]
+
+    # Directed port tests. Segment 5 is never sent: it holds segment 4's burst decoded with
+    # the settings that the testbench writes after an AXI reset.
+    copies = {"pre_log2": 5, "gain": 20}
+    start = Burst([4.25] * 3, stream="directed/start")
+    cases["directed"] = [
+        Segment(Settings(True, 1, pre_log2=4), schedule, rows, [Burst([Word(None, clear=True)]), Burst([4.0])]),
+        Segment(Settings(False, 2, **copies), schedule, rows, [Burst([4.5], cut=("eob", 67)), Burst([4.5])]),
+        Segment(Settings(False, 2, **copies), schedule, rows,
+                [Burst([], preamble_snr=4.5, cut=("sob", 2)), Burst([4.5])]),
+        Segment(Settings(False, 2, pre_log2=4, gain=20), schedule, rows,
+                [Burst([4.5], cut=("eob", 66)), Burst([4.5])]),
+        Segment(Settings(False, 2, offset=7), schedule, rows, [start]),
+        Segment(Settings(True, 6, offset=6), schedule, rows, [start]),
+    ]
     return cases
 
 
@@ -396,6 +415,11 @@ README_LINES = {
     "single_error": "a noise-free burst whose first codeword carries one wrong sample at level -7 (LLR -31) in "
                     "column 68, which has one check row and is never corrected, then a clean codeword",
     "mixed": "reset values but CONTROL (early termination, MAX_ITER 8), bursts of 2, 1 and 3 codewords at varied SNR",
+    "directed": "Segment 0 at MAX_ITER 1, a noise-free burst and a noisy one. Segments 1 to 3 at MAX_ITER 2 without "
+                "early termination, each a burst cut after 65 codeword beats or a preamble alone, then at once a burst "
+                "of one codeword (PRE_LOG2 5 and LLR_GAIN 20, then PRE_LOG2 4). Segment 4 a burst of three codewords "
+                "with OFFSET 7 at MAX_ITER 2 without early termination, and segment 5 the same burst with OFFSET 6 at "
+                "MAX_ITER 6 with early termination",
 }
 
 
