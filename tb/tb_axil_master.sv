@@ -96,6 +96,20 @@ module tb_axil_master
     arprot = 3'b001;
   endtask
 
+  // Response ready levels, and a read address offered without waiting for arready
+  task automatic set_ready(input logic read_ready, input logic write_ready);
+    rready = read_ready;
+    bready = write_ready;
+  endtask
+
+  task automatic offer_read(input logic [15:0] address);
+    drive_read(address);
+  endtask
+
+  task automatic withdraw_read();
+    arvalid = 1'b0;
+  endtask
+
   task automatic check_timeout(input int cycles, input string what);
     if (cycles > TIMEOUT_CYCLES) begin
       fail($sformatf("%s: no progress in %0d axi_clk cycles", what, TIMEOUT_CYCLES));

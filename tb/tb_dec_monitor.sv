@@ -36,6 +36,20 @@ module tb_dec_monitor
   // 0 compares every field; otherwise only ITERATIONS, TRUNCATED and last
   int iterations_expected;
 
+  // ready held low once this many beats have been taken (-1 for never), or while the
+  // next expected beat is a codeword's last
+  int ready_limit;
+  bit hold_last;
+
+  // beats kept unchecked, for a test that compares them itself
+  localparam int CAPTURE_DEPTH = 4096;
+  bit capture;
+  int captured;
+  logic [72:0] captured_beat [CAPTURE_DEPTH];
+
+  // rst_n was high at the last edge
+  bit running;
+
   bit report_codewords;
   bit held;
   logic [72:0] held_beat;
@@ -59,6 +73,11 @@ module tb_dec_monitor
     delivered = 0;
     delivered_failed = 0;
     iterations_expected = 0;
+    ready_limit = -1;
+    hold_last = 1'b0;
+    capture = 1'b0;
+    captured = 0;
+    running = 1'b0;
     report_codewords = 1'b1;
     held = 1'b0;
     held_beat = '0;
@@ -121,6 +140,9 @@ module tb_dec_monitor
 
   function automatic logic next_ready();
     int draw;
+    if ((ready_limit >= 0 && taken >= ready_limit) || (hold_last && next < stop && expected[next][64])) begin
+      return 1'b0;
+    end
     if (stall_left > 0) begin
       stall_left--;
       return 1'b0;
@@ -166,10 +188,49 @@ module tb_dec_monitor
     end
   endtask
 
+  task automatic start_capture();
+    capture = 1'b1;
+    captured = 0;
+  endtask
+
+  task automatic take(input logic [72:0] beat);
+    if (capture) begin
+      if (captured < CAPTURE_DEPTH) begin
+        captured_beat[captured] = beat;
+      end
+      captured++;
+    end else begin
+      check_beat(beat);
+      next++;
+    end
+    last_taken_cycle = cycle;
+    taken++;
+    beat_in_codeword++;
+    if (beat[64]) begin
+      if (delivered < MAX_CODEWORDS) begin
+        last_cycle[delivered] = cycle;
+      end
+      delivered++;
+      if (!beat[69]) begin
+        delivered_failed++;
+      end
+      if (report_codewords) begin
+        note($sformatf("codeword %0d received, %0d beats, status %02h, cycle %0d",
+                       codeword, beat_in_codeword, beat[72:65], cycle));
+      end
+      codeword++;
+      beat_in_codeword = 0;
+    end
+  endtask
+
   // Take, check and time every beat; beats waiting must hold still
   always @(posedge clk) begin
     cycle++;
     if (rst_n !== 1'b1) begin
+      // dec_valid holds up to the first edge that samples the reset, so a beat can still be taken there
+      if (running && dec_valid === 1'b1 && dec_ready) begin
+        take({dec_status, dec_last, dec_data});
+      end
       held = 1'b0;
     end else begin
       if ($isunknown(dec_valid)) begin
@@ -181,32 +242,14 @@ module tb_dec_monitor
       end
       held = 1'b0;
       if (dec_valid === 1'b1 && dec_ready) begin
-        check_beat({dec_status, dec_last, dec_data});
-        last_taken_cycle = cycle;
-        next++;
-        taken++;
-        beat_in_codeword++;
-        if (dec_last) begin
-          if (delivered < MAX_CODEWORDS) begin
-            last_cycle[delivered] = cycle;
-          end
-          delivered++;
-          if (!dec_status[4]) begin
-            delivered_failed++;
-          end
-          if (report_codewords) begin
-            note($sformatf("codeword %0d received, %0d beats, status %02h, cycle %0d",
-                           codeword, beat_in_codeword, dec_status, cycle));
-          end
-          codeword++;
-          beat_in_codeword = 0;
-        end
+        take({dec_status, dec_last, dec_data});
       end else if (dec_valid === 1'b1) begin
         held = 1'b1;
         held_beat = {dec_status, dec_last, dec_data};
       end
       dec_ready <= next_ready();
     end
+    running = rst_n === 1'b1;
   end
 
 endmodule
