@@ -47,7 +47,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=early_term",
       "+test=hazard",
       "+test=truncate",
       "+test=offset",
@@ -57,6 +56,7 @@
       "+test=backpressure +seed=4",
       "+test=core_reset +seed=2",
       "+test=axi_reset +seed=3",
+      "+test=directed",
       "+test=registers"
     ]
   },

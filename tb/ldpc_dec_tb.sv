@@ -977,6 +977,708 @@ module ldpc_dec_tb;
     return iterations * 800 + 1500;
   endfunction
 
+  // Directed tests of port rules, on the directed case
+
+  localparam int DIRECTED_COUNTERS = 0;
+  localparam int DIRECTED_COPIES = 1;
+  localparam int DIRECTED_PREAMBLE_ONLY = 2;
+  localparam int DIRECTED_COPIES_CODE = 3;
+  localparam int DIRECTED_START_BEFORE = 4;
+  localparam int DIRECTED_START_AFTER = 5;
+
+  localparam int EVENT_WRITE = 0;
+  localparam int EVENT_AXI_RESET = 1;
+
+  // Information column that the faulty schedule leaves out of every layer. Column 43 lies in
+  // four layers and first appears at entry 95 of the test schedule, which keeps the rewrite short.
+  localparam int COLUMN_LEFT_OUT = 43;
+
+  string only_test;
+  bit directed_schedule_loaded;
+
+  int directed_count;
+
+  // Each test is called from one place only, because the build copies a task's body into every call
+  function automatic bit selected(input string name);
+    if (only_test != "" && only_test != name) begin
+      return 1'b0;
+    end
+    $display("[%0.3f ns] directed test %s", $realtime, name);
+    directed_count++;
+    return 1'b1;
+  endfunction
+
+  // Input beats of burst n of a segment
+  task automatic burst_range(input int segment, input int burst, output int first, output int count);
+    int found;
+    logic [63:0] beat;
+    found = -1;
+    first = -1;
+    count = 0;
+    for (int i = rx_first[segment]; i < rx_first[segment] + rx_count[segment]; i++) begin
+      beat = u_rx.beats[i];
+      if (beat[48]) begin
+        found++;
+      end
+      if (found == burst) begin
+        if (first < 0) begin
+          first = i;
+        end
+        count++;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("segment %0d has no burst %0d", segment, burst));
+    end
+  endtask
+
+  // Output beats of codeword n of a segment
+  task automatic codeword_range(input int segment, input int codeword, output int first, output int count);
+    int found;
+    found = 0;
+    first = -1;
+    count = 0;
+    for (int i = dec_first[segment]; i < dec_first[segment] + dec_count[segment]; i++) begin
+      if (found == codeword) begin
+        if (first < 0) begin
+          first = i;
+        end
+        count++;
+      end
+      if (u_mon.expected[i][64]) begin
+        found++;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("segment %0d has no codeword %0d", segment, codeword));
+    end
+  endtask
+
+  // Value that a segment writes to a register ahead of its input (the last such write)
+  function automatic logic [31:0] segment_value(input int segment, input logic [15:0] address);
+    logic [31:0] value;
+    value = 32'd0;
+    for (int i = reg_first[segment]; i < reg_first[segment] + reg_count[segment]; i++) begin
+      if (reg_words[i * 2][31:16] == 16'd0 && reg_words[i * 2][15:0] == address) begin
+        value = reg_words[i * 2 + 1][31:0];
+      end
+    end
+    return value;
+  endfunction
+
+  // The schedule is written by segment 0, and only once in a run
+  task automatic directed_registers(input int segment);
+    wait_idle();
+    if (!directed_schedule_loaded && segment != DIRECTED_COUNTERS) begin
+      write_segment_registers(DIRECTED_COUNTERS, 1'b0, 32'd0);
+      directed_schedule_loaded = 1'b1;
+    end
+    write_segment_registers(segment, 1'b0, 32'd0);
+    if (segment == DIRECTED_COUNTERS) begin
+      directed_schedule_loaded = 1'b1;
+    end
+  endtask
+
+  task automatic wait_segment_output(input int segment, input string what);
+    longint limit;
+    while (!u_rx.finished()) begin
+      @(negedge clk);
+    end
+    limit = u_mon.cycle + 2 * longint'(decode_cycles_bound()) + 2000;
+    while (!u_mon.done()) begin
+      @(negedge clk);
+      if (u_mon.cycle > limit) begin
+        fail($sformatf("%s: %0d of the segment's %0d output beats delivered within %0d cycles of its last input beat",
+                       what, u_mon.next - dec_first[segment], dec_count[segment], 2 * decode_cycles_bound() + 2000));
+      end
+    end
+  endtask
+
+  // AXI reset driven low DRIVE_DELAY after an axi_clk edge. Edge 1 samples it first and may
+  // still complete a transfer; from edge 2 until the release every handshake output must be 0.
+  task automatic hold_port_reset(input int hold, input string what);
+    fork
+      begin
+        @(posedge axi_clk);
+        #(DRIVE_DELAY);
+        count_base_min = u_mon.delivered;
+        failed_base_min = u_mon.delivered_failed;
+        repeat (hold - 1) @(posedge axi_clk);
+        #(DRIVE_DELAY);
+        axi_rst_n = 1'b1;
+      end
+      begin
+        @(posedge axi_clk);
+        for (int edge_number = 2; edge_number <= hold; edge_number++) begin
+          @(posedge axi_clk);
+          if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'd0) begin
+            fail($sformatf("%s: awready %b wready %b arready %b bvalid %b rvalid %b at edge %0d of the AXI reset, expected 0 from edge 2",
+                           what, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, edge_number));
+          end
+        end
+      end
+    join
+
+    // The counters leave their reset with the register unit, a few cycles after the release
+    repeat (4) @(posedge axi_clk);
+    @(negedge clk);
+    count_base_max = u_mon.delivered;
+    failed_base_max = u_mon.delivered_failed;
+    reset_shadows();
+  endtask
+
+  // A read of CONTROL answered while rready is 0, then an AXI reset: rvalid must fall at its first edge
+  task automatic directed_axi_reset_response();
+    logic [31:0] data;
+    logic [1:0] response;
+    int hold;
+    hold = 18 + random_below(5);
+    @(negedge clk);
+    u_axil.set_ready(1'b0, 1'b1);
+    u_axil.read(ADDR_CONTROL, data, response);
+    if (response !== RESP_OKAY || data !== shadow_control) begin
+      fail($sformatf("CONTROL read returned %08h %s, expected %08h OKAY", data, response_name(response), shadow_control));
+    end
+    note($sformatf("CONTROL read answered and left waiting with rready at 0, then an AXI reset of %0d cycles", hold));
+
+    #(DRIVE_DELAY);
+    axi_rst_n = 1'b0;
+    hold_port_reset(hold, "read response waiting at the AXI reset");
+    u_axil.set_ready(1'b1, 1'b1);
+
+    // The master fails a response that comes now, since its read was dropped
+    repeat (8) @(posedge axi_clk);
+    read_checked(ADDR_CONTROL, RESET_CONTROL, RESP_OKAY);
+    note("rvalid fell at the reset's first edge, and no response followed the release");
+  endtask
+
+  // A CONTROL write offered in the cycle in which axi_rst_n falls, and held until taken
+  task automatic directed_axi_reset_write();
+    logic [31:0] control;
+    logic [1:0] response;
+    int hold;
+    hold = 18 + random_below(5);
+    control = 32'h0000_0050;
+    note($sformatf("CONTROL write of %08h offered as an AXI reset of %0d cycles starts", control, hold));
+    @(negedge clk);
+    fork
+      u_axil.write(ADDR_CONTROL, control, 4'hF, response);
+      begin
+        @(posedge axi_clk);
+        #(DRIVE_DELAY);
+        axi_rst_n = 1'b0;
+        hold_port_reset(hold, "CONTROL write offered as the AXI reset falls");
+      end
+    join
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("CONTROL write held across the AXI reset answered %s", response_name(response)));
+    end
+    record_write(ADDR_CONTROL, control);
+    read_checked(ADDR_CONTROL, control, RESP_OKAY);
+    note("no handshake during the reset; the write was taken after it, answered OKAY and read back");
+  endtask
+
+  // A write response held off keeps the port busy while a read address waits. The master,
+  // reset with the port, drops arvalid with the reset or one edge later.
+  task automatic directed_axi_reset_read_waiting();
+    logic [1:0] response;
+    int hold;
+    string when;
+    for (int late = 0; late < 2; late++) begin
+      hold = 16 + random_below(5);
+      if (late != 0) begin
+        when = "one edge later";
+      end else begin
+        when = "with it";
+      end
+      @(negedge clk);
+      u_axil.set_ready(1'b1, 1'b0);
+      u_axil.write(ADDR_FRONT_END, shadow_front_end, 4'hF, response);
+      #(DRIVE_DELAY);
+      u_axil.offer_read(ADDR_ID);
+      repeat (3) begin
+        @(posedge axi_clk);
+        if (s_axil_arready !== 1'b0) begin
+          fail("the read address was taken while a write response was waiting");
+        end
+      end
+      note($sformatf("write response held, read of ID waiting: AXI reset of %0d cycles, arvalid dropped %s", hold, when));
+      #(DRIVE_DELAY);
+      axi_rst_n = 1'b0;
+      if (late == 0) begin
+        u_axil.withdraw_read();
+      end
+      fork
+        hold_port_reset(hold, "write response and read address waiting at the AXI reset");
+        if (late != 0) begin
+          @(posedge axi_clk);
+          #(DRIVE_DELAY);
+          u_axil.withdraw_read();
+        end
+      join
+      u_axil.set_ready(1'b1, 1'b1);
+      repeat (8) @(posedge axi_clk);
+      read_checked(ADDR_ID, RESET_ID, RESP_OKAY);
+    end
+    note("no assertion and no response after either reset; the port answers again");
+  endtask
+
+  // The last beat of a codeword, offered while dec_ready is 0, is taken at the first edge
+  // of a core reset, and DECODED and FAILED must count it
+  task automatic directed_core_reset_count();
+    int first;
+    int count;
+    int beat_first;
+    int beats;
+    int delivered_base;
+    int failed_base;
+    longint limit;
+    logic [31:0] decoded_before;
+    logic [31:0] failed_before;
+    logic [31:0] decoded;
+    logic [31:0] failed_count;
+    directed_registers(DIRECTED_COUNTERS);
+    read_value(ADDR_DECODED, decoded_before);
+    read_value(ADDR_FAILED, failed_before);
+    @(negedge clk);
+    delivered_base = u_mon.delivered;
+    failed_base = u_mon.delivered_failed;
+    for (int burst = 0; burst < 2; burst++) begin
+      burst_range(DIRECTED_COUNTERS, burst, first, count);
+      codeword_range(DIRECTED_COUNTERS, burst, beat_first, beats);
+      @(negedge clk);
+      u_mon.hold_last = 1'b1;
+      u_mon.expect_beats(beat_first, beats);
+      u_rx.start(first, count);
+
+      // Wait with the last beat offered
+      limit = u_mon.cycle + longint'(count) + longint'(decode_cycles_bound()) + 2000;
+      while (!(u_rx.finished() && u_mon.next == beat_first + beats - 1 && dec_valid === 1'b1)) begin
+        @(negedge clk);
+        if (u_mon.cycle > limit) begin
+          fail($sformatf("codeword %0d: its last output beat was not offered (%0d of %0d beats taken)",
+                         burst, u_mon.next - beat_first, beats));
+        end
+      end
+      u_mon.hold_last = 1'b0;
+
+      // The monitor raises dec_ready at this edge, and the reset is sampled first at the next one
+      @(posedge clk);
+      core_reset_pulse(0, 16 + random_below(5));
+      @(negedge clk);
+      if (u_mon.next != beat_first + beats) begin
+        fail($sformatf("codeword %0d: its last beat was not taken at the core reset's first edge", burst));
+      end
+      read_value(ADDR_DECODED, decoded);
+      read_value(ADDR_FAILED, failed_count);
+      note($sformatf("codeword %0d ended at the core reset's first edge with status %02h: DECODED %0d, FAILED %0d",
+                     burst, u_mon.expected[beat_first][72:65], decoded - decoded_before, failed_count - failed_before));
+      if (decoded - decoded_before != 32'(u_mon.delivered - delivered_base)) begin
+        fail($sformatf("DECODED counts %0d codewords since the test began, %0d were delivered, the last at the core reset's first edge",
+                       decoded - decoded_before, u_mon.delivered - delivered_base));
+      end
+      if (failed_count - failed_before != 32'(u_mon.delivered_failed - failed_base)) begin
+        fail($sformatf("FAILED counts %0d codewords since the test began, %0d were delivered with PASSED 0, the last at the core reset's first edge",
+                       failed_count - failed_before, u_mon.delivered_failed - failed_base));
+      end
+    end
+  endtask
+
+  // Replay a segment of two bursts with a register write or an AXI reset a given number of
+  // cycles after the second burst's rx_sob beat is taken. The output must be the model's,
+  // with the copies taken when each burst and codeword began at the port. By then the port
+  // must have taken the second burst's first beats, as many as ahead gives.
+  task automatic play_with_event(input int segment, input int delay, input int ahead, input int kind,
+                                 input logic [15:0] address, input logic [31:0] data, input string what);
+    int first;
+    int count;
+    int hold;
+    logic [31:0] offset;
+    logic [31:0] control;
+    burst_range(segment, 1, first, count);
+    directed_registers(segment);
+    note($sformatf("%s: segment %0d replayed", what, segment));
+    start_segment(segment);
+    while (u_rx.next <= first) begin
+      @(negedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    if (u_rx.next < first + ahead) begin
+      fail($sformatf("%s: %0d of the first %0d beats of burst 1 taken after %0d cycles", what, u_rx.next - first,
+                     ahead, delay));
+    end
+    if (kind == EVENT_WRITE) begin
+      note($sformatf("%s: writing %08h to 0x%04h, %0d cycles after the rx_sob beat of burst 1 was taken",
+                     what, data, address, delay));
+      write_checked(address, data, 4'hF, RESP_OKAY);
+      record_write(address, data);
+    end else begin
+      hold = 16 + random_below(5);
+      note($sformatf("%s: AXI reset of %0d cycles, %0d cycles after the rx_sob beat of burst 1 was taken",
+                     what, hold, delay));
+      @(posedge axi_clk);
+      #(DRIVE_DELAY);
+      axi_rst_n = 1'b0;
+      hold_port_reset(hold, what);
+
+      // RUN, OFFSET and CONTROL's fields are taken when a codeword starts decoding, so
+      // they are written again. FRONT_END and CODE keep their reset values.
+      offset = segment_value(segment, ADDR_OFFSET);
+      control = segment_control(segment);
+      write_checked(ADDR_OFFSET, offset, 4'hF, RESP_OKAY);
+      record_write(ADDR_OFFSET, offset);
+      write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+      record_write(ADDR_CONTROL, control);
+    end
+    wait_segment_output(segment, what);
+    note($sformatf("%s: %0d output beats matched the model", what, dec_count[segment]));
+  endtask
+
+  task automatic directed_copy_front_end();
+    logic [31:0] front_end;
+    front_end = segment_value(DIRECTED_COPIES, ADDR_FRONT_END);
+    play_with_event(DIRECTED_COPIES, 100, 1, EVENT_WRITE, ADDR_FRONT_END, (front_end & 32'hFFFF_00FF) | 32'h0000_C800,
+                    "LLR_GAIN 200 written during the burst");
+  endtask
+
+  // Here the write lands within a few cycles of the preamble's last beat
+  task automatic directed_copy_after_preamble();
+    logic [31:0] front_end;
+    front_end = segment_value(DIRECTED_PREAMBLE_ONLY, ADDR_FRONT_END);
+    play_with_event(DIRECTED_PREAMBLE_ONLY, 0, 1, EVENT_WRITE, ADDR_FRONT_END, (front_end & 32'hFFFF_00FF) | 32'h0000_C800,
+                    "LLR_GAIN 200 written after a burst of preamble alone");
+  endtask
+
+  task automatic directed_copy_pre_log2();
+    logic [31:0] front_end;
+    front_end = segment_value(DIRECTED_COPIES, ADDR_FRONT_END);
+    play_with_event(DIRECTED_COPIES, 100, 1, EVENT_WRITE, ADDR_FRONT_END, (front_end & 32'hFFFF_FFF0) | 32'd6,
+                    "PRE_LOG2 6 written during the burst");
+    play_with_event(DIRECTED_COPIES, 100, 1, EVENT_WRITE, ADDR_FRONT_END, (front_end & 32'hFFFF_FFF0) | 32'd4,
+                    "PRE_LOG2 4 written during the burst");
+  endtask
+
+  task automatic directed_copy_axi_reset();
+    play_with_event(DIRECTED_COPIES, 100, 1, EVENT_AXI_RESET, 16'd0, 32'd0, "AXI reset during the burst");
+  endtask
+
+  task automatic directed_copy_code();
+    logic [31:0] code;
+    code = segment_value(DIRECTED_COPIES_CODE, ADDR_CODE);
+    play_with_event(DIRECTED_COPIES_CODE, 100, 2, EVENT_WRITE, ADDR_CODE, code + 32'd1,
+                    "PUNCTURE 17 written during the codeword");
+  endtask
+
+  // Three codewords wait for the output with RUN, OFFSET 7 and MAX_ITER 2, the third for a
+  // hard-decision buffer. dec_ready rises, and an AXI reset follows while the first codeword
+  // leaves. After it OFFSET 6 and CONTROL 0x63 are written. The third codeword must decode
+  // with the copies of either side of the reset, whatever the reset's cycle.
+  task automatic directed_start_after_axi_reset();
+    int first_offset;
+    int last_offset;
+    int trial_beats;
+    int third_first;
+    int third_beats;
+    int early;
+    int late;
+    longint limit;
+    logic [31:0] status;
+    logic [31:0] offset_before;
+    logic [31:0] control_before;
+    logic [31:0] offset_after;
+    logic [31:0] control_after;
+    logic [72:0] beat;
+    logic [72:0] expected_after;
+    bit match_before;
+    bit match_after;
+    int quiet_reads;
+    first_offset = 214;
+    last_offset = 229;
+    void'($value$plusargs("start_first=%d", first_offset));
+    void'($value$plusargs("start_last=%d", last_offset));
+    codeword_range(DIRECTED_START_BEFORE, 2, third_first, third_beats);
+    third_first -= dec_first[DIRECTED_START_BEFORE];
+    trial_beats = dec_count[DIRECTED_START_BEFORE];
+    offset_before = segment_value(DIRECTED_START_BEFORE, ADDR_OFFSET);
+    control_before = segment_control(DIRECTED_START_BEFORE);
+    offset_after = segment_value(DIRECTED_START_AFTER, ADDR_OFFSET);
+    control_after = segment_control(DIRECTED_START_AFTER);
+    early = 0;
+    late = 0;
+
+    directed_registers(DIRECTED_START_BEFORE);
+    @(negedge clk);
+    u_mon.report_codewords = 1'b0;
+    u_mon.ready_limit = u_mon.taken;
+    u_mon.expect_beats(0, 0);
+    u_mon.start_capture();
+    u_rx.start(rx_first[DIRECTED_START_BEFORE], rx_count[DIRECTED_START_BEFORE]);
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      // Two codewords decoded and the third waiting, with nothing decoding over 100 cycles
+      while (!u_rx.finished()) begin
+        @(negedge clk);
+      end
+      limit = u_mon.cycle + 4 * longint'(decode_cycles_bound());
+      quiet_reads = 0;
+      do begin
+        repeat (100) @(posedge clk);
+        read_value(ADDR_STATUS, status);
+        @(negedge clk);
+        if (u_mon.cycle > limit) begin
+          fail($sformatf("offset %0d: STATUS reads %08h with three codewords held at the output", offset, status));
+        end
+        if (status[STATUS_DECODING] === 1'b0 && status[STATUS_BUSY] === 1'b1) begin
+          quiet_reads++;
+        end else begin
+          quiet_reads = 0;
+        end
+      end while (quiet_reads < 2);
+
+      // dec_ready rises at the next edge, and the reset's first edge follows offset cycles after it
+      while ((axi_clk === 1'b0) == offset[0]) begin
+        @(negedge clk);
+      end
+      u_mon.ready_limit = u_mon.taken + trial_beats;
+      @(posedge clk);
+      repeat (offset - 2) @(posedge clk);
+      #(DRIVE_DELAY);
+      axi_rst_n = 1'b0;
+      hold_port_reset(20, "AXI reset as the output drains");
+      write_checked(ADDR_OFFSET, offset_after, 4'hF, RESP_OKAY);
+      record_write(ADDR_OFFSET, offset_after);
+      write_checked(ADDR_CONTROL, control_after, 4'hF, RESP_OKAY);
+      record_write(ADDR_CONTROL, control_after);
+
+      // Once the third codeword has started, the next trial's codewords are sent with the
+      // first settings. The monitor holds their output back.
+      if (offset < last_offset) begin
+        limit = u_mon.cycle + 2 * longint'(decode_cycles_bound());
+        do begin
+          repeat (16) @(posedge clk);
+          read_value(ADDR_STATUS, status);
+          @(negedge clk);
+          if (u_mon.cycle > limit) begin
+            fail($sformatf("offset %0d: codeword 2 did not start after the AXI reset", offset));
+          end
+        end while (!(u_mon.captured > third_first || (u_mon.captured == third_first && status[STATUS_DECODING] === 1'b1)));
+        write_checked(ADDR_OFFSET, offset_before, 4'hF, RESP_OKAY);
+        record_write(ADDR_OFFSET, offset_before);
+        write_checked(ADDR_CONTROL, control_before, 4'hF, RESP_OKAY);
+        record_write(ADDR_CONTROL, control_before);
+        @(negedge clk);
+        u_rx.start(rx_first[DIRECTED_START_BEFORE], rx_count[DIRECTED_START_BEFORE]);
+      end
+
+      limit = u_mon.cycle + 2 * longint'(decode_cycles_bound()) + 2000;
+      while (u_mon.captured < trial_beats) begin
+        @(negedge clk);
+        if (u_mon.cycle > limit) begin
+          fail($sformatf("offset %0d: %0d of %0d output beats delivered after the AXI reset", offset, u_mon.captured,
+                         trial_beats));
+        end
+      end
+
+      // The first two codewords started before the reset
+      for (int i = 0; i < third_first; i++) begin
+        beat = u_mon.expected[dec_first[DIRECTED_START_BEFORE] + i][72:0];
+        if (u_mon.captured_beat[i] !== beat) begin
+          fail($sformatf("offset %0d: output beat %0d is %s, expected %s", offset, i,
+                         u_mon.beat_text(u_mon.captured_beat[i]), u_mon.beat_text(beat)));
+        end
+      end
+      match_before = 1'b1;
+      match_after = 1'b1;
+      for (int i = third_first; i < third_first + third_beats; i++) begin
+        beat = u_mon.captured_beat[i];
+        match_before &= beat === u_mon.expected[dec_first[DIRECTED_START_BEFORE] + i][72:0];
+        match_after &= beat === u_mon.expected[dec_first[DIRECTED_START_AFTER] + i][72:0];
+      end
+      beat = u_mon.captured_beat[third_first];
+      expected_after = u_mon.expected[dec_first[DIRECTED_START_AFTER] + third_first][72:0];
+      if (!match_before && !match_after) begin
+        fail($sformatf("offset %0d: codeword 2 came out with %s, matching neither the settings before the AXI reset (status %02h) nor those written after it (status %02h)",
+                       offset, u_mon.beat_text(beat), u_mon.expected[dec_first[DIRECTED_START_BEFORE] + third_first][72:65],
+                       expected_after[72:65]));
+      end
+      if (match_before) begin
+        early++;
+        note($sformatf("offset %0d: codeword 2 started before the AXI reset, status %02h", offset, beat[72:65]));
+      end else begin
+        late++;
+        note($sformatf("offset %0d: codeword 2 waited for the values written after the AXI reset, status %02h",
+                       offset, beat[72:65]));
+      end
+      @(negedge clk);
+      u_mon.start_capture();
+    end
+
+    @(negedge clk);
+    u_mon.capture = 1'b0;
+    u_mon.ready_limit = -1;
+    u_mon.report_codewords = 1'b1;
+    note($sformatf("reset %0d to %0d cycles after dec_ready rose: codeword 2 started before it %0d times, waited for RUN %0d times",
+                   first_offset, last_offset, early, late));
+  endtask
+
+  // A schedule that leaves an information column out of every layer must fail its check,
+  // and a codeword sent meanwhile must wait until the sound schedule is back
+  task automatic directed_schedule_coverage();
+    int kept;
+    int first_change;
+    int last_entry;
+    int removed;
+    int layer_size;
+    int beat_first;
+    int beats;
+    int first;
+    int count;
+    int taken_base;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] reduced [SCHEDULE_ENTRIES];
+    directed_registers(DIRECTED_COUNTERS);
+    read_case_schedule(DIRECTED_COUNTERS);
+    control = segment_control(DIRECTED_COUNTERS);
+    last_entry = layer_end[11];
+
+    // Leave the column out and move a layer end it held to the entry before
+    kept = 0;
+    removed = 0;
+    first_change = -1;
+    layer_size = 0;
+    for (int e = 0; e <= last_entry; e++) begin
+      if (int'(case_entry[e] & ENTRY_COLUMN) == COLUMN_LEFT_OUT) begin
+        removed++;
+        if (first_change < 0) begin
+          first_change = e;
+        end
+        if ((case_entry[e] & ENTRY_LAYER_END) != 32'd0) begin
+          reduced[kept - 1] |= ENTRY_LAYER_END;
+        end
+      end else begin
+        reduced[kept] = case_entry[e];
+        kept++;
+        layer_size++;
+      end
+      if ((case_entry[e] & ENTRY_LAYER_END) != 32'd0) begin
+        if (layer_size < 2) begin
+          fail($sformatf("leaving column %0d out makes a layer of %0d entries", COLUMN_LEFT_OUT, layer_size));
+        end
+        layer_size = 0;
+      end
+    end
+    for (int e = kept; e < SCHEDULE_ENTRIES; e++) begin
+      reduced[e] = 32'd0;
+    end
+    note($sformatf("schedule with column %0d left out of its %0d layers, %0d circulants", COLUMN_LEFT_OUT, removed, kept));
+
+    write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+    for (int e = first_change; e <= last_entry; e++) begin
+      write_entry(e, reduced[e]);
+    end
+    expect_schedule_fault(1'b1, $sformatf("column %0d in no layer", COLUMN_LEFT_OUT));
+
+    // A codeword sent now must wait
+    burst_range(DIRECTED_COUNTERS, 0, first, count);
+    codeword_range(DIRECTED_COUNTERS, 0, beat_first, beats);
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    @(negedge clk);
+    taken_base = u_mon.taken;
+    u_mon.expect_beats(beat_first, beats);
+    u_rx.start(first, count);
+    while (!u_rx.finished()) begin
+      @(negedge clk);
+    end
+    repeat (3000) @(posedge clk);
+    read_value(ADDR_STATUS, status);
+    if (u_mon.taken != taken_base || status[STATUS_BUSY] !== 1'b1 || status[STATUS_DECODING] !== 1'b0
+        || status[STATUS_SCHEDULE_FAULT] !== 1'b1) begin
+      fail($sformatf("with column %0d in no layer and RUN at 1: %0d output beats, STATUS %08h", COLUMN_LEFT_OUT,
+                     u_mon.taken - taken_base, status));
+    end
+    note("the codeword sent meanwhile waits, 3,000 cycles after its last beat");
+
+    // The sound schedule again, and the codeword decodes as the model says
+    write_checked(ADDR_CONTROL, control & ~32'd1, 4'hF, RESP_OKAY);
+    for (int e = first_change; e <= last_entry; e++) begin
+      write_entry(e, case_entry[e]);
+    end
+    expect_schedule_fault(1'b0, "the column restored");
+    write_checked(ADDR_CONTROL, control, 4'hF, RESP_OKAY);
+    wait_segment_output(DIRECTED_COUNTERS, "codeword held by the faulty schedule");
+    note("with the column back the check passes, and the waiting codeword matched the model");
+  endtask
+
+  task automatic run_directed();
+    only_test = "";
+    directed_count = 0;
+    void'($value$plusargs("only=%s", only_test));
+    directed_schedule_loaded = 1'b0;
+    load_case("directed");
+    if (segments != 6) begin
+      fail($sformatf("directed has %0d segments, expected 6", segments));
+    end
+    case_name = "directed";
+    if (selected("axi_reset_response")) begin
+      directed_axi_reset_response();
+      note("directed test axi_reset_response passed");
+    end
+    if (selected("axi_reset_write")) begin
+      directed_axi_reset_write();
+      note("directed test axi_reset_write passed");
+    end
+    if (selected("axi_reset_read_waiting")) begin
+      directed_axi_reset_read_waiting();
+      note("directed test axi_reset_read_waiting passed");
+    end
+    if (selected("core_reset_count")) begin
+      directed_core_reset_count();
+      note("directed test core_reset_count passed");
+    end
+    if (selected("copy_front_end")) begin
+      directed_copy_front_end();
+      note("directed test copy_front_end passed");
+    end
+    if (selected("copy_after_preamble")) begin
+      directed_copy_after_preamble();
+      note("directed test copy_after_preamble passed");
+    end
+    if (selected("copy_pre_log2")) begin
+      directed_copy_pre_log2();
+      note("directed test copy_pre_log2 passed");
+    end
+    if (selected("copy_axi_reset")) begin
+      directed_copy_axi_reset();
+      note("directed test copy_axi_reset passed");
+    end
+    if (selected("copy_code")) begin
+      directed_copy_code();
+      note("directed test copy_code passed");
+    end
+    if (selected("start_after_axi_reset")) begin
+      directed_start_after_axi_reset();
+      note("directed test start_after_axi_reset passed");
+    end
+    if (selected("schedule_coverage")) begin
+      directed_schedule_coverage();
+      note("directed test schedule_coverage passed");
+    end
+    if (directed_count == 0) begin
+      fail($sformatf("no directed test is named %s", only_test));
+    end
+
+    wait_idle();
+    repeat (200) @(posedge clk);
+    check_counters();
+    note($sformatf("directed tests passed: %0d output beats, %0d codewords, %0d AXI accesses",
+                   u_mon.taken, u_mon.delivered, u_axil.accesses));
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   // Runs
 
   task automatic run_replay(input string name, input int inject);
@@ -1535,6 +2237,7 @@ module ldpc_dec_tb;
     @(negedge clk);
 
     case (test_name)
+      "directed": run_directed();
       "workload": run_workload();
       "early_term": run_replay("early_term", INJECT_NONE);
       "hazard": run_replay("hazard", INJECT_NONE);
