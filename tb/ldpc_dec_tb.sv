@@ -1393,7 +1393,7 @@ module ldpc_dec_tb;
     bit match_after;
     int quiet_reads;
     first_offset = 214;
-    last_offset = 229;
+    last_offset = 233;
     void'($value$plusargs("start_first=%d", first_offset));
     void'($value$plusargs("start_last=%d", last_offset));
     codeword_range(DIRECTED_START_BEFORE, 2, third_first, third_beats);
