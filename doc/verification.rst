@@ -46,9 +46,6 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
    * - ``test=workload``
      - ``workload``
      - Codewords back to back at MAX_ITER 4 and 5 without early termination, the input always valid. Prints the cycles per codeword and per iteration. Every codeword reaches the cap while the next one is loaded and the one after it is staged.
-   * - ``test=early_term``
-     - ``early_term``
-     - A codeword that passes its first iteration, three noisy ones, then MAX_ITER 3 with a codeword corrected in its last iteration.
    * - ``test=hazard``
      - ``hazard``
      - The hazard matrix: a layer of 32 before one of 12, two-layer-back and wrap-around column hazards.
@@ -72,7 +69,10 @@ The sign-off runs the testbench once for each plusargs entry of the design descr
      - A core reset about 500 beats into a codeword with a read in flight, a second reset timed against a read that the core has just answered, a third reset with an access in its first cycle, the rest of the cut burst, then the whole case again.
    * - ``test=axi_reset +seed=3``
      - ``mixed``, then ``early_term``
-     - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0. Then ``OFFSET`` at 7, a quiet AXI reset, writes to the other slice words, and ``early_term`` without its ``OFFSET`` writes (section Slice mutants).
+     - An AXI reset with a schedule read in flight, and the codewords already started finishing with RUN at 0. Then ``OFFSET`` at 7, a quiet AXI reset, writes to the other slice words, and ``early_term`` without its ``OFFSET`` writes (section Slice mutants). That replay checks every output beat of ``early_term``: a codeword that passes its first iteration, three noisy ones, then MAX_ITER 3 with a codeword corrected in its last iteration. ``+test=early_term`` replays the case alone and is not one of the twelve runs.
+   * - ``test=directed``
+     - ``directed``
+     - Eleven directed tests of port rules, one after the other (section Directed port tests). ``+only=NAME`` runs one of them alone.
    * - ``test=registers``
      - ``early_term``
      - The register map, strobes, DECERR, the MAX_ITER clamps, schedule writes refused and taken while codewords arrive, and faulty schedules.
@@ -286,6 +286,109 @@ The slice window is checked in ``test=axi_reset``. After the case, the run write
    * - Slice draws 107: ``write_back_u1`` stuck at 1 as the load of lane 11's ``carry_u2``
      - The slice's ``inv_chk`` changes in cycles without a write-back beat, which the slice layout's own ports show. In the top, the crossbar passes ``inv_chk`` to ``inv_vn``, and the receiving slice uses it only with ``write_back_u6``. In a write-back cycle the register holds the same value in both designs.
      - Not observable at the top's ports. Only a testbench of the slice alone could catch it.
+
+Directed port tests
+-------------------
+
+``test=directed`` runs eleven tests on the ``directed`` case, one task each, and prints each test's name as it starts and as it passes. The run ends at the first test that fails, so you see each test's own failure with ``+test=directed +only=NAME``. Every test checks at the ports and in the registers only.
+
+The monitor takes a beat at the first edge of ``clk`` that samples ``rst_n`` low, like at any other edge, and ignores ``dec_valid`` at the later edges of the reset. The other runs deliver the same beats in the same cycles as before this change. The port trace of each directed test is the same in both simulators from the first cycle in which the reset has set the outputs, where the four-state simulator starts from unknown values.
+
+.. list-table:: Results on the RTL frozen at commit 6077e6f
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - First failure
+   * - ``axi_reset_response``
+     - ``rvalid`` 1 at edge 2 of the AXI reset
+   * - ``axi_reset_write``
+     - ``awready`` and ``wready`` 1 at edge 2 of the AXI reset
+   * - ``axi_reset_read_waiting``
+     - the RTL's assertion ``u_regs.ar_held`` fires in the first reset (``arvalid or araddr changed before arready``)
+   * - ``core_reset_count``
+     - ``DECODED`` reads 0 after the first codeword
+   * - ``copy_front_end``
+     - codeword 1 differs from its first beat
+   * - ``copy_after_preamble``
+     - the burst's codeword differs from its first beat
+   * - ``copy_pre_log2``
+     - codeword 1 comes out truncated (PRE_LOG2 6)
+   * - ``copy_axi_reset``
+     - codeword 1 comes out truncated
+   * - ``copy_code``
+     - codeword 1 differs from its first beat
+   * - ``start_after_axi_reset``
+     - codeword 2 comes out with status 0x14 at offset 220
+   * - ``schedule_coverage``
+     - ``SCHEDULE_FAULT`` reads 0
+
+AXI reset at the port
+~~~~~~~~~~~~~~~~~~~~~
+
+Edge 1 is the first edge of ``axi_clk`` that samples ``axi_rst_n`` low. A transfer at edge 1 completes. From edge 2 until the release, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` must read 0, and the three tests check this at every edge of their resets. The master fails any response that follows the release, since the reset drops the access in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - Drives and checks
+   * - ``axi_reset_response``
+     - A read of ``CONTROL`` is answered while ``rready`` is 0, and ``axi_rst_n`` falls after the next edge for 18 to 22 cycles. ``CONTROL`` must then read its reset value.
+   * - ``axi_reset_write``
+     - A master that is not reset with the port offers a write of 0x50 to ``CONTROL`` (RUN 0, MAX_ITER 5) in the cycle in which ``axi_rst_n`` falls, and holds it until its handshake. The reset lasts 18 to 22 cycles. The write must be taken after the release and answered OKAY, and ``CONTROL`` must read 0x50.
+   * - ``axi_reset_read_waiting``
+     - A write response is held with ``bready`` at 0, and a read of ``ID`` waits for ``arready``. The master, reset with the port, drops ``arvalid`` with the reset, and in a second reset one edge later. Each reset lasts 16 to 20 cycles. No assertion of the RTL may fire, and ``ID`` must read back after each release.
+
+Core reset at a codeword's last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_reset_count`` sends the two bursts of segment 0 (MAX_ITER 1, a noise-free codeword that passes with status 0x11, then one that fails with status 0x01), one at a time. The monitor holds ``dec_ready`` at 0 while a codeword's last beat is offered. It then raises ``dec_ready``, and ``rst_n`` is driven low in the same cycle for 16 to 20 cycles, so that the beat is taken at the first edge that samples the reset. After each reset, ``DECODED`` and ``FAILED`` must have grown by the codewords that the monitor took since the test began, the one taken at the reset's edge included.
+
+Copies of FRONT_END and CODE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst copies ``FRONT_END`` when its ``rx_sob`` beat is taken at the port, and a codeword copies ``CODE`` when its first beat is taken. Segments 1 to 3 send a first burst and then, with no gap, a burst of one codeword, at MAX_ITER 2 without early termination, so that the LLR table and the framing show in every output beat. A given number of cycles after the second burst's ``rx_sob`` beat is taken, the test writes a register or resets the AXI port, and every output beat must still equal the model's, which decodes with the copies taken at the port. In the model, the second burst's codeword decoded with the value written instead differs in 218 to 226 of its 226 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Test
+     - First burst
+     - Event after the ``rx_sob`` beat
+   * - ``copy_front_end``
+     - PRE_LOG2 5, LLR_GAIN 20, the codeword cut by ``rx_eob`` after 65 beats (segment 1)
+     - LLR_GAIN 200 written after 100 cycles
+   * - ``copy_after_preamble``
+     - PRE_LOG2 5, LLR_GAIN 20, the preamble alone, ended by the next burst's ``rx_sob`` (segment 2)
+     - LLR_GAIN 200 written at once, so that it takes effect a few cycles after the second preamble's last beat
+   * - ``copy_pre_log2``
+     - as ``copy_front_end``
+     - PRE_LOG2 6 written after 100 cycles, then in a second replay PRE_LOG2 4
+   * - ``copy_axi_reset``
+     - as ``copy_front_end``
+     - an AXI reset of 16 to 20 cycles after 100 cycles, then ``OFFSET`` and ``CONTROL`` written again, while ``FRONT_END`` and ``CODE`` keep their reset values
+   * - ``copy_code``
+     - PRE_LOG2 4, LLR_GAIN 20, the codeword cut after 65 beats (segment 3)
+     - PUNCTURE 17 written after 100 cycles. By then the port must have taken the codeword's first beat as well as the ``rx_sob`` beat.
+
+Start after an AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL``'s ET_EN and MAX_ITER, like ``OFFSET``, are copied when a codeword starts decoding. A codeword that waits across an AXI reset must therefore start either before the reset with the copies then in force, or after RUN is set again with the values written after the reset.
+
+``start_after_axi_reset`` sends the three codewords of segment 4 with ``OFFSET`` 7 and ``CONTROL`` 0x21 (RUN, MAX_ITER 2, early termination off) while the monitor holds ``dec_ready`` at 0. The first two fill the output, and the third waits for a hard-decision buffer. Once two reads of ``STATUS``, 100 cycles apart, give DECODING 0 and BUSY 1, ``dec_ready`` rises, and an AXI reset of 20 cycles follows while the first codeword leaves. After the release, ``OFFSET`` 6 and ``CONTROL`` 0x63 (RUN, MAX_ITER 6, early termination) are written. The first two codewords must match segment 4, and the third must match either segment 4 (status 0x02) or segment 5 (the same input with the second settings, status 0x06).
+
+The test repeats this once for each offset from 214 to 233, the offset being the number of ``clk`` cycles from the edge that raises ``dec_ready`` to the first edge that samples ``axi_rst_n`` low. On the frozen RTL, offsets 220 to 223 start the third codeword with wrong copies (status 0x14 with the reset values, or status 0x02 with another offset), 214 to 219 wait for RUN and 224 on start before the reset. The window moves with the path from ``axi_rst_n`` to RUN. With the register unit reset from the first edge that samples ``axi_rst_n``, it lay at 224 to 227, so the range reaches six cycles past that. To save time, each trial's codewords are sent while the previous trial's third codeword decodes, once it has started, with ``OFFSET`` 7 and ``CONTROL`` 0x21 written again. ``+start_first=N`` and ``+start_last=N`` change the range.
+
+Schedule that leaves a column out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule check fails unless every block column from 0 to 68 appears in at least one layer. ``schedule_coverage`` writes the test schedule with column 43, an information column of four layers, left out. Its first entry is entry 95, so only entries 95 to 279 are written. Each layer end that the column held moves to the entry before it, and the four entries after the new twelfth layer end are cleared, so that the schedule keeps 276 circulants and breaks no other rule. About 400 cycles later ``STATUS`` must read SCHEDULE_FAULT 1. RUN is then set and the noise-free burst of segment 0 is sent. 3,000 cycles after its last beat no output beat may have appeared, and ``STATUS`` must read BUSY 1, DECODING 0 and SCHEDULE_FAULT 1. Once the sound entries are written back, SCHEDULE_FAULT must read 0, and with RUN set the codeword must match the model.
+
+Every schedule of the other runs names all 69 columns. The faulty schedules of ``test=registers`` that leave a column out are already expected to fail the check for another reason, so none of their expectations changes.
 
 Outputs and accesses after reset
 --------------------------------
