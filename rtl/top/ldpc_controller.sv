@@ -6,6 +6,7 @@ module ldpc_controller (
   input  logic        cfg_run,
   input  logic        cfg_et_en,
   input  logic [3:0]  cfg_max_iter,
+  input  logic        start_enable,
 
   input  logic        fe_valid,
   output logic        fe_ready,
@@ -93,6 +94,8 @@ module ldpc_controller (
   logic        pop;
 
   logic        start_ready;
+  logic        start_et_en;
+  logic [3:0]  start_max_iter;
   logic        start_slot;
   logic        start_hd_buf;
   logic        decision_now;
@@ -166,8 +169,6 @@ module ldpc_controller (
   ldpc_ctrl_issue u_issue (
     .clk                (clk),
     .rst_n              (rst_n),
-    .cfg_et_en          (cfg_et_en),
-    .cfg_max_iter       (cfg_max_iter),
     .head_valid         (head_valid),
     .head_col           (head_col),
     .head_shift         (head_shift),
@@ -180,6 +181,8 @@ module ldpc_controller (
     .head_size          (head_size),
     .pop                (pop),
     .start_ready        (start_ready),
+    .start_et_en        (start_et_en),
+    .start_max_iter     (start_max_iter),
     .start_slot         (start_slot),
     .start_hd_buf       (start_hd_buf),
     .decision_now       (decision_now),
@@ -281,6 +284,9 @@ module ldpc_controller (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .cfg_run                (cfg_run),
+    .cfg_et_en              (cfg_et_en),
+    .cfg_max_iter           (cfg_max_iter),
+    .start_enable           (start_enable),
     .sizes_valid            (sizes_valid),
     .load_done              (load_done),
     .load_done_slot         (load_done_slot),
@@ -288,6 +294,8 @@ module ldpc_controller (
     .load_shorten           (load_shorten),
     .slot_full              (slot_full),
     .start_ready            (start_ready),
+    .start_et_en            (start_et_en),
+    .start_max_iter         (start_max_iter),
     .start_slot             (start_slot),
     .start_hd_buf           (start_hd_buf),
     .cw_started             (cw_started),

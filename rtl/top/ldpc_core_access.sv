@@ -74,10 +74,18 @@ module ldpc_core_access (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_busy_q <= 1'b0;
+    end else begin
+      out_busy_q <= out_busy;
+    end
+  end
+
+  // A delivery at the core reset's first edge still pulses out_delivered: the pulses
+  // follow the AXI reset, as the counters do, so that it is counted
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
       delivered <= 1'b0;
       passed <= 1'b0;
     end else begin
-      out_busy_q <= out_busy;
       delivered <= out_delivered;
       passed <= out_passed;
     end

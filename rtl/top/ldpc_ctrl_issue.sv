@@ -3,9 +3,6 @@ module ldpc_ctrl_issue (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic        cfg_et_en,
-  input  logic [3:0]  cfg_max_iter,
-
   input  logic        head_valid,
   input  logic [6:0]  head_col,
   input  logic [7:0]  head_shift,
@@ -19,6 +16,8 @@ module ldpc_ctrl_issue (
   output logic        pop,
 
   input  logic        start_ready,
+  input  logic        start_et_en,
+  input  logic [3:0]  start_max_iter,
   input  logic        start_slot,
   input  logic        start_hd_buf,
   input  logic        decision_now,
@@ -87,6 +86,8 @@ module ldpc_ctrl_issue (
   logic       head_ok;
   logic       go_continue;
   logic       go_start;
+  logic       go_et_en;
+  logic [3:0] go_max_iter;
   logic       go_decide;
   logic       first_iter_next;
 
@@ -94,6 +95,8 @@ module ldpc_ctrl_issue (
   logic       load_gap;
   logic       issue;
   logic       new_cw;
+  logic       new_et_en;
+  logic [3:0] new_max_iter;
   logic [3:0] max_iter_clamped;
   logic [7:0] span_next;
   logic       circ_last_iter;
@@ -129,6 +132,8 @@ module ldpc_ctrl_issue (
       go_decide <= et_wait;
     end
     first_iter_next <= iter == 4'd1 && head_edge != 9'd0;
+    go_et_en <= start_et_en;
+    go_max_iter <= start_max_iter;
   end
 
   // Issue decision; with early termination the decision of the last iteration joins here
@@ -137,7 +142,11 @@ module ldpc_ctrl_issue (
   assign new_cw = !active || (et_wait && decision_pass);
   assign pop = issue;
 
-  assign max_iter_clamped = cfg_max_iter == 4'd0 ? 4'd1 : (cfg_max_iter > 4'd12 ? 4'd12 : cfg_max_iter);
+  // A codeword takes the copies of the cycle whose RUN started it: go_start's from idle,
+  // start_ready's at an early-termination decision
+  assign new_et_en = active ? start_et_en : go_et_en;
+  assign new_max_iter = active ? start_max_iter : go_max_iter;
+  assign max_iter_clamped = new_max_iter == 4'd0 ? 4'd1 : (new_max_iter > 4'd12 ? 4'd12 : new_max_iter);
   assign at_cap = iter == max_iter;
   assign span_next = in_layer ? span + 8'd1 : 8'd1;
 
@@ -159,7 +168,7 @@ module ldpc_ctrl_issue (
     if (issue && new_cw) begin
       iter <= 4'd1;
       max_iter <= max_iter_clamped;
-      et_en <= cfg_et_en;
+      et_en <= new_et_en;
       cw_slot <= start_slot;
       cw_hd_buf <= start_hd_buf;
     end else if (issue && head_edge == 9'd0) begin

@@ -4,6 +4,9 @@ module ldpc_ctrl_sequence (
   input  logic        rst_n,
 
   input  logic        cfg_run,
+  input  logic        cfg_et_en,
+  input  logic [3:0]  cfg_max_iter,
+  input  logic        start_enable,
   input  logic        sizes_valid,
 
   input  logic        load_done,
@@ -13,6 +16,8 @@ module ldpc_ctrl_sequence (
   output logic [1:0]  slot_full,
 
   output logic        start_ready,
+  output logic        start_et_en,
+  output logic [3:0]  start_max_iter,
   output logic        start_slot,
   output logic        start_hd_buf,
   input  logic        cw_started,
@@ -173,14 +178,21 @@ module ldpc_ctrl_sequence (
     end
   end
 
-  // Held low in the cycle of cw_started, before the slot and buffer toggle
+  // Held low in the cycle of cw_started, before the slot and buffer toggle, and from the
+  // first sample of an AXI reset, so that a start and the slices' copies land ahead of it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_ready <= 1'b0;
     end else begin
       start_ready <= slot_waiting[start_slot] && hd_free[start_hd_buf] && cfg_run && sizes_valid
-                  && !cw_started;
+                  && start_enable && !cw_started;
     end
+  end
+
+  // CONTROL's copies for a start, taken with the RUN that decides it
+  always_ff @(posedge clk) begin
+    start_et_en <= cfg_et_en;
+    start_max_iter <= cfg_max_iter;
   end
 
   // Decoded codewords to the output unit, in order

@@ -52,6 +52,8 @@ module ldpc_dec (
   logic       regs_rst_n;
   logic       access_cfg_rst_n;
   logic [3:0] slice_cfg_rst_n;
+  logic       axi_port_enable;
+  logic       start_enable;
 
   ldpc_reset_tree u_reset (
     .clk              (clk),
@@ -66,7 +68,9 @@ module ldpc_dec (
     .port_enable      (port_enable),
     .regs_rst_n       (regs_rst_n),
     .access_cfg_rst_n (access_cfg_rst_n),
-    .slice_cfg_rst_n  (slice_cfg_rst_n)
+    .slice_cfg_rst_n  (slice_cfg_rst_n),
+    .axi_port_enable  (axi_port_enable),
+    .start_enable     (start_enable)
   );
 
   // Registers and core-side accesses
@@ -118,6 +122,8 @@ module ldpc_dec (
   ldpc_regs u_regs (
     .axi_clk        (axi_clk),
     .axi_rst_n      (regs_rst_n),
+    .port_rst_n     (axi_rst_n),
+    .port_enable    (axi_port_enable),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -273,6 +279,7 @@ module ldpc_dec (
     .cfg_run            (cfg_run),
     .cfg_et_en          (cfg_et_en),
     .cfg_max_iter       (cfg_max_iter),
+    .start_enable       (start_enable),
     .fe_valid           (fe_valid),
     .fe_ready           (fe_ready),
     .fe_data            (fe_data),

@@ -3,6 +3,8 @@
 module ldpc_regs (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        port_rst_n,
+  input  logic        port_enable,
 
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -77,6 +79,25 @@ module ldpc_regs (
 
   logic        started;
   logic        expect_toggle;
+
+  // The port closes at the first edge that samples the AXI reset, before the reset reaches this unit
+  logic        awvalid;
+  logic        wvalid;
+  logic        arvalid;
+  logic        awready;
+  logic        wready;
+  logic        arready;
+  logic        bvalid;
+  logic        rvalid;
+
+  assign awvalid = s_axil_awvalid && port_enable;
+  assign wvalid = s_axil_wvalid && port_enable;
+  assign arvalid = s_axil_arvalid && port_enable;
+  assign s_axil_awready = awready && port_enable;
+  assign s_axil_wready = wready && port_enable;
+  assign s_axil_arready = arready && port_enable;
+  assign s_axil_bvalid = bvalid && port_enable;
+  assign s_axil_rvalid = rvalid && port_enable;
 
   // protection is ignored
   logic unused_prot;
@@ -170,31 +191,31 @@ module ldpc_regs (
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       state <= IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
       acc_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (s_axil_awvalid) begin
+          if (awvalid) begin
             state <= WRITE_TAKE;
-            s_axil_awready <= 1'b1;
-            s_axil_wready <= 1'b1;
-          end else if (s_axil_arvalid) begin
+            awready <= 1'b1;
+            wready <= 1'b1;
+          end else if (arvalid) begin
             state <= READ_TAKE;
-            s_axil_arready <= 1'b1;
+            arready <= 1'b1;
           end
         end
         WRITE_TAKE: begin
-          s_axil_awready <= 1'b0;
-          if (s_axil_wvalid) begin
-            s_axil_wready <= 1'b0;
+          awready <= 1'b0;
+          if (wvalid) begin
+            wready <= 1'b0;
             state <= DECODE;
           end
         end
         READ_TAKE: begin
-          s_axil_arready <= 1'b0;
+          arready <= 1'b0;
           state <= DECODE;
         end
         DECODE: begin
@@ -219,15 +240,15 @@ module ldpc_regs (
   // captured request
   always_ff @(posedge axi_clk) begin
     if (state == IDLE) begin
-      is_write <= s_axil_awvalid;
+      is_write <= awvalid;
     end
-    if (s_axil_awready) begin
+    if (awready) begin
       addr <= s_axil_awaddr[15:2];
     end
-    if (s_axil_arready) begin
+    if (arready) begin
       addr <= s_axil_araddr[15:2];
     end
-    if (s_axil_wready && s_axil_wvalid) begin
+    if (wready && wvalid) begin
       wdata <= s_axil_wdata;
       wstrb <= s_axil_wstrb;
     end
@@ -237,7 +258,7 @@ module ldpc_regs (
   // An access counts as started from its address handshake, so that a core reset
   // between the handshake and the request still ends it with SLVERR.
   always_ff @(posedge axi_clk) begin
-    if ((s_axil_awready && s_axil_awvalid) || (s_axil_arready && s_axil_arvalid)) begin
+    if ((awready && awvalid) || (arready && arvalid)) begin
       started <= !core_in_reset;
     end
     if (state == DECODE && to_core) begin
@@ -258,20 +279,20 @@ module ldpc_regs (
   // response channels
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      s_axil_bvalid <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
       s_axil_rresp <= RESP_OKAY;
     end else begin
       if (s_axil_bvalid && s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
       if (s_axil_rvalid && s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
       if (respond) begin
-        s_axil_bvalid <= is_write;
-        s_axil_rvalid <= !is_write;
+        bvalid <= is_write;
+        rvalid <= !is_write;
         s_axil_bresp <= resp;
         s_axil_rresp <= resp;
       end
@@ -330,14 +351,15 @@ module ldpc_regs (
   assign cfg_puncture = puncture;
   assign cfg_shorten = shorten;
 
-  // address channels are taken a cycle after valid is seen, so valid and address must hold
+  // address channels are taken a cycle after valid is seen, so valid and address must hold,
+  // but not while the port's reset is asserted or sampled, when the master may drop them
   // Judged from 50 ns on, once the reset has cleared the random start of a gate-level run
-  aw_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || $realtime < 50ns)
-    !$past(axi_rst_n && s_axil_awvalid && !s_axil_awready) || (s_axil_awvalid && s_axil_awaddr == $past(s_axil_awaddr)))
+  aw_held: assert property (@(posedge axi_clk) disable iff (port_rst_n !== 1'b1 || port_enable !== 1'b1 || $realtime < 50ns)
+    !$past(port_enable && s_axil_awvalid && !s_axil_awready) || (s_axil_awvalid && s_axil_awaddr == $past(s_axil_awaddr)))
     else $error("awvalid or awaddr changed before awready");
 
-  ar_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || $realtime < 50ns)
-    !$past(axi_rst_n && s_axil_arvalid && !s_axil_arready) || (s_axil_arvalid && s_axil_araddr == $past(s_axil_araddr)))
+  ar_held: assert property (@(posedge axi_clk) disable iff (port_rst_n !== 1'b1 || port_enable !== 1'b1 || $realtime < 50ns)
+    !$past(port_enable && s_axil_arvalid && !s_axil_arready) || (s_axil_arvalid && s_axil_araddr == $past(s_axil_araddr)))
     else $error("arvalid or araddr changed before arready");
 
 endmodule

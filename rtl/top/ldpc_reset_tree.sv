@@ -14,7 +14,9 @@ module ldpc_reset_tree (
 
   output logic       regs_rst_n,
   output logic       access_cfg_rst_n,
-  output logic [3:0] slice_cfg_rst_n
+  output logic [3:0] slice_cfg_rst_n,
+  output logic       axi_port_enable,
+  output logic       start_enable
 );
 
   logic core_root;
@@ -36,6 +38,9 @@ module ldpc_reset_tree (
   always_ff @(posedge axi_clk) begin
     axi_root <= axi_rst_n;
   end
+
+  // The control port closes at the first edge that samples its reset, two edges before the tree reaches the registers
+  assign axi_port_enable = axi_root;
 
   // Core tree: branches, then one leaf a unit or slice
   always_ff @(posedge clk) begin
@@ -64,6 +69,9 @@ module ldpc_reset_tree (
   always_ff @(posedge clk) begin
     cfg_root <= axi_root;
   end
+
+  // No codeword start is decided once the AXI reset is on its way to the registers and the slices
+  assign start_enable = cfg_root;
 
   always_ff @(posedge clk) begin
     access_cfg_rst_n <= cfg_root;
