@@ -491,7 +491,7 @@ The block synthesizes to about 130,000 cells and 53 SRAMs, and the cluster of sl
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it. One change followed, at commit 6077e6f: the top's sign-off (run record Top: first whole sign-off) pairs hardened blocks by their masters and failed equivalence, the RTL comparison, DRC, LVS and levels because one slice module stood for two layouts. Each slice layout is now a module of its own, ``ldpc_slice_ns`` for the north and south copies and ``ldpc_slice_we`` for the east and west ones, both a thin wrapper of ``ldpc_slice``. The error floor (design review, R15) was studied for a change of the arithmetic within the formats, and none was adopted. The RTL is frozen again at commit 6077e6f.
+The RTL was frozen at commit 7b838e4, after the first full pass took every level to GDS and through the sign-off. A later change of the RTL needs a reason from a report, a review or a failing test, and names it. One change followed, at commit 6077e6f: the top's sign-off (run record Top: first whole sign-off) pairs hardened blocks by their masters and failed equivalence, the RTL comparison, DRC, LVS and levels because one slice module stood for two layouts. Each slice layout is now a module of its own, ``ldpc_slice_ns`` for the north and south copies and ``ldpc_slice_we`` for the east and west ones, both a thin wrapper of ``ldpc_slice``. The error floor (design review, R15) was studied for a change of the arithmetic within the formats, and none was adopted. A second change of the top's RTL followed, at commits 8c4db90 to 224e994: the directed tests of the testbench's port rules (verification document, section Directed port tests) fail on the RTL of commit 6077e6f. The control port now closes at the first edge of its reset, a delivery at a core reset's first edge is counted, ``FRONT_END`` and ``CODE`` travel with each beat through the front end's input buffer, a codeword start takes every copy from one register state across an AXI reset, and the schedule check refuses a schedule that leaves a column out of every layer. The slices and the crossbar did not change. The RTL is frozen again at commit 224e994.
 
 The first pass sized the outlines from the cell area with scan flops, before the clock trees, hold repair and setup repair, which added 17 % to the slice's cell area and 14 % to the crossbar's. The outlines are therefore fixed at the freeze from the routed cell areas of that pass (commit dcfc377) and the utilization targets:
 
