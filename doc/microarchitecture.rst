@@ -132,6 +132,35 @@ Rule 5 is stronger than the plan's iteration-boundary stall: no read of an itera
 
 A codeword starts when it is completely loaded, RUN is 1, and the hard-decision buffer that it will write has been read out. The bank slot that a finished codeword leaves becomes the load slot once its last write-back is done.
 
+The start is decided in one cycle, on that cycle's RUN, and the copies of MAX_ITER and ET_EN are taken in the same cycle and carried with the decision to the issue (``start_ready`` and ``go_start``), so that a codeword never takes CONTROL from another register state than the RUN that started it. No start is decided once the first ``clk`` register of the AXI reset (``cfg_root``) has sampled it. With E1 at ``clk`` edge k, the first ``axi_clk`` edge that samples ``axi_rst_n`` low, the edges are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers and slices
+     - Latest start
+   * - k
+     - ``axi_root`` samples the reset; the control port closes
+     - decided in the cycle after k at the latest, on RUN, MAX_ITER and ET_EN of that cycle
+   * - k + 1
+     - ``cfg_root`` samples the reset
+     - ``start_ready``, the last that can be 1; an issue at an early-termination decision
+   * - k + 2
+     - ``regs_rst_n``, ``slice_cfg_rst_n`` and ``access_cfg_rst_n`` fall; ``start_ready`` stays 0
+     - ``go_start``; the issue from idle
+   * - k + 3
+     - the slices' ``cfg_rst_n`` port register
+     - ``cmd_rd_cw_start`` to the slices
+   * - k + 4
+     - ``ldpc_regs`` resets CONTROL; the slices' ``config_reset_n`` falls
+     - the codeword's first read in c0
+   * - k + 5
+     - the slices reset ``OFFSET`` (and ``FLAG_OFFSET``)
+     - the slices copy them, with the values from before the reset
+
+The codeword either starts on the values from before the reset or waits for RUN and takes those written after it.
+
 Partition ports
 ---------------
 
@@ -499,6 +528,8 @@ Schedule accesses from ``ldpc_core_access``. The controller arbitrates them agai
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. The front end takes ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture`` and ``cfg_shorten`` with every beat that its port accepts and carries them through its two-beat input buffer. A burst then uses the values that came with its ``rx_sob`` beat and a codeword those that came with its first beat, even where that beat waits in the buffer behind a truncated codeword's fill or the previous burst's table. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``, the last registered on arrival. ``STATUS.DECODING`` is set while either bank slot holds a codeword that has started and not ended, and the schedule unit refuses writes while it or RUN is 1. The pass that counts the layer sizes after each accepted write also checks the schedule, one cycle behind the parse, and ``STATUS.SCHEDULE_FAULT`` gives its result. Codeword starts wait for a pass without a fault. The check fails a schedule in which some block column appears in no layer, because a slice writes the hard decisions of a column only from its write-back stream, and such a column would be delivered with whatever its buffer held. A record of the 69 columns is cleared at the start of the pass and set from the parse, a cycle ahead of the other conditions. Its AND is taken in registered groups of eight, so a column that only the last entry names still counts, and the result comes in the same cycle as that of the other conditions. The counters take ``out_delivered`` and ``out_passed`` a cycle after the output unit drives them.
+``ldpc_regs`` drives the fields of ``CONTROL``, ``FRONT_END`` and ``CODE`` to the core as plain signals (``cfg_run``, ``cfg_et_en``, ``cfg_max_iter``, ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture``, ``cfg_shorten``). The clocks are synchronous, so these are timed paths and need no synchroniser. The core units copy them where the interface document says. The front end takes ``cfg_pre_log2``, ``cfg_llr_gain``, ``cfg_puncture`` and ``cfg_shorten`` with every beat that its port accepts and carries them through its two-beat input buffer. A burst then uses the values that came with its ``rx_sob`` beat and a codeword those that came with its first beat, even where that beat waits in the buffer behind a truncated codeword's fill or the previous burst's table. ``STATUS.BUSY`` is the OR of ``fe_busy``, ``ctrl_busy`` and ``out_busy``, the last registered on arrival. ``STATUS.DECODING`` is set while either bank slot holds a codeword that has started and not ended, and the schedule unit refuses writes while it or RUN is 1. The pass that counts the layer sizes after each accepted write also checks the schedule, one cycle behind the parse, and ``STATUS.SCHEDULE_FAULT`` gives its result. Codeword starts wait for a pass without a fault. The check fails a schedule in which some block column appears in no layer, because a slice writes the hard decisions of a column only from its write-back stream, and such a column would be delivered with whatever its buffer held. A record of the 69 columns is cleared at the start of the pass and set from the parse, a cycle ahead of the other conditions. Its AND is taken in registered groups of eight, so a column that only the last entry names still counts, and the result comes in the same cycle as that of the other conditions. The counters take ``out_delivered`` and ``out_passed`` a cycle after the output unit drives them, through registers that follow the AXI reset like the counters, so that a codeword whose last beat is taken at the first edge of a core reset is counted.
+
+The control port closes at the first ``axi_clk`` edge that samples ``axi_rst_n`` low (``axi_root``), two edges before the tree resets ``ldpc_regs``, as the sampled core reset closes ``rx_ready`` and ``dec_valid``: it gates ``awvalid``, ``wvalid`` and ``arvalid`` into the unit and ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` out of it, so a transfer is taken at that edge at the latest and none until the reset ends. The unit's checks that a waiting address holds are off while ``axi_rst_n`` is low or sampled low, since a master may drop its valid signals in reset.
 
 ``ldpc_core_access`` talks to ``ldpc_regs`` by a request held stable until a response toggle comes back, so neither side needs to know the phase of ``axi_clk``. It drives the slices' ``cfg_*`` ports and takes ``cfg_rdata`` of slice 0.
