@@ -293,18 +293,18 @@ The chain count is fixed at 16 by the ports. The shift time of a pattern is set 
      - Length
    * - 0 to 7
      - 2,266 to 2,268
-     - 383 to 385
-     - 2,651 or 2,652
+     - 396 to 398
+     - 2,664
    * - 8 to 11
      - 3,128
      - 2
      - 3,130
    * - 12 to 15
      - 2,266 to 2,268
-     - 383 to 385
-     - 2,651
+     - 396 or 397
+     - 2,663 or 2,664
 
-At 100 MHz a pattern takes 3,130 shift cycles, or 31.3 us, to load while the previous one unloads. The crossbar's chains set that figure. Spread evenly, the top's 4,616 flip-flops would have made the longest chain 3,417 flip-flops long. Each stage still inverts, the partitions' too. The top holds no synchroniser, since ``clk`` and ``axi_clk`` are synchronous and both resets are timed inputs. The two registers that first sample ``rst_n`` and ``axi_rst_n`` are still kept from the ends of the chains, and so are the control port's registers, which run on ``axi_clk`` while ``scan_out`` is timed on ``clk`` (``scan_no_end`` in ``flow/ldpc_dec/backend.tcl``). A tail may pass from ``clk`` registers to ``axi_clk`` registers, because both clocks shift at 100 MHz from trees balanced to each other.
+At 100 MHz a pattern takes 3,130 shift cycles, or 31.3 us, to load while the previous one unloads. The crossbar's chains set that figure. Spread evenly, the top's 4,766 flip-flops would have made the longest chain 3,426 flip-flops long. Each stage still inverts, the partitions' too. The top holds no synchroniser, since ``clk`` and ``axi_clk`` are synchronous and both resets are timed inputs. The two registers that first sample ``rst_n`` and ``axi_rst_n`` are still kept from the ends of the chains, and so are the control port's registers, which run on ``axi_clk`` while ``scan_out`` is timed on ``clk`` (``scan_no_end`` in ``flow/ldpc_dec/backend.tcl``). A tail may pass from ``clk`` registers to ``axi_clk`` registers, because both clocks shift at 100 MHz from trees balanced to each other.
 
 The top's ``reports/scan_chains.rpt`` lists every stage of each chain from ``scan_in[k]``, the partitions' flip-flops as ``INSTANCE/NAME`` with the name from that partition's own report. ``make check-scan-ldpc_dec`` traces the chains through the top's buffers and flip-flops, follows each partition chain by its report from its ``scan_in`` pin to its ``scan_out`` pin, and compares the whole order with the top's report. On the placed database it fails on every chain.
 

@@ -139,11 +139,11 @@ The block is full scan with 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. E
    * - 0 to 3
      - north (``ns``) and east (``we``)
      - no
-     - 2,652
+     - 2,664
    * - 4 to 7
      - north and east
      - no
-     - 2,651
+     - 2,664
    * - 8 to 11
      - south (``ns``) and west (``we``)
      - 860 flip-flops
@@ -151,9 +151,9 @@ The block is full scan with 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. E
    * - 12 to 15
      - south and west
      - no
-     - 2,651
+     - 2,663 or 2,664
 
-The chains hold 44,336 flip-flops. All chains shift at once, so a pattern takes 3,130 shift cycles, 31.3 us at 100 MHz, to load while the previous one unloads. Every stage inverts, because each flip-flop feeds the next from its ``QN``. Hold ``scan_en`` at 0 in functional mode.
+The chains hold 44,486 flip-flops. All chains shift at once, so a pattern takes 3,130 shift cycles, 31.3 us at 100 MHz, to load while the previous one unloads. Every stage inverts, because each flip-flop feeds the next from its ``QN``. Hold ``scan_en`` at 0 in functional mode.
 
 Hand-off views
 --------------
