@@ -1,18 +1,18 @@
 name,figure,value
 ldpc_dec,bench_cycles_per_codeword,2306
 ldpc_dec,bench_cycles_per_iteration,567
-ldpc_dec,cell_area_um2,3354.39
+ldpc_dec,cell_area_um2,3375.39
 ldpc_dec,core_area_um2,180573
 ldpc_dec,die_area_um2,182439
 ldpc_dec,excepted_endpoints,0
 ldpc_dec,exceptions,2
-ldpc_dec,hold_slack_ns,0.009818
+ldpc_dec,hold_slack_ns,0.012421
 ldpc_dec,period_ns,0.9412
-ldpc_dec,power_mw,431.825
-ldpc_dec,setup_slack_ns,0.052416
-ldpc_dec,synth_cells,12664
-ldpc_dec,timed_endpoints,28414
-ldpc_dec,wire_length_um,399230
+ldpc_dec,power_mw,431.288
+ldpc_dec,setup_slack_ns,0.059075
+ldpc_dec,synth_cells,13215
+ldpc_dec,timed_endpoints,29050
+ldpc_dec,wire_length_um,401849
 ldpc_dec_eco,bench_cycles_per_codeword,2306
 ldpc_dec_eco,bench_cycles_per_iteration,567
 ldpc_dec_eco,cell_area_um2,3354.39
