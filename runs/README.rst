@@ -567,6 +567,16 @@ Each row is one run of the partitions' layout flow, from the stage that its chan
      - 0
      - as run 27
      - 28
+   * - 29
+     - top, on the RTL of commit 224e994; the partitions and ECO slices again from unchanged inputs
+     - synthesis of the top to GDS and views, then the ECO revision's layouts
+     - +47.6 (top; sign-off +59.1)
+     - 0
+     - +33.3 / +12.9 (top)
+     - 0
+     - 0
+     - 3,375 (top)
+     - 29
 
 Other records
 -------------
@@ -621,3 +631,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``28-clean-make-signoff-release.rst``
      - one clean ``make signoff`` of both revisions in a fresh clone of commit 118d110, with release runs
      - release runs: the partitions, both ECO slices and the crossbar from the patched copy SIGNOFF PASS with every figure as recorded; the base top SIGNOFF FAIL on its drop alone, the pending 'tool:' row, with its check of levels passing; the make stopped before the ECO top's run, which was not made; own checks as in record 27, and a fault in the bad inputs' harness mended (commit e2a3bb7); the base's hand-off views; a first attempt on the earlier machine was cut off with it
+   * - ``29-port-mends.rst``
+     - five faults at the top's ports mended in the RTL with a directed test each, the top laid out again, and the whole sign-off of every configuration but the ECO top
+     - the partitions and ECO slices SIGNOFF PASS; the top SIGNOFF OPEN on its drop alone, the pending 'tool:' row; the ECO's FLAG_OFFSET mutants caught by a main run; the ECO top not run
