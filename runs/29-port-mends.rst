@@ -97,5 +97,6 @@ Not done
 --------
 
 * The ECO top's run (``ldpc_dec_eco``) on the new top, and with it the ECO revision's drop estimate and hand-off views. It would have ended after the time by which this record had to land. The base's hand-off views were made from this record's runs (``make handoff``, 07:03 to 07:11: 248 files, ``MANIFEST.txt`` naming each level's run and verdict, OPEN for the top, and ``sha256sum -c`` passing).
+* The port trace of ``test=directed`` on the mended RTL was not compared between the two simulators. The run passes in both (Verilator in the top's sign-off, the four-state simulator by hand); the traces were compared on the RTL of commit 6077e6f.
 * No release runs. The top's recorded figures changed, and a release run holds each figure to the recorded one, so release runs follow the recording of this record.
 * Figures of the top's layout quoted in the floorplan document (tree buffers, latencies and placement runs) are those of record 25's top.
