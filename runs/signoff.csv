@@ -15,18 +15,18 @@ ldpc_dec,timed_endpoints,29050
 ldpc_dec,wire_length_um,401849
 ldpc_dec_eco,bench_cycles_per_codeword,2306
 ldpc_dec_eco,bench_cycles_per_iteration,567
-ldpc_dec_eco,cell_area_um2,3354.39
+ldpc_dec_eco,cell_area_um2,3375.39
 ldpc_dec_eco,core_area_um2,180573
 ldpc_dec_eco,die_area_um2,182439
 ldpc_dec_eco,excepted_endpoints,0
 ldpc_dec_eco,exceptions,2
-ldpc_dec_eco,hold_slack_ns,0.009818
+ldpc_dec_eco,hold_slack_ns,0.012421
 ldpc_dec_eco,period_ns,0.9412
-ldpc_dec_eco,power_mw,431.888
-ldpc_dec_eco,setup_slack_ns,0.052416
-ldpc_dec_eco,synth_cells,12664
-ldpc_dec_eco,timed_endpoints,28422
-ldpc_dec_eco,wire_length_um,399230
+ldpc_dec_eco,power_mw,431.351
+ldpc_dec_eco,setup_slack_ns,0.059075
+ldpc_dec_eco,synth_cells,13215
+ldpc_dec_eco,timed_endpoints,29058
+ldpc_dec_eco,wire_length_um,401849
 ldpc_slice_ns,bench_cycles_per_codeword,2306
 ldpc_slice_ns,bench_cycles_per_iteration,567
 ldpc_slice_ns,cell_area_um2,6085.43
