@@ -634,3 +634,6 @@ These records decided something outside the partitions' layout flow. Their figur
    * - ``29-port-mends.rst``
      - five faults at the top's ports mended in the RTL with a directed test each, the top laid out again, and the whole sign-off of every configuration but the ECO top
      - the partitions and ECO slices SIGNOFF PASS; the top SIGNOFF OPEN on its drop alone, the pending 'tool:' row; the ECO's FLAG_OFFSET mutants caught by a main run; the ECO top not run
+   * - ``30-eco-top-signoff.rst``
+     - every layout of both revisions built again from an empty build folder at commit b18cbcb, the whole sign-off of all eight configurations one at a time, own checks and hand-off views of both revisions, and the port trace of ``test=directed`` compared between the simulators
+     - every recorded figure as in record 29; the partitions and ECO slices SIGNOFF PASS; the base top SIGNOFF OPEN on its drop, the ECO top on its drop and frozen item, all pending 'tool:' rows; drop estimate 1.08 % in both revisions; traces equal in every known value

@@ -1,6 +1,28 @@
 Own checks of the layouts
 =========================
 
+ECO top on the mended top, record 30
+------------------------------------
+
+The own checks ran in the working checkout on the layouts of record 30, built again from an empty build folder at commit b18cbcb, beside its sign-off runs (four threads): ``make -k scan-shift-eco flat-timing-eco eco-top-frozen`` from 08:58, ``make ir-estimate-eco`` at 10:54, after the ECO top's run and the base crossbar's run, the base's checks one by one (``make -k CHECK``) from 11:21, the bad inputs from 11:33, and ``make ir-estimate ir-estimate-bad`` at 11:46, after the base top's run. Every figure equals that of record 29.
+
+.. code-block:: text
+
+   scan shift         PASS  slices 8 chains of 9,070 flip-flops each, crossbar 4 of 3,440, top 16 of 44,486
+   reset, unknowns    PASS  RTL and gates: 1,800 cycles after 3 resets, 0 unknown, 12 accesses OKAY
+   flat timing        PASS  +32.2 / +23.3 / +9.3 ps flat, +51.7 / +33.3 / +12.9 ps through the views
+   utilization        PASS  51.3 % / 52.0 % / 48.3 % against 52, 52 and 48 % +- 2
+   SLVT share         PASS  7.6 / 7.0 / 0.7 / 9.1 % against 28 %
+   channels           PASS  eight channels of 9.98 to 10.05 um
+   clock skew         FAIL  tall slice 33.7 ps at SS and 36.0 ps at FF, top clk 33.2 ps at SS and 33.3 ps at FF, over 30 ps (pending)
+   drop estimate      PASS  1.08 % worst against 2 %
+   ECO scan shift     PASS  ECO slices 8 chains of 9,078 flip-flops each, top 16 of 44,518
+   ECO flat timing    PASS  +32.0 / +22.8 / +9.3 ps flat, +51.7 / +33.3 / +12.9 ps through the views
+   ECO drop estimate  PASS  1.08 % worst against 2 %, at the schedule SRAM
+   ECO top frozen     PASS  the ECO top's DEF is the base's routed DEF byte for byte
+
+Each of the 12 bad inputs gave its fault, with the figures of record 29: 20 and 14 scan mismatches in chain 3, 24,120 unknown values, 12 of 12 accesses not OKAY, 62,082 and 62,107 drivers without parasitics, 55.0 % utilization, 100 % SLVT, a 13.98 um channel, 319.1 ps of skew, a differing byte in the top's DEF, and a drop of 64.14 % with point loads.
+
 Port mends, record 29
 ---------------------
 
