@@ -1,12 +1,12 @@
-The top with the ECO slices signed off on the mended top
-========================================================
+Sign-off of the top with the ECO slices on the mended top
+=========================================================
 
 Record 29 laid out the top again on the mended RTL and signed off every configuration but the top with the ECO slices. This record makes that run. The machine had been replaced and its build folder was empty, so every layout of both revisions was built again from the committed flow in the working checkout (commit b18cbcb, whose RTL, testbench, constraints and flow are those of commit 224e994, with the ECO patch of commit e9c9ac3). Every configuration then ran its whole sign-off again, one at a time, with ``--record -j 8``, because the top's check of levels reads the partitions' runs of the same build folder.
 
 Layouts
 -------
 
-``make signoff-layouts signoff-eco-layouts THREADS=8`` ran from 07:41 to 07:53 and built synthesis, every base layout to GDS, the partitions' views, the ECO on both routed slices, their views and the top's GDS with the ECO slices. Every figure that the runs below recorded equals that of record 29, so ``runs/signoff.csv`` changed in the ECO top's rows alone, which held the top before the mends (record 27).
+``make signoff-layouts signoff-eco-layouts THREADS=8`` ran from 07:41 to 07:53 and built synthesis, every base layout to GDS, the partitions' views, the ECO on both routed slices, their views and the top's GDS with the ECO slices. Every figure that the partitions' and the base top's runs below recorded equals that of record 29, so ``runs/signoff.csv`` changed in the ECO top's rows alone, which held the top before the mends (record 27) and now hold its run below.
 
 Sign-off runs
 -------------
